@@ -1,0 +1,472 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and ordering rules of gsu
+.. ===========================================================================
+
+=============================================
+Figurehead-GSU interface specification
+=============================================
+
+The top module ``gsu`` is the vector gather/scatter unit of one core. This
+document gives everything that is visible at its ports and registers, in
+enough detail to verify the unit from the outside. Internal structure is in
+the design specification.
+
+1. Clocks and resets
+====================
+
+The unit has two clocks with aligned rising edges and two resets, listed in
+the following table.
+
+============== ===== ====================================================
+Port           Dir   Description
+============== ===== ====================================================
+``clk``        in    Core clock, SDC clock ``core_clk``, 1.25 ns (800 MHz)
+``clk_axil``   in    AXI4-Lite clock ``axil_clk``, ``clk`` divided by 2
+                     outside the unit (2.5 ns), rising edges aligned with
+                     ``clk``. In scan shift both clocks run at 10 ns.
+``rst_n``      in    Core-domain reset, active low, asynchronous at the pin
+``rst_axil_n`` in    AXI4-Lite-domain reset, active low, asynchronous at
+                     the pin
+============== ===== ====================================================
+
+1.1 Reset sequence
+------------------
+
+Each reset passes through a two-flop synchronizer clocked by its own domain.
+Every other flop of the domain is reset synchronously by the synchronizer's
+output. Edge numbers below count rising edges of the domain's clock, with
+edge 0 the first edge at which the reset pin is sampled high.
+
+======================================== ===================================
+Event                                    Edge
+======================================== ===================================
+Domain logic leaves reset (no metastable  2
+delay in the first synchronizer stage)
+Domain logic leaves reset, worst case     3
+First transfer that a port can accept     3 (the first edge at which the
+                                          port's ready is seen high)
+First L1 credit that is counted           3
+======================================== ===================================
+
+The minimum length of each reset is given in the following table. Both are
+four cycles of their own clock: two for the synchronizer, one for the
+synchronized reset to act on every flop, and one for metastability in the
+first stage.
+
+================ ============================ ======================
+Reset            Minimum low time             Equivalent in ``clk``
+================ ============================ ======================
+``rst_n``        4 cycles of ``clk``           5 ns
+``rst_axil_n``   4 cycles of ``clk_axil``      8 cycles, 10 ns
+================ ============================ ======================
+
+1.2 What each reset does
+------------------------
+
+A core reset (``rst_n``) alone clears the input stage, the operation queue,
+the issue loop, the request ID table, the tracker, the event counters, the
+STATUS bits and the credit counter, which restarts at zero. Operations that
+were accepted and not completed are lost and are never reported on ``rob_``
+or ``wb_``. The L1 data cache, the scheduler and the reorder buffer share
+``rst_n`` with the unit: the L1 drops this unit's queued requests and
+returns nothing for them. The AXI4-Lite registers (CTRL) keep their values.
+While the core domain is in reset, ``sch_ready``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are low, and ``l1_req_credit`` and
+``l1_rsp_valid`` are ignored. A write or read already accepted on AXI4-Lite
+completes normally; a read of an event counter during a core reset returns
+an unspecified value.
+
+An AXI4-Lite reset (``rst_axil_n``) alone returns CTRL to its reset value
+and the AXI4-Lite slave to idle, dropping any pending write or read
+response (the master is reset with it). The core domain keeps running.
+Operations already accepted keep the chicken bits that they captured;
+operations accepted afterwards capture the reset values. While the
+AXI4-Lite domain is in reset its readies are low.
+
+1.3 Start of the L1 link after reset
+------------------------------------
+
+After a core reset the unit holds no credit. The L1 grants up to 16 credits
+by pulsing ``l1_req_credit``. The L1 must not pulse ``l1_req_credit``
+before edge 3 of ``clk``, because the unit may still be in reset at edge 2
+and a credit lost there is never recovered. From edge 3 on every pulse is
+counted.
+
+2. Scheduler link (south edge, ``clk``)
+=======================================
+
+An operation is transferred at each rising edge of ``clk`` at which
+``sch_valid`` and ``sch_ready`` are both high. ``sch_ready`` depends only on
+the state of the unit, never on ``sch_valid`` in the same cycle. The
+scheduler may raise or drop ``sch_valid`` in any cycle.
+
+The scheduler ports are listed in the following table.
+
+================== ===== ======= ============================================
+Port               Dir   Width   Description
+================== ===== ======= ============================================
+``sch_valid``      in    1       Operation offered
+``sch_ready``      out   1       Operation accepted at this edge if valid
+``sch_scatter``    in    1       1 for a scatter, 0 for a gather
+``sch_elem64``     in    1       1 for eight 64-bit elements, 0 for sixteen
+                                 32-bit elements
+``sch_base``       in    64      Base address; bits 63 to 48 are ignored
+``sch_index``      in    512     Signed indices
+``sch_mask``       in    16      Element mask; with ``elem64`` only bits 7 to
+                                 0 are used
+``sch_scale``      in    2       Scale factor as its base-2 logarithm (1, 2,
+                                 4 or 8)
+``sch_tag``        in    8       Tag, returned on ``wb_`` and ``rob_``
+``sch_data``       in    512     Scatter data; ignored for a gather
+================== ===== ======= ============================================
+
+2.1 Element addresses
+---------------------
+
+Element *i* of a 32-bit operation (*i* = 0 to 15) has its index in
+``sch_index[32i+31:32i]`` and its data in ``sch_data[32i+31:32i]``. Element
+*j* of a 64-bit operation (*j* = 0 to 7) has its index in
+``sch_index[64j+63:64j]`` and its data in ``sch_data[64j+63:64j]``.
+
+The address of an element is::
+
+    addr = (base[47:0] + (sign_extend(index) << scale)) mod 2**48
+
+Elements are naturally aligned. The unit ignores address bits 1 to 0 of a
+32-bit element and bits 2 to 0 of a 64-bit element, so a misaligned address
+acts as the aligned address below it. The line address is ``addr[47:6]``.
+
+An element is active when its mask bit is set. An operation with no active
+element is called empty.
+
+2.2 Ordering rule for scatters
+------------------------------
+
+The unit performs memory writes as soon as a scatter's lines are sent, and
+it has no input that cancels an operation. The scheduler must therefore
+offer a scatter only when the scatter can no longer be squashed and no
+older gather sent to this unit is still in flight (not yet reported on
+``rob_``). Otherwise a fault on the older gather would make the core
+re-execute it after the younger scatter had changed memory. Older scatters
+need not have completed, because a restart re-executes them and every
+younger operation in program order. Gathers may follow any operation
+without waiting.
+
+3. L1 data cache link (north edge, ``clk``)
+===========================================
+
+3.1 Requests
+------------
+
+The request ports are listed in the following table. All request outputs
+come straight from flops.
+
+====================== ===== ======= ==========================================
+Port                   Dir   Width   Description
+====================== ===== ======= ==========================================
+``l1_req_valid``       out   1       One line request this cycle
+``l1_req_rid``         out   5       Request ID
+``l1_req_write``       out   1       1 for a scatter line, 0 for a gather line
+``l1_req_addr``        out   42      Line address, bits 47 to 6
+``l1_req_byte_en``     out   64      Bytes of the line that the request uses
+``l1_req_data``        out   512     Write data; zero for a gather line
+``l1_req_credit``      in    1       One credit returned this cycle
+====================== ===== ======= ==========================================
+
+A request is sent in every cycle in which ``l1_req_valid`` is high, and
+each one spends a credit. The other request fields are don't-care while
+``l1_req_valid`` is low. The unit holds at most 16 credits and starts with
+none after reset (1.3). The L1 returns a credit after it has taken a
+request into its own buffer, at the earliest in the cycle after the
+request; a 17th credit is a protocol error of the L1.
+
+``l1_req_byte_en`` has a bit set for each byte of each active element that
+the request serves: four bits for a 32-bit element at byte offset
+``addr[5:2]*4``, eight for a 64-bit element at ``addr[5:3]*8``. For a
+scatter, ``l1_req_data`` holds each such element's data at the same bytes.
+Where two or more active elements of one request write the same bytes, the
+data is that of the highest-numbered element.
+
+3.2 Responses
+-------------
+
+The response ports are listed in the following table.
+
+====================== ===== ======= ==========================================
+Port                   Dir   Width   Description
+====================== ===== ======= ==========================================
+``l1_rsp_valid``       in    1       One response this cycle
+``l1_rsp_rid``         in    5       Request ID that the response answers
+``l1_rsp_fault``       in    1       The line faulted; for a scatter line the
+                                     write was not performed
+``l1_rsp_data``        in    512     Line data for a gather; ignored for a
+                                     scatter
+====================== ===== ======= ==========================================
+
+The L1 answers every request exactly once, gather and scatter lines alike,
+in any order, at the earliest in the cycle after the request is presented,
+and at most one response a cycle. The response channel has no ready: the
+unit sends a request only when a request ID and, for a gather, a result
+slot are free to receive it. A response whose request ID is not
+outstanding is dropped and changes nothing.
+
+The L1 performs requests to one line in the order in which they were sent.
+Requests to different lines may be performed in any order.
+
+3.3 Request order
+-----------------
+
+Operations are issued in the order in which they were accepted. Within an
+operation the lines are sent in ascending order of their leader, the
+lowest-numbered active element that the line serves. A 32-bit operation
+issues as one pass of sixteen elements with the comparator window of 16;
+with a window of 8 it issues as two passes (elements 0 to 7, then 8 to 15),
+and a line shared by both passes is requested twice. A 64-bit operation
+always issues in one pass. With the chicken bit ``merge_disable`` set, every
+active element is sent as a request of its own, in ascending element order,
+duplicates included.
+
+An operation of N distinct lines (in one pass) issues in N consecutive
+cycles when credits, request IDs and slots are available. An empty
+operation sends no request and takes no credit, request ID or slot.
+
+4. Completion (south and east edges, ``clk``)
+=============================================
+
+The writeback and reorder buffer ports are listed in the following table.
+All of them come straight from flops.
+
+==================== ===== ======= ============================================
+Port                 Dir   Width   Description
+==================== ===== ======= ============================================
+``wb_valid``         out   1       Gather result this cycle
+``wb_tag``           out   8       Tag of the gather
+``wb_elem_en``       out   16      Elements written back
+``wb_data``          out   512     Element data, in the layout of ``sch_data``
+``rob_valid``        out   1       Operation complete this cycle
+``rob_tag``          out   8       Tag of the operation
+``rob_fault``        out   1       At least one request of the operation
+                                   faulted
+``rob_pending``      out   16      Elements left pending by a fault
+==================== ===== ======= ============================================
+
+Every accepted operation is reported exactly once on ``rob_``. A gather is
+reported on ``wb_`` in the same cycle, with the same tag; a scatter never
+drives ``wb_valid``. Operations may complete in any order, so the scheduler
+keeps the tags of operations in flight distinct. Fields other than the
+valid bits are don't-care while their valid bit is low.
+
+The first faulting element F of an operation is the lowest-numbered active
+element whose request was answered with a fault; F is 16 when no request
+faulted. Element bits use element numbering (bits 7 to 0 for a 64-bit
+operation, with bits 15 to 8 zero). Then:
+
+=================== ====================================================
+Field               Value
+=================== ====================================================
+``rob_fault``       1 when F < 16
+``rob_pending``     active elements numbered F or higher
+``wb_elem_en``      active elements numbered below F
+``wb_data``         each written-back element's value; zero in the
+                    positions of every other element
+=================== ====================================================
+
+A gather element's value is the memory contents at its address when the L1
+performed its request. Several elements at one address each receive the
+value. A scatter writes, for each line that did not fault, the data of its
+active elements. Elements above F in lines that did not fault have been
+written, and a restart from F writes them again with the same data.
+
+An empty operation completes without any request, with ``rob_fault`` 0,
+``rob_pending`` zero and, for a gather, ``wb_elem_en`` zero and ``wb_data``
+zero. Like every other completion it takes the single ``rob_`` port in a
+cycle of its own, so it can wait behind other completions.
+
+5. Limits and back-pressure
+===========================
+
+The unit holds the operations listed in the following table.
+
+================================== ======
+Resource                           Count
+================================== ======
+Input stage                        2
+Operation queue                    64
+Result slots (operations in flight) 32
+Request IDs (lines in flight)      32
+L1 credits                         16
+================================== ======
+
+``sch_ready`` is low while the input stage is full or the core domain is in
+reset. The L1 link needs no back-pressure. The writeback and reorder buffer
+ports have no ready and must accept a completion in every cycle.
+
+The first line request of an operation accepted by an idle unit is
+presented at most 6 cycles after the accepting edge, when a credit is
+available. A stream of operations issues one line request a cycle while
+credits, request IDs and slots are available.
+
+6. AXI4-Lite slave (east edge, ``clk_axil``)
+============================================
+
+The AXI4-Lite ports are listed in the following table. The slave has no
+``prot`` inputs.
+
+==================== ===== ======= ==========================================
+Port                 Dir   Width   Description
+==================== ===== ======= ==========================================
+``axil_awvalid``     in    1       Write address valid
+``axil_awready``     out   1       Write address ready
+``axil_awaddr``      in    12      Write byte address
+``axil_wvalid``      in    1       Write data valid
+``axil_wready``      out   1       Write data ready
+``axil_wdata``       in    32      Write data
+``axil_wstrb``       in    4       Write byte strobes
+``axil_bvalid``      out   1       Write response valid
+``axil_bready``      in    1       Write response ready
+``axil_bresp``       out   2       Always OKAY (0)
+``axil_arvalid``     in    1       Read address valid
+``axil_arready``     out   1       Read address ready
+``axil_araddr``      in    12      Read byte address
+``axil_rvalid``      out   1       Read data valid
+``axil_rready``      in    1       Read data ready
+``axil_rdata``       out   32      Read data
+``axil_rresp``       out   2       Always OKAY (0)
+==================== ===== ======= ==========================================
+
+The slave takes one write and one read at a time. The write address and
+write data are taken independently, each when its valid and ready are high;
+the write is performed once both are held, and ``axil_bvalid`` rises in a
+later cycle. ``axil_awready`` and ``axil_wready`` stay low from the write's
+completion until the response is taken. ``axil_arready`` is low from a
+read's acceptance until its response is taken. Address bits 1 to 0 are
+ignored. Readies come from flops gated by both domains' resets.
+
+6.1 Registers
+-------------
+
+The registers are listed in the following table. Unlisted addresses read
+as zero and ignore writes. Reserved bits read as zero.
+
+========== ================ ====== =========== ===================================
+Offset     Name             Access Reset       Description
+========== ================ ====== =========== ===================================
+0x000      ID               RO     0x4753_0100 Unit identifier and version
+0x004      CTRL             RW     0x0000_0000 Chicken bits (6.2)
+0x008      STATUS           RO/W1C 0x0000_0000 Status bits (6.3)
+0x00C      COUNT_CLEAR      WO     ---         Writing 1 to bit 0 clears every
+                                               event counter; reads as zero
+0x100+8n   EVENT_n_LO       RO     0           Counter n bits 31 to 0 (n = 0
+                                               to 7); the read also captures
+                                               bits 47 to 32 into EVENT_n_HI
+0x104+8n   EVENT_n_HI       RO     0           Bits 15 to 0: counter n bits 47
+                                               to 32 as captured by the last
+                                               read of EVENT_n_LO
+========== ================ ====== =========== ===================================
+
+Byte strobes apply to CTRL and STATUS. The event counters live in the core
+domain and are reset by ``rst_n``; CTRL lives in the AXI4-Lite domain and is
+reset by ``rst_axil_n``.
+
+A 48-bit count is read as EVENT_n_LO followed by EVENT_n_HI. The pair is
+the value of the counter at one ``clk`` edge between the acceptance of the
+read address of EVENT_n_LO and its ``axil_rvalid``, so a carry out of bit
+31 between the two reads cannot corrupt the result.
+
+6.2 CTRL
+--------
+
+The chicken bits are listed in the following table. Each operation captures
+bits 0 and 1 when it is accepted, so a change takes effect from the first
+operation accepted at least 4 ``clk`` cycles after the write response.
+
+===== ================= ================================================
+Bit   Name              Effect when set
+===== ================= ================================================
+0     merge_disable     Each active element is sent as a request of its
+                        own; no two elements share a request
+1     bypass_disable    Every operation passes through the operation
+                        queue, even when the queue is empty
+2     count_disable     Event counters hold their values
+31:3  reserved
+===== ================= ================================================
+
+6.3 STATUS
+----------
+
+The status bits are listed in the following table. The sticky bits live in
+the core domain. A write of 1 clears a sticky bit; an event in the same
+``clk`` cycle as the clear wins, so the bit stays set.
+
+===== ================= ====== ==========================================
+Bit   Name              Access Meaning
+===== ================= ====== ==========================================
+0     busy              RO     An operation is held anywhere in the unit
+1     fault_seen        W1C    An operation completed with ``rob_fault``
+31:2  reserved          RO     Read as zero
+===== ================= ====== ==========================================
+
+6.4 Event counters
+------------------
+
+The counters are 48 bits wide, count on ``clk``, wrap at 2**48 and are
+listed in the following table. A counter increments by at most one a
+cycle. While ``count_disable`` is set no counter changes. Clearing takes
+precedence over an event in the same cycle.
+
+===== ================ =================================================
+n     Name             Event
+===== ================ =================================================
+0     OPS              Operation accepted on the scheduler link
+1     GATHERS          Gather reported on ``rob_``
+2     SCATTERS         Scatter reported on ``rob_``
+3     REQUESTS         Cycle with ``l1_req_valid`` high
+4     RESPONSES        Response accepted (its request ID outstanding)
+5     FAULTS           Operation reported with ``rob_fault``
+6     FAULT_LINES      Accepted response with ``l1_rsp_fault`` high
+7     SCH_STALLS       Cycle with ``sch_valid`` high and ``sch_ready`` low
+===== ================ =================================================
+
+7. Scan (east edge)
+===================
+
+The scan ports are listed in the following table. Until the chains are
+stitched in the layout, ``scan_out`` is tied low and ``scan_in`` is unread.
+
+=============== ===== ======= =============================================
+Port            Dir   Width   Description
+=============== ===== ======= =============================================
+``scan_en``     in    1       0 in functional mode, 1 in scan shift
+``scan_in``     in    17      Chain inputs: 0 to 15 on ``core_clk``, 16 on
+                              ``axil_clk``
+``scan_out``    out   17      Chain outputs, in the same order
+=============== ===== ======= =============================================
+
+8. Requests that meet on one resource
+=====================================
+
+The outcome wherever requests meet on one address or resource is given in
+the following table.
+
+============================================ ================================================
+Case                                         Outcome
+============================================ ================================================
+Two elements of one scatter on one address   The higher-numbered element's data is written
+Two elements of one gather on one address    Both receive the value
+Requests of different operations to one      Performed by the L1 in the order sent, which is
+line                                         the operations' order of acceptance
+A gather after a scatter to one address      The gather reads the scatter's data (request
+                                             order), unless the scatter's line faulted
+Completions of different operations          In any order; each exactly once
+An empty operation and another completion    Reported in different cycles, in either order
+in one cycle
+Response to a request ID that is not         Dropped; no state changes
+outstanding
+Counter read while the counter counts        A value that the counter held at one ``clk``
+                                             edge during the read
+LO and HI reads of a counter around a carry  Consistent pair (6.1)
+CTRL written while operations are in flight  Operations keep the bits captured at acceptance
+STATUS clear and a new fault in one cycle    The bit stays set
+COUNT_CLEAR and an event in one cycle        The counter is cleared
+Credit pulse before edge 3 after reset       May be lost; the L1 must not send one
+============================================ ================================================
