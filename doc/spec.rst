@@ -1,0 +1,805 @@
+.. ===========================================================================
+.. spec.rst: design specification of gsu
+.. ===========================================================================
+
+==========================================
+Figurehead-GSU design specification
+==========================================
+
+Figurehead-GSU is the vector gather/scatter unit of one core of an
+out-of-order server CPU. It takes gathers and scatters from the vector
+scheduler, forms sixteen element addresses, groups the elements that fall in
+one 64-byte line, sends one line request a cycle to the L1 data cache and
+steers the returned lines into sixteen lane result banks. A finished gather
+is written back to the vector register file, and every operation is reported
+to the reorder buffer. The top module ``gsu`` is hardened as one flat block
+in ASAP7 and closes at 800 MHz at SS (0.63 V, 100 C), with hold also met at
+FF.
+
+Everything seen at the ports and registers is specified in the interface
+specification (Figurehead-GSU interface specification). This document gives
+the structure behind it, the floorplan, the clocks, the power grid and the
+budgets from which the layout is built. Figures marked as estimates rest on
+the plan's cell counts or on the typical-only SRAM models, and are replaced
+by measured figures as the runs give them.
+
+1. Function
+===========
+
+1.1 Normal operation
+--------------------
+
+An operation is accepted on the scheduler link into a two-entry input stage.
+From there it either bypasses the operation queue, when the queue is empty,
+or is written into it. The sixteen address lanes add each sign-extended,
+scaled index to the base and register a 48-bit element address. A 64-bit
+operation is expanded at the input onto the same sixteen 32-bit lanes, with
+element *j* on lanes 2\ *j* and 2\ *j*\ +1, so every unit behind the input
+stage works on lanes only. Outputs are converted back to element numbering
+at the completion ports.
+
+The line matrix compares the line address (bits 47 to 6) of every pair of
+active lanes inside the comparator window and registers, for each lane, the
+row of lanes that share its line. The issue loop then takes the lowest
+pending lane as the leader, sends the leader's line with the leader's row as
+the lanes that the request serves, and clears that row from the pending
+mask. An operation of N distinct lines is thus sent in N consecutive cycles.
+A fault can only be known when the line returns, so the issue loop does not
+stop on one. The tracker works out the first faulting element when the
+operation's last line has returned.
+
+For a gather, each returned line passes the element crossbar, which gives
+every lane the 32-bit word at its offset in the line, and is written into
+the lane banks at the operation's result slot. When every line of the
+operation has returned, the tracker asks for the completion port, the
+writeback unit reads the slot from all sixteen banks, and ``wb_`` and
+``rob_`` are driven in the same cycle. For a scatter, the mirror crossbar
+places each lane's data at its offset in the outgoing line, with a byte
+enable for each byte that an active lane writes. A scatter's responses carry
+only the fault flag, and its completion drives ``rob_`` alone.
+
+1.2 Main figures
+----------------
+
+The main figures of the block are listed in the following table.
+
+========================= ===================================================
+Item                      Value
+========================= ===================================================
+Core clock                ``core_clk``, 1.25 ns (800 MHz)
+AXI4-Lite clock           ``axil_clk``, 2.5 ns, ``core_clk`` divided by 2
+                          outside the block
+Scan shift                10 ns on both clocks
+Line rate                 one request and one returned line a cycle
+First request             4 or 5 cycles after an idle unit accepts (limit 6)
+Operations held           2 in the input stage, 64 queued, 32 in flight
+Lines in flight           32 request IDs, 16 L1 credits
+Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
+Size                      about 50,000 placed cells, 14,600 flops (estimate)
+Core outline              about 267.4 x 133.9 um at 46% utilization
+                          (estimate, section 7.1)
+Routing                   signals on M1 to M7
+Static IR drop            3% per rail in total, 2% of it inside the block
+========================= ===================================================
+
+2. Pipeline
+===========
+
+2.1 From an idle unit
+---------------------
+
+The stages that an operation passes when it reaches an idle unit are given
+in the following table. Edge 0 is the edge at which the scheduler link
+transfers the operation. The first request is presented after edge 4, or
+after edge 5 when the issue loop's current set must first be loaded from the
+next set, against the limit of 6 in the interface specification (section 5,
+Limits and back-pressure).
+
+====== ==================== ==============================================
+Edge   Unit                 Registered at this edge
+====== ==================== ==============================================
+0      ``gsu_op_queue``     Operation into the input stage (the ``sch_``
+                            pin registers), with the chicken bits
+1      ``gsu_addr_lane``    Sixteen 48-bit lane addresses
+2      ``gsu_line_matrix``  Row matrix, line addresses, word offsets,
+                            lane data and operation fields
+3      ``gsu_issue``        Leader, row, line address, request ID, slot
+                            and direction of the first request, and the
+                            pending mask cleared by the row
+4      ``gsu_request``      Byte enables and mirrored data, in the
+                            ``l1_req_`` output flops at the north edge
+====== ==================== ==============================================
+
+2.2 Under load
+--------------
+
+When the queue holds entries, operations are read from the four queue
+SRAMs instead of the input stage. The SRAMs are single-port, and a read has
+priority over a write. The input stage holds two operations, and
+``sch_ready`` is registered from its occupancy after the cycle's
+arbitration, so an arrival is never dropped when its queue write loses to a
+read. While the queue holds no entry, the bypass is taken, behind any read
+still in flight, so operations reach the address lanes in the order in which
+they were accepted. The chicken bit ``bypass_disable`` forces every operation
+through the queue.
+
+The issue loop holds a current set and a next set of operation state. The
+next set moves into the current set in any cycle in which the current set is
+empty, issues its last line, or has its empty operation granted, so
+back-to-back operations leave no bubble. An empty operation holds the
+current set for the one cycle in which its completion is granted. A backlog
+of one-line operations drains at one operation a cycle, with the scheduler
+held off while the queue empties, so the line rate stays at one a cycle.
+
+Issue stalls only for a missing credit or request ID, and the loading of
+the next set only for a missing result slot. Each is known from a flop
+output, because the credit counter is a thermometer code and the lowest
+free request ID and the next free slot are computed a cycle ahead.
+
+2.3 Returned lines and completion
+---------------------------------
+
+A returned line is registered at the north edge. In the next cycle the
+request ID table gives the slot, the row of lanes that the request served
+and the leader, and the tracker gives the lanes' word offsets. The element
+crossbar output is registered next to the banks, and the bank write follows
+at the next edge. A response whose request ID is not outstanding is dropped
+at the lookup.
+
+The tracker completes an operation when all its lines have been sent and
+answered and its last bank write has landed. Done slots and the issue loop's
+empty operations share one completion arbiter, which grants one completion a
+cycle. The grant starts the bank read of the slot. The read data is
+registered in the ``wb_`` output flops next to the south pins, in the same
+cycle as the ``rob_`` output flops. Lanes that are not written back are
+zeroed before that register.
+
+3. Units
+========
+
+The units are listed in the order of the data flow. Each module has a file
+of its own, and the memories, clock gates and synchronizers stand behind
+wrappers.
+
+3.1 Operation queue (``gsu_op_queue``)
+--------------------------------------
+
+The operation queue holds the two-entry input stage, which forms the pin
+registers of the ``sch_`` inputs, and a 64-entry queue. Queue metadata (base
+bits 47 to 0, lane mask, scale, tag, direction, element size and the captured
+chicken bits) is kept in flops, one clock gate for each entry. The index
+vectors and scatter data are kept in the four queue SRAMs, split by lane
+half as shown in section 4. Gather data is never stored. The unit also
+arbitrates the single SRAM port between the read and the write, computes
+``sch_ready`` and selects between the bypass and the queue read.
+
+3.2 Address lanes (``gsu_addr_lane``)
+-------------------------------------
+
+Sixteen identical lanes each sign-extend their 32-bit index, or their half of
+a 64-bit index, shift it by the scale and add it to the base modulo 2**48.
+Bits 1 to 0 are cleared for a 32-bit element and bits 2 to 0 for a 64-bit
+element, with bit 2 set on the odd lane of a pair. Each lane registers its
+address and passes its scatter data word along.
+
+3.3 Line matrix (``gsu_line_matrix``)
+-------------------------------------
+
+The matrix compares the 42-bit line addresses of every pair of lanes inside
+the comparator window and registers a 16 x 16 row matrix, in which row *i*
+marks the active lanes that share lane *i*'s line. With a window of 16 there
+are 120 pair comparators. With a window of 8, a 32-bit operation is compared
+in two halves (lanes 0 to 7 and 8 to 15), and only pairs inside one half are
+marked. A 64-bit operation is always one pass with every lane pair compared.
+With ``merge_disable`` set, each row holds its own lane alone.
+
+3.4 Issue loop (``gsu_issue``)
+------------------------------
+
+The issue loop must close in one cycle, because two cycles would halve the
+line rate. Its state is the set of lanes that still lead a line, which the
+matrix provides when an operation moves into the current set. In one cycle
+the loop takes the lowest remaining leader, forms the request's row from the
+leader's pairs with higher lanes, selects the leader's line address and
+clears the leader. Only flops enter the issue condition. Whether the
+operation has a further line is kept as a flag a cycle ahead (at least two
+leaders on entry, at least three before each later issue), so the stages
+before the loop advance on flops alone and not on the leader select.
+
+The unit holds:
+
+* the next and current sets (line addresses, word offsets, tag, direction,
+  slot and, for a scatter, the lane data), each behind its own clock gates
+* the current leaders and row pairs, and the flags for an empty operation
+  and for a further line
+* the credit counter, a 16-bit thermometer code that resets to zero, in
+  which bit 0 set means at least one credit and bit 1 at least two. A
+  credit pulse is registered once before it is counted.
+* the busy vector of the 32 request IDs, with the lowest free ID and its
+  availability registered a cycle ahead
+* the request register, which holds the request ID, slot, direction, line
+  address, row, leader, word offsets and lane data of the line just issued
+
+A line issues when the current set holds a non-empty operation, a credit is
+held and a request ID is free. The result slot is taken when an operation is
+loaded into the next set, which waits for a free slot unless the operation
+is empty, and the slot is freed at completion. An empty operation takes no
+credit, request ID or slot. It waits in the current set for the completion
+arbiter's grant. With a window of 8 the matrix marks no pair across the
+halves of a 32-bit operation, so a line that both halves use has a leader in
+each half and is requested twice. The leaders of lanes 0 to 7 come first,
+which gives the two passes of the interface specification (section 3.3,
+Request order) without a pass of its own in the loop.
+
+3.5 Request stage (``gsu_request``)
+-----------------------------------
+
+The request stage builds the line from the registered request. For each of
+the sixteen words of the line, the mirror crossbar selects the highest lane
+of the row whose word offset is that word, so duplicate addresses resolve to
+the highest element. Byte enables are formed for every byte that a lane of
+the row uses, and data is zero for a gather. The result is registered in the
+``l1_req_`` output flops at the north edge.
+
+3.6 Response path (``gsu_response``)
+------------------------------------
+
+The response path registers ``l1_rsp_`` at the north edge, looks up the
+request ID table, and passes gather lines through the element crossbar, in
+which each lane takes the 32-bit word at its own offset. The crossbar output
+and a write enable for each lane of the row are registered next to the
+banks, which are written at the next edge at the slot's address. A scatter's
+response updates the tracker only.
+
+3.7 Tracker (``gsu_tracker``)
+-----------------------------
+
+The tracker holds one entry for each of the 32 slots: tag, direction,
+element size, active lane mask, word offsets, the count of lines
+outstanding, an all-issued flag, the fault flag and the first faulting lane.
+The first faulting lane is the lowest leader among the requests answered
+with a fault, and it gives the element F of the interface specification
+(section 4, Completion). The tracker's completion arbiter grants one
+completion a cycle over done slots and the issue loop's empty operations. A
+done slot keeps its flag until it is granted.
+
+3.8 Writeback (``gsu_writeback``)
+---------------------------------
+
+The writeback unit reads the granted slot from all sixteen lane banks,
+registers the data in the ``wb_`` output flops with every lane that is not
+written back set to zero, and drives the ``rob_`` output flops in the same
+cycle. Lane masks are converted to element masks here. A slot is never read
+in the cycle in which it is written.
+
+3.9 Registers (``gsu_csr``, ``gsu_counters``)
+---------------------------------------------
+
+The register slave ``gsu_csr`` runs on ``clk_axil``. It holds the AXI4-Lite
+channel state, CTRL and the captured high halves of the event counters, and
+sends the STATUS clear and COUNT_CLEAR as pulses of one ``clk_axil`` cycle
+into the core domain. The eight 48-bit event counters and the sticky STATUS
+bits are kept in ``gsu_counters`` on ``clk``. Because the two clocks are
+synchronous, these signals cross as ordinary timed paths without
+synchronizers. The sticky bits are kept as a vector, and the read mux drives
+reserved bits as constant zeros, which leaves room for ECO B (section 12).
+
+3.10 Wrappers
+-------------
+
+The wrappers are listed in the following table.
+
+=================== =========================================================
+Module              Contents
+=================== =========================================================
+``gsu_queue_ram``   One ``fakeram7_64x256`` (``u_ram``)
+``gsu_lane_bank``   One ``fakeregfile_32x46`` (``u_ram``), ``rclk`` and
+                    ``wclk`` on ``clk``, bits 45 to 32 masked off
+``gsu_clock_gate``  One ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+``gsu_reset_sync``  Two plain flops, the pin feeding the first stage alone
+=================== =========================================================
+
+4. Memories
+===========
+
+The block holds twenty memories, listed in the following table.
+
+======================= ==================== ============== ===================================
+Instance                Macro                Size (um)      Use
+======================= ==================== ============== ===================================
+``u_queue_ram_0``       fakeram7_64x256      33.25 x 46.8   Index vectors, lanes 0 to 7
+``u_queue_ram_1``       fakeram7_64x256      33.25 x 46.8   Scatter data, lanes 0 to 7
+``u_queue_ram_2``       fakeram7_64x256      33.25 x 46.8   Index vectors, lanes 8 to 15
+``u_queue_ram_3``       fakeram7_64x256      33.25 x 46.8   Scatter data, lanes 8 to 15
+``u_bank_0`` to ``_15`` fakeregfile_32x46    6.08 x 16.8    One lane's 32-bit result word for
+                                                            each of the 32 slots
+======================= ==================== ============== ===================================
+
+Each queue SRAM has one word for each of the 64 queue entries. A lane bank
+has one word for each result slot, of which bits 31 to 0 are used. The queue
+SRAMs are single-port, with one read or one write a cycle. The lane banks
+have separate read and write ports, both clocked by ``clk``.
+
+Both macros have every signal pin on M4 along one short edge (the west edge
+in R0), horizontal M4 supply straps, and obstructions on M1 to M4 over their
+whole area. The kit ships a behavioural model of the register file that ORs
+writes into the stored word and has ports unlike its LEF, and only a stub for
+the 64x256. The project therefore writes its own models of both, with the
+LEF's pins, and the testbench and the equivalence checker use them.
+
+The Liberty views of both macros are typical only (0.7 V, 25 C). They give a
+clock-to-output time of 218 ps and a setup time of 50 ps. Sign-off derates
+them by 10% at every corner, to 240 ps and 55 ps, so every timing figure that
+passes through a macro is an estimate. The SRAM power used for IR analysis is
+an assumption as well (section 8).
+
+5. Clocks
+=========
+
+5.1 Clocks and modes
+--------------------
+
+The clocks in each mode are given in the following table. The mode names are
+``func`` and ``shift``. Capture runs at functional timing and needs no mode
+of its own.
+
+============= ======================================= ========= ==========
+Clock         Source                                  func      shift
+============= ======================================= ========= ==========
+``core_clk``  Port ``clk``                            1.25 ns   10 ns
+``axil_clk``  Port ``clk_axil``, generated from       2.5 ns    10 ns
+              ``core_clk`` at ``clk``, rising edges    (by 2)    (by 1)
+              aligned
+============= ======================================= ========= ==========
+
+The divider belongs to the core's clock controller, so the AXI4-Lite port
+receives its own clock at the boundary. The controller bypasses the divider
+in scan shift, so both clocks shift at 10 ns, and the shift constraints
+generate ``axil_clk`` divided by 1. ``scan_en`` is held at 0 by case
+analysis in ``func``.
+
+5.2 Paths between the clocks
+----------------------------
+
+``axil_clk`` is synchronous to ``core_clk``, so paths between the two are
+ordinary timed paths. The integration notes allow up to 20 ps of skew
+between the ``clk`` and ``clk_axil`` pins. That skew arises outside the block
+and cannot be seen by timing analysis, so it is added to the uncertainty of
+every path between the two clocks, in both directions, as given in the
+following table.
+
+====================================== ========= =========
+Paths                                  Setup     Hold
+====================================== ========= =========
+Inside ``core_clk`` or ``axil_clk``    35 ps     8 ps
+``core_clk`` to ``axil_clk``           55 ps     28 ps
+``axil_clk`` to ``core_clk``           55 ps     28 ps
+====================================== ========= =========
+
+5.3 Clock trees
+---------------
+
+Both clock pins enter at the south end of the east edge, where the core's
+clock spine taps in. The ``core_clk`` tree runs a trunk from there along the
+middle of the block towards the lane banks and the queue SRAMs, on M5 and
+above, with clock wire parasitics set for M5. Insertion delay is at most
+350 ps, to match the data cache, and skew at most 80 ps. The ``axil_clk``
+tree is small and local to the east edge. Its insertion delay is at most
+420 ps, and its registers on paths to and from ``core_clk`` are balanced
+against the ``core_clk`` tree. SRAM clock pins hang on the register tree
+and have no tree of their own.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells (or a larger drive) behind
+``gsu_clock_gate``, with the test enable on ``scan_en``. They gate the queue
+entries, the input stage entries, the request ID table entries and other
+wide registers with an enable.
+
+6. Resets
+=========
+
+6.1 Structure
+-------------
+
+Each reset pin passes a two-flop synchronizer (``gsu_reset_sync``) clocked
+by its own domain. The synchronizer flops have no reset, because scan flops
+have none. Every other flop that needs a reset is reset synchronously by the
+synchronizer's output, and data registers are not reset. Every ready output
+is gated by its domain's synchronized reset, and the AXI4-Lite readies also
+by the core's, so no port accepts a transfer while the logic behind it is in
+reset.
+
+What each reset alone does is specified in the interface specification
+(section 1.2, What each reset does). In short, a core reset loses every
+accepted operation that has not completed, restarts the credit counter at
+zero and leaves CTRL as it is, and an AXI4-Lite reset returns CTRL and the
+slave to their reset state while the core keeps running. The captured high
+halves of the event counters are cleared by either reset.
+
+6.2 Minimum length
+------------------
+
+The minimum low time of each reset is four cycles of its own clock, as the
+interface specification gives it (section 1.1, Reset sequence). The
+following table derives it. N is the number of edges of the domain's clock
+at which the pin is sampled low.
+
+================================= ===========================================
+Requirement                       Edges
+================================= ===========================================
+Synchronizer                      2 edges from the pin's first low sample to
+                                  the synchronized reset
+Metastability                     The first low sample may be lost, so 1 edge
+                                  is added
+Pipeline                          1 edge of synchronized reset clears every
+                                  valid bit, counter and state flop, because
+                                  all are reset synchronously and no state
+                                  needs a second edge. SRAM reads in flight
+                                  carry no valid bit of their own.
+The block in reset when the pin   2 + 1 + 1 = 4, so N >= 4
+rises
+Other domain's view of a core     The synchronized core reset lasts N - 1
+reset                             edges of ``clk``. It must span an edge of
+                                  ``clk_axil`` (every second ``clk`` edge),
+                                  where it clears the captured counter
+                                  halves, so N - 1 >= 2. N = 4 meets it.
+Other domain's view of an         The core reads CTRL directly and holds no
+AXI4-Lite reset                   state that must see the reset, so nothing
+                                  is added.
+================================= ===========================================
+
+Both minimums are therefore four cycles: 5 ns for ``rst_n`` and 10 ns for
+``rst_axil_n`` in ``func``, and 40 ns for either in ``shift``. The gating of
+the readies is combinational, so it holds for any length of reset.
+
+6.3 Release
+-----------
+
+The L1 data cache, the scheduler and the reorder buffer share ``rst_n`` with
+the unit. The first edge at which a port accepts a transfer and the first
+counted L1 credit are fixed by the interface specification (sections 1.1,
+Reset sequence, and 1.3, Start of the L1 link after reset). While the core
+domain is in reset, ``l1_req_credit`` and ``l1_rsp_valid`` are ignored and
+the credit counter is held at zero. The two resets may be asserted and
+released in any order.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with the long edges north and south, sized
+for 46% starting utilization of cells and macros together. It is derived in
+the following table from the unit estimates of section 11, and is recomputed
+from the first synthesis.
+
+=================================== =============================== ============
+Item                                Derivation                      Value
+=================================== =============================== ============
+Flops, after scan (estimate)        14,640 x 0.36 um2               5,270 um2
+Other cells (estimate)              36,860 x 0.09 um2               3,317 um2
+Queue SRAMs                         4 x 33.25 x 46.8 um             6,224 um2
+Lane banks                          16 x 6.08 x 16.8 um             1,634 um2
+Core area                           16,446 um2 / 0.46               35,753 um2
+Core outline (estimate)             W x W/2 = 35,753 um2            267.4 x 133.7 um
+Core outline on the site grid       4,952 sites of 0.054 um,        267.4 x 133.9 um
+                                    496 rows of 0.27 um
+=================================== =============================== ============
+
+7.2 Regions
+-----------
+
+The floorplan is sliced by lane. The west half holds lanes 0 to 7 and the
+east half lanes 8 to 15, each with its own pair of queue SRAMs and its own
+pins, so that the wide buses of one half never cross the centre. The regions
+are given in the following table.
+
+====================== ========================================================
+Region                 Contents
+====================== ========================================================
+North band             ``l1_rsp_`` and ``l1_req_`` registers, element and mirror
+                       crossbars, under the ``l1_`` pins
+Upper middle           Lane banks, one in each lane column of about 16.7 um
+Middle                 Address lanes under their banks; line matrix, issue
+                       loop, request ID table and tracker across the centre
+South band, each half  One facing pair of queue SRAMs with a pin channel of
+                       12 to 20 um, the half's input stage bits and ``wb_``
+                       registers
+East edge strip        ``gsu_csr``, ``gsu_counters``, ``rob_`` registers,
+                       clock entry and reset synchronizers
+====================== ========================================================
+
+7.3 Macro placement
+-------------------
+
+The macros are not turned (R90), because their pins lie on M4 along one
+edge and a turned macro would put them on the wrong layer direction. Each
+queue SRAM pair faces its pin channel, the western macro of the pair placed
+MY and the eastern one R0, so both pin edges face the channel. The two pairs
+sit in the south band, one in each half, clear of the centre cut.
+
+Each lane bank is placed R0 or MY in its own lane column, with its pin edge
+facing the column's crossbar output. A bank with a halo of at most 4 um on
+each side needs 14.1 um of the 16.7 um column. Where a column cannot hold
+its bank, the banks are placed in two rows of eight. The macros block M1 to
+M4, so wires across a macro row use M5 and above only.
+
+7.4 Pins
+--------
+
+Ports are grouped by interface, each on one edge, as listed in the following
+table. The pin placer keeps two tracks between pins.
+
+======= =============================================== ====== ====================
+Edge    Ports                                           Pins   Layers
+======= =============================================== ====== ====================
+North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``;    1,145  M5
+        data pins in word order, words 0 to 7 west
+South   ``sch_``, ``wb_``; index, data and writeback    1,655  M5 and M7, above the
+        pins in lane order over their half, control            SRAMs
+        fields near the centre
+East    ``rob_``, ``axil_``, ``scan_``, then ``clk``,   171    M4
+        ``clk_axil``, ``rst_n``, ``rst_axil_n`` at the
+        south end
+West    none                                            0
+======= =============================================== ====== ====================
+
+At two tracks, 1,655 south pins need 159 um on M5 alone, so they are spread
+over the whole south edge on M5 and M7.
+
+7.5 Channel density at the centre cut
+-------------------------------------
+
+The crossbars and the matrix carry wide horizontal buses, while the 512-bit
+buses from the pins run north and south over the short side, where vertical
+tracks are plentiful. Wiring, not cells, therefore sets the outline. The
+first check counts the nets that cross the vertical centre cut, which runs
+between lane columns 7 and 8 and through no macro.
+
+The nets that cross the cut with the lane slicing are counted in the
+following table from the port and bus widths.
+
+=============================================== ====================== ======
+Bus                                             Width                  Nets
+=============================================== ====================== ======
+Element crossbar, words of the far half to      2 x 8 lanes x 32       512
+each lane
+Mirror crossbar, lane data to the far half's    2 x 8 words x 32       512
+words
+Line addresses into the matrix and the issue    16 lanes x 42          672
+sets at the centre
+Compare results of pairs in different halves    8 x 8                  64
+Row mask and word offsets to the request stage  16 + 16 x 4            80
+Word offsets and bank write enables, far half   8 x 4 + 8              40
+Bank write and read addresses, read enable      5 + 5 + 1              11
+Base, scale, lane mask and operation fields     48 + 2 + 16 + 2        68
+Queue SRAM address and enables, far pair        6 + 4                  10
+``l1_`` control pins near the centre            49 + 7                 56
+Completion fields to ``rob_`` and ``wb_`` pins  26 + 25                51
+Event pulses, chicken bits and status           8 + 3 + 2              13
+Scan chains and the clock trunk (estimate)      16 + 10                26
+Total                                                                  2,115
+=============================================== ====================== ======
+
+The tracks that cross the cut are taken from the technology LEF, as given in
+the following table. Only the horizontal layers cross a vertical cut. M2 is
+left to the cells' pins and rails, and M8 and M9 are not used. The kit's
+global routing adjustment takes 25% of every layer, and the M6 straps of the
+power grid (section 8) block about 12 of the 84 tracks in each 5.4 um pitch.
+
+====== ========== ======= =========== ============ =============
+Layer  Direction  Pitch   Tracks in   After the    After the
+                          133.9 um    25% setting  M6 straps
+====== ========== ======= =========== ============ =============
+M4     horizontal 48 nm   2,789       2,092        2,092
+M5     vertical   48 nm   parallel    parallel     parallel
+M6     horizontal 64 nm   2,092       1,569        1,346
+M7     vertical   64 nm   parallel    parallel     parallel
+Total                     4,881       3,661        3,438
+====== ========== ======= =========== ============ =============
+
+The estimated 2,115 nets take 43% of the raw tracks and 62% of the tracks
+left after the adjustment and the straps. The limit for every vertical cut
+is 70% of the tracks left, which leaves a margin of 8 points here. The
+crossbars' 1,024 nets alone need about 57 um of the cut's height at 70%
+(25.7 usable tracks a micron). They therefore cross in the north band and
+the lane bank band together, and the matrix's 736 nets cross in the middle
+band. Local nets of the units that straddle the centre are not in this
+count. Every cut is recounted from the placed design with all its nets and
+the macro blockages, and the crossbar slicing is chosen to lower the worst
+one.
+
+With a window of 8, only 64-bit operations compare lanes in different
+halves. The odd lane of a 64-bit element always shares its even lane's
+line, so if those compares use the even lanes alone, the cross-half share
+falls to 336 addresses and 16 results, and the total to about 1,730 nets
+(estimate).
+
+8. Power
+========
+
+The supply grid is listed in the following table. The block's supply pins
+are its M7 straps, through which the parent grid feeds it from M8. Pins on
+M6 would sit under the block's own M7 signal wiring and could not be reached
+from above.
+
+======= ============ ======================================== =============
+Layer   Direction    Straps                                   Pitch
+======= ============ ======================================== =============
+M1, M2  horizontal   Rails along every row                    0.27 um rows
+M5      vertical     VDD and VSS pair, 0.12 um wide           5.4 um
+M6      horizontal   VDD and VSS pair, 0.288 um wide          5.4 um
+M7      vertical     VDD and VSS pair, 0.384 um wide, pins    10.8 um
+======= ============ ======================================== =============
+
+The macros' M4 supply straps are joined to the M5 straps that cross them.
+Rows keep a halo of 2 um from every macro edge so that the grid does not
+block pin access.
+
+Static IR drop is limited to 3% of the supply on each rail. In a hierarchy
+the drops of the levels add, so the limit is shared. The block takes 2.0%,
+measured from its M7 pins, and leaves 1.0% to the parent grid between the
+chip's supply and those pins. The sign-off IR analysis feeds each net at the
+block's pins on their highest layer, which is the same assumption, and its
+figure is held to 2.0%. The analysis assumes 2 mW for each 64x256 and 0.8 mW
+for each 32x46 (20.8 mW for the twenty macros), because their Liberty power
+is typical only and does not include access power at this rate. These
+figures and every IR figure that rests on them are estimates. The strap
+pitches are the starting point, and are tightened if the first IR analysis
+exceeds the block's share.
+
+9. Timing budgets
+=================
+
+Every port is registered next to its pin. The port budgets count from the
+mean clock arrival at the registers, so the insertion delay, which matches
+the data cache's, drops out. The time left inside the block is the period
+less the budget outside and the setup uncertainty, as derived in the
+following table (all figures in ps).
+
+=============================== ======== ======= ======== ====== =======
+Interface                       Clock    Period  Outside  Unc.   Inside
+=============================== ======== ======= ======== ====== =======
+L1 response and credit in       core     1,250   600      35     615
+Scheduler operands in           core     1,250   500      35     715
+Scheduler ready out (40%)       core     1,250   500      35     715
+L1 request out                  core     1,250   550      35     665
+Writeback out                   core     1,250   625      35     590
+Reorder buffer out              core     1,250   450      35     765
+Scan ports of chains 0 to 15    core     1,250   500      35     715
+(40%)
+AXI4-Lite in and out            axil     2,500   1,000    35     1,465
+Scan ports of chain 16 (40%)    axil     2,500   1,000    35     1,465
+Every port in shift (40%)       both     10,000  4,000    35     5,965
+Paths between the clocks,       both     1,250   0        55     1,195
+nearest edges
+=============================== ======== ======= ======== ====== =======
+
+The clock column names ``core_clk`` and ``axil_clk`` by their first word,
+and Unc. is the setup uncertainty of section 5.2.
+
+Inside the block, 5% on-chip variation applies early and late to cells and
+nets, and 10% to the macros, which have typical views only. Each input is
+driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The
+issue loop, the largest register-to-register path, has the whole period less
+35 ps.
+
+Placed timing at SS, with scan flops, clock gates, variation and uncertainty
+included, must be within 5% of the period (62 ps of negative slack at most)
+before routing starts. At most 25% of the cells are SLVT.
+
+10. Scan
+========
+
+Flops are replaced by scan flops after the floorplan and stitched by
+location after the first global placement. Every chain has one clock: 16
+chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one on
+``axil_clk`` (``scan_in[16]``, ``scan_out[16]``). With about 14,400
+``core_clk`` flops, a core chain holds about 900 flops, and the
+``axil_clk`` chain about 200 (estimates). The two stages of a
+synchronizer are adjacent in their chain, first then second, so no chain
+ends on a first stage and the first stage still feeds only the second.
+
+Clock gates are held open by ``scan_en`` during shift. Every reset is
+synchronous, so shift needs no reset bypass. A scan shift simulation runs
+through every chain. Until the chains are stitched, ``scan_out`` is tied low
+and ``scan_in`` is unread.
+
+11. Size
+========
+
+The comparator window ``WINDOW`` in ``gsu_pkg`` moves the size the most. It
+is planned at 16, and any value from 8 to 16 is allowed once the first
+synthesis gives the area. At 8, a 32-bit operation is compared and issued in
+two passes and a line shared by the halves is requested twice, which lowers
+the line rate for such operations. The top module ``gsu`` has no parameter.
+
+The counts by unit at a window of 16 are given in the following table. All
+of them are estimates from the plan, and the first synthesis adds the
+measured counts beside them.
+
+=============================== ============== ============== ==============
+Unit                            Instances      Flops          Cells
+                                               (estimate)     (estimate)
+=============================== ============== ============== ==============
+``gsu_op_queue``                1              6,300          11,000
+``gsu_addr_lane``               16             800            6,000
+``gsu_line_matrix``             1              240            7,000
+``gsu_issue``                   1              3,000          6,000
+``gsu_request``                 1              700            7,000
+``gsu_response``                1              600            7,000
+``gsu_tracker``                 1              1,800          4,000
+``gsu_writeback``               1              600            1,500
+``gsu_csr``, ``gsu_counters``   1 each         600            2,000
+Total                                          14,640         51,500
+=============================== ============== ============== ==============
+
+The totals in the flop and cell columns include every instance. The locked
+cell limit is twice the estimate, because synthesis settings alone move the
+count by about half.
+
+12. Late changes
+================
+
+Two changes are expected after netlist freeze. Pins, SRAMs, clock tree and
+power grid stay fixed, each change adds fewer than 150 cells and moves at
+most 1% of the placed instances, and new flops join existing clock leaves
+and scan chains. Room for both is kept in the base design, as listed in the
+following table.
+
+====== ====================================== ===================================
+Change Function                               Room kept
+====== ====================================== ===================================
+ECO A  A scatter request is held while fewer  The credit counter's bit 1 (at
+       than two credits remain                least two credits) is a flop output
+                                              next to the issue condition, so
+                                              the change adds gates only
+ECO B  A sticky STATUS bit, set when a        STATUS bit 2 is reserved and reads
+       gather completes with a fault on       zero, the sticky bits are a vector
+       other than its first active element    in ``gsu_counters``, and the new
+                                              flop joins an existing
+                                              ``core_clk`` leaf and scan chain
+====== ====================================== ===================================
+
+Both changes land in the middle and east regions, which at 46% starting
+utilization keep far more free sites than the 14 um2 that 150 cells take.
+
+13. Verification
+================
+
+A reference model of the interface specification comes before the RTL. The
+L1 link (credits, request IDs, faults and same-line order) and the issue
+pipeline are model-checked in Murphi at the smallest size at which requests
+collide, and ``make model`` runs the models outside CI. Each counterexample
+becomes a testbench case.
+
+The self-checking testbench is written from the interface specification by
+an author other than the RTL's. Its runs are selected by the ``test``
+plusarg and are listed in the following table.
+
+=============== ===========================================================
+Run             Covers
+=============== ===========================================================
+test=workload   Sustained gathers and scatters of one to sixteen lines from
+                an idle unit, with a backlog that builds and drains; prints
+                ``FIGURE line_rate_pct`` and ``FIGURE
+                first_request_cycles`` and gives the activity for power
+test=faults     Faulting lines, the first faulting element, and a restart
+                with a younger scatter
+test=elements   Element sizes, masks, empty operations and passes,
+                duplicate addresses, and completions that meet
+test=limits     Full queue, slots, request IDs and credits, and
+                back-pressure on the scheduler link
+test=axil       Registers, counters, the consistent LO and HI pair, and
+                STATUS clear against a new event
+test=resets     Each reset alone and together at its minimum length, in
+                mid-traffic, from a random state, and an access in the first
+                cycle after each reset ends
+=============== ===========================================================
+
+Sign-off runs the testbench on the RTL and on the netlists, with coverage
+and mutants, and checks equivalence, clock-domain crossings, timing in both
+modes at the slow and fast corners, the layout and static IR drop. The
+project's own scripts add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset,
+the clock-tree figures of section 5.3, and the channel density of every cut.
