@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. design_review.rst: review findings on the plan and their cover
+.. ===========================================================================
+
+==================================
+Figurehead-GSU design review
+==================================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below held for the plan, and each is now settled
+in the design specification or the interface specification. Severity is
+serious where the case loses or corrupts an operation, stops the unit, or
+misses a locked target, moderate where it breaks a planned figure or a
+floorplan rule, and minor where it affects only a derivation.
+
+1. Findings
+===========
+
+The findings are listed in the following table.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+DR-1  A core reset with lines and       serious   The L1 shares ``rst_n`` and drops  test=resets
+      credits outstanding lets old                 this unit's requests, the credit
+      credits overfill the counter                 counter restarts at zero, and a
+      and an old response land in a                response to a request ID that is
+      new gather's slot                            not outstanding is dropped
+DR-2  A ready is high at the edge at    serious   Every ready is gated by its        test=resets
+      which its logic enters reset, so             domain's synchronized reset, and
+      an accepted transfer is lost                 the AXI4-Lite readies also by the
+                                                   core's
+DR-3  An operation or a pass with no    serious   The next set is loaded whenever    test=elements
+      active element is never left,                the pending mask left is zero,
+      and the issue loop hangs                     and an empty operation completes
+                                                   without a credit, request ID or
+                                                   slot
+DR-4  A registered ready with a single  serious   The input stage holds two          test=limits
+      input register takes a second                operations, and ``sch_ready``
+      operation when the queue write               follows its occupancy after the
+      loses to a read, and one is lost             cycle's arbitration
+DR-5  Under a backlog, one-line         serious   A queue read wins over a write,    test=workload
+      operations settle at one line                and the bypass is taken whenever
+      every two cycles                             the queue holds no entry
+DR-6  With all queue SRAMs in one half, serious   The floorplan is sliced by lane,   the channel-density check
+      the wide buses across the                    with one SRAM pair and the pins
+      centre reach 81 to 95% of the                of eight lanes in each half
+      routable tracks
+DR-7  Four SRAMs side by side leave     serious   One facing SRAM pair in each       the floorplan check in CI
+      no channel for their pins, and               half with a 12 to 20 um channel,
+      the south edge has no room for               and the south pins on M5 and M7
+      its 1,655 pins                               over the whole edge
+DR-8  Sixteen lane banks turned by 90   moderate  Banks unturned (R0 or MY) with     the floorplan check in CI
+      degrees, or with 10 um halos, do             halos of at most 4 um, or two
+      not fit in a row                             rows of eight
+DR-9  The line-rate figure counts       moderate  The workload keeps credits, IDs    test=workload
+      cycles that ECO A must leave                 and slots from running short,
+      empty, so the ECO revision reads             and the figure counts from the
+      about 50%                                    first to the last request
+DR-10 In shift, a divided AXI4-Lite     moderate  The divider is bypassed in shift,  sign-off sdc check in the
+      clock runs at 20 ns instead of               and the shift constraints divide  shift mode
+      10 ns                                        by 1
+DR-11 The cell limit is twice the       minor     None. The limit is a ceiling, and  the clock-tree check
+      estimate, and the limits hold no             the project's own script checks
+      goal for insertion delay or skew             insertion delay and skew
+DR-12 The cell area quoted for the      minor     The area is taken from the unit    the floorplan check in CI
+      outline does not follow from the             table's totals and recomputed
+      flop and gate counts                         from the first synthesis
+===== ================================= ========= ================================== ==========================
+
+2. Second review
+================
+
+A second review of the plan found the cases in the following table. Each
+held for the plan and is now settled.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+SR-1  A younger scatter writes memory   serious   The scheduler offers a scatter     test=faults
+      before an older gather's fault               only when no older gather is in
+      is known, and the restart reads              flight (interface specification,
+      the new data                                 section 2.2)
+SR-2  Credits granted while the unit    serious   The L1 sends its first credit at   test=resets
+      is still leaving reset are lost              edge 3 at the earliest (interface
+                                                   specification, section 1.3)
+SR-3  An empty operation and a          serious   Both go through the tracker's      test=elements
+      finished slot need the one                   completion arbiter, and the loser
+      completion port in one cycle                 waits
+SR-4  Skew between the ``clk`` and      moderate  The integration notes allow 20 ps  the sign-off timing run
+      ``clk_axil`` pins is unbounded               between the pins, which is added
+      and missing from sign-off                    to the setup and hold uncertainty
+                                                   between the clocks in both
+                                                   directions
+SR-5  A 48-bit counter read as two      moderate  A read of EVENT_n_LO captures      test=axil
+      words is wrong by 2**32 when bit             bits 47 to 32 for EVENT_n_HI
+      31 carries between the reads
+===== ================================= ========= ================================== ==========================
