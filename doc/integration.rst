@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. integration.rst: notes for placing gsu in the core
+.. ===========================================================================
+
+=====================================
+Figurehead-GSU integration notes
+=====================================
+
+The block ``gsu`` is the vector gather/scatter unit of one core, hardened
+flat in ASAP7 with signal routing on M1 to M7. It is a 2:1 rectangle of
+about 268 x 134 um (estimate until the first synthesis), with the long
+edges north and south. Its ports and registers are specified in the
+interface specification, and its structure in the design specification.
+
+1. Clocks
+=========
+
+The block takes two clocks with aligned rising edges, as listed in the
+following table.
+
+============= ============= ========= ========== ===========================
+Pin           Clock         func      shift      Insertion inside the block
+============= ============= ========= ========== ===========================
+``clk``       ``core_clk``  1.25 ns   10 ns      at most 350 ps
+``clk_axil``  ``axil_clk``  2.5 ns    10 ns      at most 420 ps
+============= ============= ========= ========== ===========================
+
+``clk_axil`` is ``clk`` divided by 2 in the core's clock controller, which
+belongs to the core and not to this block. The controller bypasses the
+divider during scan shift, so both pins then carry the same 10 ns clock.
+The skew between the ``clk`` and ``clk_axil`` pins must stay within 20 ps in
+both directions. The block's timing adds these 20 ps to the setup and hold
+uncertainty of every path between the two clocks and assumes no more.
+
+Both clock pins enter at the south end of the east edge, where the core's
+clock spine taps in. The insertion delay of ``core_clk`` matches the data
+cache's, so port budgets hold against the mean clock arrival at the
+registers.
+
+2. Resets
+=========
+
+``rst_n`` resets the core domain and ``rst_axil_n`` the AXI4-Lite domain.
+Both are active low and asynchronous at the pin, and each is synchronized
+inside the block in its own domain. Their minimum low times and the edge at
+which each port first accepts a transfer are given in the interface
+specification (section 1.1, Reset sequence).
+
+The L1 data cache, the scheduler and the reorder buffer share ``rst_n``
+with the block and must release it on the same ``clk`` edge. After the
+release the L1 grants its credits no earlier than edge 3, as the interface
+specification requires (section 1.3, Start of the L1 link after reset),
+because a credit sent earlier may be lost. ``rst_axil_n`` is released with
+the AXI4-Lite master, in any order relative to ``rst_n``.
+
+3. Scheduler ordering rule
+==========================
+
+The block performs a scatter's writes as soon as its lines are sent and
+cannot cancel them. The scheduler must therefore offer a scatter only when
+it can no longer be squashed and no older gather sent to this block is
+still in flight, as given in the interface specification (section 2.2,
+Ordering rule for scatters). The scheduler also keeps the tags of
+operations in flight distinct.
+
+4. Power
+========
+
+The block's supply pins are its top power straps, VDD and VSS on M7, and
+the parent grid feeds them from above. Static IR analysis of the block
+assumes that every M7 strap is fed at its full supply voltage, and assumes
+2 mW for each of the four 64x256 SRAMs and 0.8 mW for each of the sixteen
+32x46 register files.
+
+The static IR limit of 3% per rail covers the drop from the chip's supply to
+every cell, so it is shared between the levels. The block takes 2% from its
+M7 pins to its cells. The parent grid must keep the drop from the chip's
+supply to the block's M7 pins within 1%.
+
+5. Hand-off views
+=================
+
+The Makefile builds the hand-off views from a clean checkout. They are
+listed in the following table.
+
+========== ===================================================================
+View       Contents
+========== ===================================================================
+GDS        Full layout of the routed block, cells and macros merged
+LEF        Abstract with outline, pins on their layers, the M7 supply
+           straps, and obstructions over the block's own wiring
+Liberty    Timing model of the routed block with its parasitics, one file
+           for each corner (SS 0.63 V 100 C and FF)
+Netlist    Final Verilog netlist, with scan chains and without fill
+SPEF       Parasitics extracted from the routed block, one file for each
+           corner
+SDC        Constraints of the ``func`` and ``shift`` modes, with the clocks,
+           port budgets, uncertainties and case analysis
+========== ===================================================================
+
+The SRAMs are the kit's fakeram7_64x256 and fakeregfile_32x46, whose
+Liberty views are typical only and derated by 10%. Every timing figure of
+the views that passes through an SRAM is therefore an estimate.
+
+6. Pins
+=======
+
+Each interface has one prefix and one edge, as listed in the following
+table. Data pins lie in word or lane order, so that the parent can route
+the wide buses straight.
+
+======= ===================================================== ======= ========
+Edge    Ports                                                 Pins    Layers
+======= ===================================================== ======= ========
+North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``, line      1,145   M5
+        data in word order (words 0 to 7 in the west half)
+South   ``sch_``, ``wb_``, index, scatter data and writeback  1,655   M5, M7
+        data in lane order (lanes 0 to 7 in the west half),
+        control fields near the centre
+East    ``rob_``, ``axil_``, ``scan_``, then ``clk``,         171     M4
+        ``clk_axil``, ``rst_n`` and ``rst_axil_n`` at the
+        south end
+West    none                                                  0
+======= ===================================================== ======= ========
+
+The scan ports serve 16 chains on ``core_clk`` and one on ``axil_clk``.
+``scan_en`` must be held at 0 in functional operation.
