@@ -24,7 +24,6 @@ package gsu_pkg;
   localparam int CREDITS     = 16;
   localparam int QUEUE_DEPTH = 64;
   localparam int QUEUE_W     = 6;
-  localparam int RAM_W       = 256;
   localparam int PAIRS       = LANES * (LANES - 1) / 2;
 
   // ==========================================================================
