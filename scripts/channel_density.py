@@ -12,7 +12,7 @@ import numpy
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import lefdef  # noqa: E402
 
-ADJUSTMENT = {"M2": 0.50, "M3": 0.25, "M4": 0.25, "M5": 0.25, "M6": 0.25, "M7": 0.25}
+ADJUSTMENT = {"M2": 1.00, "M3": 0.25, "M4": 0.25, "M5": 0.25, "M6": 0.25, "M7": 0.25}
 LIMIT = 0.70
 
 
@@ -101,7 +101,7 @@ def obstacles(design, lef, layers):
         master = lef.macros.get(component["master"])
         if master is None:
             raise lefdef.ParseError(f"no LEF for {component['master']}")
-        if master["class"] != "BLOCK" or component["origin"] is None:
+        if not master["class"].startswith("BLOCK") or component["origin"] is None:
             continue
         box = design.instance_box(name, lef)
         for layer in lef.blocked_layers(component["master"]) & set(layers):

@@ -200,7 +200,7 @@ class Lef:
                 self.sites[site] = (float(words[1]), float(words[3]))
             elif top == "MACRO":
                 if key == "CLASS":
-                    macro["class"] = words[1]
+                    macro["class"] = " ".join(words[1:])
                 elif key == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
             elif top == "PIN":
