@@ -43,8 +43,9 @@ Event                                    Edge
 Domain logic leaves reset (no metastable  2
 delay in the first synchronizer stage)
 Domain logic leaves reset, worst case     3
-First transfer that a port can accept     3 (the first edge at which the
-                                          port's ready is seen high)
+First transfer that a port can accept     3 at the earliest (the first
+                                          edge at which the port's ready
+                                          is seen high)
 First L1 credit that is counted           3
 ======================================== ===================================
 
@@ -70,6 +71,9 @@ were accepted and not completed are lost and are never reported on ``rob_``
 or ``wb_``. The L1 data cache, the scheduler and the reorder buffer share
 ``rst_n`` with the unit: the L1 drops this unit's queued requests and
 returns nothing for them. The AXI4-Lite registers (CTRL) keep their values.
+Because the AXI4-Lite readies are held low until an edge of ``clk_axil``
+has seen the core domain out of reset, the first AXI4-Lite transfer after
+a core reset is taken at ``clk`` edge 4 or 5.
 While the core domain is in reset, ``sch_ready``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low, and ``l1_req_credit`` and
 ``l1_rsp_valid`` are ignored. A write or read already accepted on AXI4-Lite
@@ -364,9 +368,10 @@ Offset     Name             Access Reset       Description
                                                read of EVENT_n_LO
 ========== ================ ====== =========== ===================================
 
-Byte strobes apply to CTRL and STATUS. The event counters live in the core
-domain and are reset by ``rst_n``; CTRL lives in the AXI4-Lite domain and is
-reset by ``rst_axil_n``.
+Byte strobes apply to CTRL and STATUS; COUNT_CLEAR ignores them. The event
+counters live in the core domain and are reset by ``rst_n``. CTRL lives in
+the AXI4-Lite domain and is reset by ``rst_axil_n``. The captured EVENT_n_HI
+values are cleared by either reset.
 
 A 48-bit count is read as EVENT_n_LO followed by EVENT_n_HI. The pair is
 the value of the counter at one ``clk`` edge between the acceptance of the
@@ -411,8 +416,10 @@ Bit   Name              Access Meaning
 
 The counters are 48 bits wide, count on ``clk``, wrap at 2**48 and are
 listed in the following table. A counter increments by at most one a
-cycle. While ``count_disable`` is set no counter changes. Clearing takes
-precedence over an event in the same cycle.
+cycle. While ``count_disable`` is set no counter changes, and a write to
+COUNT_CLEAR has no effect. Clearing takes precedence over an event in the
+same cycle. A COUNT_CLEAR write acts in both ``clk`` cycles of its
+``clk_axil`` cycle.
 
 ===== ================ =================================================
 n     Name             Event
