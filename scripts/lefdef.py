@@ -27,6 +27,11 @@ class ParseError(Exception):
     pass
 
 
+def plain(name):
+    """DEF name without its escapes, as the database spells it."""
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
 def open_text(path):
     if str(path).endswith(".gz"):
         return gzip.open(path, "rt", errors="replace")
@@ -387,7 +392,7 @@ class Def:
             else:
                 while position < len(words) and words[position] != "+":
                     position += 1
-        self.components[words[1]] = component
+        self.components[plain(words[1])] = component
 
     def _pin(self, words):
         pin = {"net": None, "direction": None, "use": None, "ports": []}
@@ -431,7 +436,7 @@ class Def:
             else:
                 while position < len(words) and words[position] != "+":
                     position += 1
-        self.pins[words[1]] = pin
+        self.pins[plain(words[1])] = pin
 
     def _net(self, words):
         name = words[1]
@@ -439,7 +444,7 @@ class Def:
         position = 2
         while position < len(words) and words[position] == "(":
             end = words.index(")", position)
-            connections.append((words[position + 1], words[position + 2]))
+            connections.append((plain(words[position + 1]), plain(words[position + 2])))
             position = end + 1
         use = "SIGNAL"
         layers = set()
@@ -451,9 +456,9 @@ class Def:
                 if words[position - 1] in ("+", "NEW") or word == "NEW":
                     layers.add(words[position + 1])
             position += 1
-        self.nets[name] = {"connections": connections, "use": use}
+        self.nets[plain(name)] = {"connections": connections, "use": use}
         if layers:
-            self.net_layers[name] = layers
+            self.net_layers[plain(name)] = layers
 
     def _special(self, words):
         name = words[1]

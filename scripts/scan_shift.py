@@ -252,7 +252,7 @@ def main():
            f"+verilator+seed+{arguments.seed}"]
     result = subprocess.run(run, capture_output=True, text=True)
     (work / "run.log").write_text(result.stdout + result.stderr)
-    print(result.stdout.strip())
+    print("\n".join(line for line in result.stdout.splitlines() if not line.startswith("- ")))
     if result.returncode or "scan_shift: PASS" not in result.stdout:
         if "scan_shift: FAIL" not in result.stdout:
             print("scan_shift: FAIL, the simulation ended early")

@@ -1,0 +1,145 @@
+# ============================================================================
+# checks.mk: the project's own checks
+# ============================================================================
+# Included by the top Makefile, or run alone from the repository root as
+# make -f scripts/checks.mk checks
+
+CHECKS_HOME := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(CHECKS_HOME)/../tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR      ?= build/checks
+CHECK_RESULTS   ?= build/flow/results/asap7/gsu/base
+CHECK_PLACED    ?= $(CHECK_RESULTS)/3_3_place_gp.def
+CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_FINAL_V   ?= $(CHECK_RESULTS)/6_final.v
+CHECK_CHAINS    ?= build/flow/scan/chains.txt
+CHECK_CONFIG    ?= flow/config.mk
+CHECK_SDC       ?= flow/constraints/gsu_func.sdc
+CHECK_RTL       ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                   $(sort $(wildcard model/sram/*.sv))
+CHECK_PYTHON    ?= python3
+CHECK_OPENROAD  ?= openroad -threads 4 -no_init -no_splash -exit
+
+# ASAP7 has one RC set, so one SPEF serves every corner.
+CHECK_SPEF_slow    ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SPEF_typical ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SPEF_fast    ?= $(CHECK_RESULTS)/6_final.spef
+
+CHECK_KIT    := $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS := fakeram7_64x256 fakeregfile_32x46
+CHECK_LEFS   := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lef/$(macro).lef)
+CHECK_LEF_ARGS := $(addprefix --lef ,$(CHECK_LEFS))
+
+# Liberty of one corner: SS, TT or FF
+check_libs = $(foreach vt,LVT RVT SLVT,\
+               $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+               $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+             $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib)
+CHECK_CORNERS := slow:SS typical:TT fast:FF
+
+# Every check writes its log, and its status is the script's own.
+check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
+
+.PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases
+
+checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+channel_density:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CHECK_PLACED) \
+	    $(CHECK_LEF_ARGS) --report $(CHECKS_DIR)/channel_density.rpt,channel_density)
+
+floorplan_check:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
+	    $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
+	    --flow-home $(FLOW_HOME),floorplan_check)
+
+clock_tree:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for entry in $(CHECK_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    case $$corner in \
+	        slow) libs="$(call check_libs,SS)"; spef=$(CHECK_SPEF_slow) ;; \
+	        typical) libs="$(call check_libs,TT)"; spef=$(CHECK_SPEF_typical) ;; \
+	        fast) libs="$(call check_libs,FF)"; spef=$(CHECK_SPEF_fast) ;; \
+	    esac; \
+	    CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CHECK_FINAL_DEF) CLOCK_LEFS="$(CHECK_LEFS)" \
+	    CLOCK_LIBS="$$libs" CLOCK_SPEF=$$spef CLOCK_SDC=$(CHECK_SDC) \
+	    $(CHECK_OPENROAD) $(CHECKS_HOME)/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 \
+	        || status=1; \
+	    sed -n '/^corner/,$$p;/cannot run/p' $(CHECKS_DIR)/clock_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+slvt_share:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/slvt_share.py $(CHECK_FINAL_V),slvt_share)
+
+scan_shift:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py --netlist $(CHECK_FINAL_V) --top gsu \
+	    --chains $(CHECK_CHAINS) $(CHECK_LEF_ARGS) --work $(CHECKS_DIR)/scan_shift,scan_shift)
+
+# Absolute paths, because the simulator reads the list from its own folder.
+x_check:
+	@mkdir -p $(CHECKS_DIR)/x_check
+	printf '%s\n' $(abspath $(CHECK_RTL) $(CHECKS_HOME)/cell_models.v $(CHECKS_HOME)/x_check_tb.sv) \
+	    > $(CHECKS_DIR)/x_check/files.f
+	$(call check_run,cd $(CHECKS_DIR)/x_check && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) x_check_tb,x_check)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each check must fail (exit 1, not 2) on its bad input and pass on its good
+# one. check_cases stops at the first check that does not.
+
+CASES     := tests/cases
+CASES_DIR := $(CHECKS_DIR)/cases
+
+expect_fail = echo "== $(2): must fail"; ( $(1) ) > $(CASES_DIR)/$(2).log 2>&1; status=$$?; tail -n 3 $(CASES_DIR)/$(2).log; \
+              if [ $$status -ne 1 ]; then echo "$(2): exit $$status, not the failure expected"; exit 1; fi
+expect_pass = echo "== $(2): must pass"; ( $(1) ) > $(CASES_DIR)/$(2).log 2>&1 || { tail -n 20 $(CASES_DIR)/$(2).log; \
+              echo "$(2): failed on a good input"; exit 1; }
+
+check_cases:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_sparse.def \
+	    $(CHECK_LEF_ARGS),channel_sparse)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_crowded.def \
+	    $(CHECK_LEF_ARGS),channel_crowded)
+	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py $(CASES_DIR)/floorplan_planned
+	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py --faulty $(CASES_DIR)/floorplan_faulty
+	@$(foreach case,planned faulty,\
+	    $(call expect_$(if $(filter planned,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py \
+	        --def $(CASES_DIR)/floorplan_$(case)/gsu.def $(CHECK_LEF_ARGS) \
+	        --config $(CASES_DIR)/floorplan_$(case)/config.mk --chains $(CASES_DIR)/floorplan_$(case)/gsu.chains \
+	        --flow-home $(FLOW_HOME),floorplan_$(case));)
+	@$(call expect_fail,CLOCK_DESIGN=$(CASES)/clock_chain.v CLOCK_TOP=clock_chain CLOCK_LEFS="$(CHECK_LEFS)" \
+	    CLOCK_LIBS="$(call check_libs,SS)" CLOCK_SDC=$(CASES)/clock_chain.sdc CLOCK_LIMITS_PS="core_clk 350" \
+	    $(CHECK_OPENROAD) $(CHECKS_HOME)/clock_tree.tcl,clock_chain)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/slvt_share.py $(CASES)/slvt_heavy.v,slvt_heavy)
+	@$(foreach case,small skip,\
+	    $(call expect_$(if $(filter small,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py \
+	        --netlist $(CASES)/scan_$(case).v --top scan_$(case) --chains $(CASES)/scan_small.chains \
+	        $(CHECK_LEF_ARGS) --work $(CASES_DIR)/scan_$(case),scan_$(case));)
+	@mkdir -p $(CASES_DIR)/x_unreset
+	@printf '%s\n' $(abspath $(CASES)/x_unreset_gsu.sv $(CHECKS_HOME)/x_check_tb.sv) > $(CASES_DIR)/x_unreset/files.f
+	@$(call expect_fail,cd $(CASES_DIR)/x_unreset && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) x_check_tb,x_unreset)
+	@echo "check_cases: every check failed on its bad input and passed on its good one"
