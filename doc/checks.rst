@@ -1,0 +1,268 @@
+.. ===========================================================================
+.. checks.rst: the project's own checks of gsu
+.. ===========================================================================
+
+=====================================
+Figurehead-GSU own checks
+=====================================
+
+The sign-off command judges the function, logic, timing and layout of
+``gsu``. A few targets of the design specification are outside what it
+measures, and short scripts in ``scripts/`` cover them. Each script reads
+the flow's outputs under ``build/flow``, prints its figures and a last line
+``NAME: PASS`` or ``NAME: FAIL``, and exits 0 on a pass, 1 on a miss and 2
+when it cannot run (a missing file, a line that it cannot read, a crash).
+A check that cannot run is a failure, never a pass. Logs and reports go to
+``build/checks``.
+
+1. Checks
+=========
+
+The checks, their limits and the source of each limit are listed in the
+following table. Sections refer to the Figurehead-GSU design specification
+unless the interface specification is named.
+
+===================== ===================================== ======================= ===============
+Check                 Measures                              Limit                   Source
+===================== ===================================== ======================= ===============
+``channel_density``   Nets crossing every cut of the        70% of the usable       7.5
+                      placed design against the tracks      tracks at every cut
+                      left there
+``floorplan_check``   Outline, utilization, macros, bank    See section 3           1.2, 7, 10
+                      keep-outs, pin edges, routing layers
+                      and scan chains
+``clock_tree``        Insertion delay and skew at the       350 ps ``core_clk``,    5.3
+                      register and macro clock pins, at     420 ps ``axil_clk``,
+                      the slow, typical and fast corners    skew 80 ps
+``slvt_share``        SLVT cells among the logic cells of   25%                     9
+                      the final netlist
+``scan_shift``        A pattern shifted through every       No mismatch             10
+                      chain of the final netlist
+``x_check``           Control outputs in a four-state       No unknown value        13; interface
+                      simulation after both resets                                  specification
+                                                                                    1.1
+===================== ===================================== ======================= ===============
+
+2. Channel density
+==================
+
+A net crosses a vertical cut when its pins lie on both sides of it, so each
+such net needs at least one horizontal track there. The script reads the
+placed or routed DEF with the technology, cell and macro LEFs, finds every
+signal net's pin positions and counts the nets across a vertical cut every
+2 um of the core, plus the centre cut. Horizontal cuts are counted the same
+way against the vertical tracks.
+
+The tracks at a cut come from the DEF's track grid on M2 to M7, in the
+layer's preferred direction. A track is lost where a macro that blocks its
+layer spans the cut (the memories block M1 to M4), and where a power strap,
+rail or routing blockage on its layer spans the cut, with the layer's
+spacing on each side. The router's layer adjustment is then taken from
+what is left, as given in the following table.
+
+====== ============ ============================================
+Layer  Adjustment   Reason
+====== ============ ============================================
+M2     100%         Left to the cells' pins and rails
+M3     25%          The kit's global routing setting
+M4     25%          The kit's global routing setting
+M5     25%          The kit's global routing setting
+M6     25%          The kit's global routing setting
+M7     25%          The kit's global routing setting
+====== ============ ============================================
+
+The limit is 70% of the usable tracks at every cut. The count is a lower
+bound on the tracks that a cut needs, because a Steiner tree can cross a
+cut more than once and routes detour around crowded g-cells. The design
+review's failing floorplan reached 81 to 95% at the centre, and the plan's
+count is 62% there. The full table of cuts is written to
+``build/checks/channel_density.rpt``.
+
+3. Floorplan and scan
+=====================
+
+The floorplan check holds the DEF after global placement, the flow's
+``flow/config.mk`` (read through make, with the floorplan script's
+``outline.mk``) and the chain list to the plan. Its items are listed in the
+following table.
+
+================ ===================================================== ===========
+Item             Rule                                                  Source
+================ ===================================================== ===========
+outline          Core width over height 2.0 within 2%, long edges      7.1
+                 north and south
+utilization      Cells and macros over the core area 46% within 3      7.1
+                 points; taps, fill and decap left out
+macro count      4 ``fakeram7_64x256`` and 16 ``fakeregfile_32x46``    5
+orientation      Every macro R0 or MY, none turned                     7.3
+queue pairs      ``u_queue_ram_0`` and 1 in the west half,             7.2, 7.3
+                 ``u_queue_ram_2`` and 3 in the east, each pair side
+                 by side, west MY and east R0, channel 12 to 20 um
+bank order       ``u_bank_0`` to 7 in the west half and 8 to 15 in the 7.2
+                 east, in lane order from west to east in each row
+bank halos       Row-free band beside each bank edge at most 4 um,     7.3
+                 plus one site (0.054 um) or row (0.27 um) for the
+                 grid; the flow's halo settings at most 4 um
+pin sides        ``l1_`` north; ``sch_``, ``wb_`` south; ``rob_``,      7.4
+                 ``axil_``, ``scan_`` east; no other port
+clock pins       ``clk``, ``clk_axil``, ``rst_n``, ``rst_axil_n`` on   7.4
+                 the east edge, south of every other east pin and in
+                 its southern quarter
+layers           ``MAX_ROUTING_LAYER`` at most M7, pins and signal     1.2
+                 wires on M7 or below
+chain count      16 chains on ``core_clk`` and one on ``axil_clk``     10
+chains           Chain N on ``scan_in[N]`` and ``scan_out[N]``; every  10
+                 flop on its chain's clock, traced back to the port
+                 through buffers and clock gates; a synchronizer's
+                 first stage followed by its second and never last;
+                 every scan flop in exactly one chain
+================ ===================================================== ===========
+
+A keep-out is measured by walking out from each bank edge at 1 um intervals
+until a legal site is met (a row, outside every macro and hard placement
+blockage). A band that ends at another macro counts half to each, and one
+that ends at the core edge counts zero.
+
+A first stage is a flop whose name holds ``first_stage`` (the register of
+``gsu_reset_sync``), or whose D input is driven by ``rst_n`` or
+``rst_axil_n`` through buffers only.
+
+The chain list is the flow's ``build/flow/scan/chains.txt``. Each chain
+starts with a header line, followed by its flops from scan input to scan
+output, one instance name a line::
+
+    chain 0 core_clk scan_in[0] scan_out[0] inverted 1
+    u_issue/pending_reg[3]
+    ...
+
+``inverted`` is 1 when ``scan_out`` carries the complement of the bit
+shifted in, which is the case for a chain of odd length because SDFH has
+only QN.
+
+4. Clock tree
+=============
+
+The OpenROAD script reads the routed DEF, the corner's Liberty, the SPEF
+and the functional SDC, propagates the clocks and takes the late rise
+arrival at every register and macro clock pin, less the clock's first edge.
+The insertion delay of a clock is the latest arrival among its pins, and its
+skew is the latest less the earliest, both from one analysis, so that the
+derates do not count as skew. It runs once for each corner (SS, TT and FF),
+each in a session of its own, because a generated clock's latency mixes
+corners when several are loaded. ASAP7 has one RC set, so the flow's
+``6_final.spef`` serves every corner.
+
+5. SLVT share
+=============
+
+The script counts the instances of the final netlist (or DEF) by the
+flavor suffix of their cell names (``_R``, ``_L``, ``_SL``, ``_SRAM``).
+Tap, fill and decap cells and the macros are left out. The share of SLVT
+among the rest must be at most 25%.
+
+6. Scan shift
+=============
+
+The simulation runs the final netlist in Verilator with every cell flavor
+mapped to the kit's RVT models. The kit's sequential models rest on UDP
+tables, which Verilator cannot read, so the flops, latches and clock gates
+are modelled in ``scripts/cell_models.v``. Macros and physical cells get
+empty models from their LEF, with outputs at zero. Flops start at random
+values.
+
+With ``scan_en`` high, both clocks at 10 ns and the resets inactive, each
+chain is fed a random pattern 32 bits longer than the chain. After the
+chain's length in cycles, every bit of the pattern must appear at
+``scan_out``, complemented where the chain list says ``inverted 1``. A
+broken link, a missing or extra flop or a wrong inversion gives mismatches.
+Every flop listed must exist in the netlist.
+
+7. Unknown values after reset
+=============================
+
+The testbench ``scripts/x_check_tb.sv`` runs the RTL, with the project's
+memory models and the clock gate's model, in the four-state simulator
+(command line in ``tools/``). Both resets are held for their minimum length
+(interface specification, section 1.1): four ``clk`` cycles and four
+``clk_axil`` cycles. Valid inputs are low, ready inputs high and every data
+input unknown. From the third ``clk`` edge after the later release, for 64
+cycles, none of ``sch_ready``, ``l1_req_valid``, ``wb_valid``,
+``rob_valid``, ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` may be unknown.
+
+8. Running the checks
+=====================
+
+The make targets are listed in the following table. They read the flow's
+outputs and build nothing.
+
+=================== ==========================================================
+Target              Runs
+=================== ==========================================================
+``checks``          Every check below
+``channel_density`` On ``CHECK_PLACED`` (``3_3_place_gp.def``)
+``floorplan_check`` On ``CHECK_PLACED``, ``CHECK_CONFIG`` and ``CHECK_CHAINS``
+``clock_tree``      On ``CHECK_FINAL_DEF`` with ``CHECK_SPEF_slow``,
+                    ``_typical`` and ``_fast`` and ``CHECK_SDC``
+``slvt_share``      On ``CHECK_FINAL_V`` (``6_final.v``)
+``scan_shift``      On ``CHECK_FINAL_V`` and ``CHECK_CHAINS``
+``x_check``         On the RTL (``CHECK_RTL``)
+``check_cases``     Every check on its bad input, which must fail, and on a
+                    good one where there is one, which must pass
+=================== ==========================================================
+
+The fragment is included by the top Makefile, or runs alone as
+``make -f scripts/checks.mk checks``. Every input is a variable that can be
+set on the command line, for example ``CHECK_PLACED=build/flow/results/asap7/gsu/base/3_place.def``.
+
+9. Seen to fail
+===============
+
+Each check was run on a bad input, kept in ``tests/cases``, and failed on
+it, as listed in the following table. ``make check_cases`` repeats these
+runs and requires exit 1 from each.
+
+==================== ================================ =========================================
+Check                Bad input                        Result
+==================== ================================ =========================================
+``channel_density``  ``channel_crowded.def``: 520     ratio 2.512 at the bank cut, 1.106 away
+                     nets across a 17 um core with    from it (FAIL); ``channel_sparse.def``
+                     one bank                         with 120 nets passes
+``floorplan_check``  ``floorplan_case.py --faulty``:  FAIL on utilization 29.2%, a turned
+                     a turned queue SRAM, banks 3     SRAM, the east pair, bank order, halos of
+                     and 4 swapped, a 10 um halo,     9.99 um, pin sides, clock pins, layers,
+                     misplaced pins, M8, 15 core      chain count and chain 16's end; the
+                     chains, a first stage last       planned floorplan passes
+``clock_tree``       ``clock_chain.v``: one flop      364.3 ps insertion and skew at SS (FAIL)
+                     behind 16 buffers
+``slvt_share``       ``slvt_heavy.v``: one SLVT cell  33.33% SLVT (FAIL)
+                     in three
+``scan_shift``       ``scan_skip.v``: chain 0 skips   15 mismatches on chain 0 (FAIL);
+                     one flop                         ``scan_small.v`` passes
+``x_check``          ``x_unreset_gsu.sv``: a request  ``l1_req_valid`` unknown in 64 of 64
+                     valid that is never reset        cycles (FAIL)
+==================== ================================ =========================================
+
+10. Status
+==========
+
+The results on the design so far are listed in the following table.
+
+=================== ============================================== ==========
+Check               Input                                          Result
+=================== ============================================== ==========
+``x_check``         RTL                                            PASS, no
+                                                                   unknown in
+                                                                   64 cycles
+``slvt_share``      Synthesized netlist (not the final one):        4.13%
+                    63,523 logic cells, 2,625 SLVT
+``channel_density`` Not run: no placed design yet
+``floorplan_check`` Not run: no placed design or chain list yet
+``clock_tree``      Not run: no routed design yet
+``scan_shift``      Not run: no stitched netlist yet
+=================== ============================================== ==========
+
+Before the design existed, the clock-tree script, the channel-density
+script and the SLVT count were also tried on the stock flow's small example
+design routed by the stock flow, where they read its DEF, SPEF and
+netlist without error.
