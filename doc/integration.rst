@@ -7,9 +7,9 @@ Figurehead-GSU integration notes
 =====================================
 
 The block ``gsu`` is the vector gather/scatter unit of one core, hardened
-flat in ASAP7 with signal routing on M1 to M7. It is a 2:1 rectangle of
-about 268 x 134 um (estimate until the first synthesis), with the long
-edges north and south. Its ports and registers are specified in the
+flat in ASAP7 with signal routing on M1 to M7. Its core is a 2:1 rectangle
+of about 268 x 134 um (estimate until the first synthesis), with the long
+edges north and south, and the die adds 2.16 um on every side. Its ports and registers are specified in the
 interface specification, and its structure in the design specification.
 
 1. Clocks
@@ -66,16 +66,16 @@ operations in flight distinct.
 4. Power
 ========
 
-The block's supply pins are its top power straps, VDD and VSS on M7, and
-the parent grid feeds them from above. Static IR analysis of the block
-assumes that every M7 strap is fed at its full supply voltage, and assumes
-2 mW for each of the four 64x256 SRAMs and 0.8 mW for each of the sixteen
-32x46 register files.
+The block's supply pins are its top power straps, VDD and VSS on M9, and
+the parent grid feeds them from above. Signals in the block stop at M7. The
+static IR analysis of the block assumes that every M9 strap is held at the
+full supply, and adds 2 mW for each of the four 64x256 SRAMs and 0.8 mW for
+each of the sixteen 32x46 register files.
 
 The static IR limit of 3% per rail covers the drop from the chip's supply to
 every cell, so it is shared between the levels. The block takes 2% from its
-M7 pins to its cells. The parent grid must keep the drop from the chip's
-supply to the block's M7 pins within 1%.
+M9 pins to its cells. The parent grid must keep the drop from the chip's
+supply to the block's M9 pins within 1%.
 
 5. Hand-off views
 =================
@@ -87,7 +87,7 @@ listed in the following table.
 View       Contents
 ========== ===================================================================
 GDS        Full layout of the routed block, cells and macros merged
-LEF        Abstract with outline, pins on their layers, the M7 supply
+LEF        Abstract with outline, pins on their layers, the M9 supply
            straps, and obstructions over the block's own wiring
 Liberty    Timing model of the routed block with its parasitics, one file
            for each corner (SS 0.63 V 100 C and FF)
@@ -112,14 +112,14 @@ the wide buses straight.
 ======= ===================================================== ======= ========
 Edge    Ports                                                 Pins    Layers
 ======= ===================================================== ======= ========
-North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``, line      1,145   M5
+North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``, line      1,145   M5, M7
         data in word order (words 0 to 7 in the west half)
 South   ``sch_``, ``wb_``, index, scatter data and writeback  1,655   M5, M7
         data in lane order (lanes 0 to 7 in the west half),
         control fields near the centre
-East    ``rob_``, ``axil_``, ``scan_``, then ``clk``,         171     M4
-        ``clk_axil``, ``rst_n`` and ``rst_axil_n`` at the
-        south end
+East    ``clk``, ``clk_axil``, ``rst_n`` and ``rst_axil_n``   171     M4, M6
+        at the south end, then ``rob_``, ``axil_`` and
+        ``scan_``
 West    none                                                  0
 ======= ===================================================== ======= ========
 

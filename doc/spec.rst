@@ -16,12 +16,11 @@ to the reorder buffer. The top module ``gsu`` is hardened as one flat block
 in ASAP7 and closes at 800 MHz at SS (0.63 V, 100 C), with hold also met at
 FF.
 
-Everything seen at the ports and registers is specified in the interface
-specification (Figurehead-GSU interface specification). This document gives
-the structure behind it, the floorplan, the clocks, the power grid and the
-budgets from which the layout is built. Figures marked as estimates rest on
-the plan's cell counts or on the typical-only SRAM models, and are replaced
-by measured figures as the runs give them.
+Everything seen at the ports and registers is specified in the
+Figurehead-GSU interface specification, which is cited below by section.
+Figures marked as estimates rest on the plan's cell counts or on the
+typical-only SRAM models, and are replaced by measured figures as the runs
+give them.
 
 1. Function
 ===========
@@ -32,18 +31,18 @@ by measured figures as the runs give them.
 An operation is accepted on the scheduler link into a two-entry input stage.
 From there it either bypasses the operation queue, when the queue is empty,
 or is written into it. The sixteen address lanes add each sign-extended,
-scaled index to the base and register a 48-bit element address. A 64-bit
-operation is expanded at the input onto the same sixteen 32-bit lanes, with
-element *j* on lanes 2\ *j* and 2\ *j*\ +1, so every unit behind the input
-stage works on lanes only. Outputs are converted back to element numbering
+scaled index to the base and register the line address and word offset of
+each element. A 64-bit operation is spread over the same sixteen 32-bit
+lanes, with element *j* on lanes 2\ *j* and 2\ *j*\ +1, so every unit behind
+the queue works on lanes only. Outputs are converted back to element numbering
 at the completion ports.
 
 The line matrix compares the line address (bits 47 to 6) of every pair of
-active lanes inside the comparator window and registers, for each lane, the
-row of lanes that share its line. The issue loop then takes the lowest
-pending lane as the leader, sends the leader's line with the leader's row as
-the lanes that the request serves, and clears that row from the pending
-mask. An operation of N distinct lines is thus sent in N consecutive cycles.
+active lanes inside the comparator window. It marks each pair that shares a
+line, and marks as a leader each active lane that is the lowest of its line.
+The issue loop then takes the lowest remaining leader, sends the leader's
+line with every active lane that shares it, and clears the leader. An
+operation of N distinct lines is thus sent in N consecutive cycles.
 A fault can only be known when the line returns, so the issue loop does not
 stop on one. The tracker works out the first faulting element when the
 operation's last line has returned.
@@ -71,12 +70,12 @@ AXI4-Lite clock           ``axil_clk``, 2.5 ns, ``core_clk`` divided by 2
                           outside the block
 Scan shift                10 ns on both clocks
 Line rate                 one request and one returned line a cycle
-First request             4 or 5 cycles after an idle unit accepts (limit 6)
+First request             5 cycles after an idle unit accepts (limit 6)
 Operations held           2 in the input stage, 64 queued, 32 in flight
 Lines in flight           32 request IDs, 16 L1 credits
 Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
 Size                      about 50,000 placed cells, 14,600 flops (estimate)
-Core outline              about 267.4 x 133.9 um at 46% utilization
+Core outline              about 267.8 x 133.9 um at 46% utilization
                           (estimate, section 7.1)
 Routing                   signals on M1 to M7
 Static IR drop            3% per rail in total, 2% of it inside the block
@@ -90,23 +89,23 @@ Static IR drop            3% per rail in total, 2% of it inside the block
 
 The stages that an operation passes when it reaches an idle unit are given
 in the following table. Edge 0 is the edge at which the scheduler link
-transfers the operation. The first request is presented after edge 4, or
-after edge 5 when the issue loop's current set must first be loaded from the
-next set, against the limit of 6 in the interface specification (section 5,
-Limits and back-pressure).
+transfers the operation. The first request is presented after edge 5,
+against the limit of 6 in the interface specification (section 5, Limits
+and back-pressure).
 
 ====== ==================== ==============================================
 Edge   Unit                 Registered at this edge
 ====== ==================== ==============================================
 0      ``gsu_op_queue``     Operation into the input stage (the ``sch_``
                             pin registers), with the chicken bits
-1      ``gsu_addr_lane``    Sixteen 48-bit lane addresses
-2      ``gsu_line_matrix``  Row matrix, line addresses, word offsets,
-                            lane data and operation fields
-3      ``gsu_issue``        Leader, row, line address, request ID, slot
-                            and direction of the first request, and the
-                            pending mask cleared by the row
-4      ``gsu_request``      Byte enables and mirrored data, in the
+1      ``gsu_addr_lane``    Sixteen line addresses, word offsets and data
+                            words, with the lane mask and the operation
+                            fields beside them
+2      ``gsu_line_matrix``, Leaders and same-line pairs, and the issue
+       ``gsu_issue``        loop's next set
+3      ``gsu_issue``        Current set
+4      ``gsu_issue``        Request register with the first line
+5      ``gsu_request``      Byte enables and mirrored data, in the
                             ``l1_req_`` output flops at the north edge
 ====== ==================== ==============================================
 
@@ -127,7 +126,8 @@ The issue loop holds a current set and a next set of operation state. The
 next set moves into the current set in any cycle in which the current set is
 empty, issues its last line, or has its empty operation granted, so
 back-to-back operations leave no bubble. An empty operation holds the
-current set for the one cycle in which its completion is granted. A backlog
+current set until its completion is granted, which takes one cycle unless
+other completions are due. A backlog
 of one-line operations drains at one operation a cycle, with the scheduler
 held off while the queue empties, so the line rate stays at one a cycle.
 
@@ -139,20 +139,38 @@ free request ID and the next free slot are computed a cycle ahead.
 2.3 Returned lines and completion
 ---------------------------------
 
-A returned line is registered at the north edge. In the next cycle the
-request ID table gives the slot, the row of lanes that the request served
-and the leader, and the tracker gives the lanes' word offsets. The element
-crossbar output is registered next to the banks, and the bank write follows
-at the next edge. A response whose request ID is not outstanding is dropped
-at the lookup.
+A returned line is registered at the north edge. At the next edge the
+request ID table's entry (slot, direction, row and leader) is registered
+beside it, and a response whose request ID is not outstanding is dropped
+there. At the edge after that, the element crossbar output is registered
+next to the banks, with the tracker's word offsets for the slot as its
+selects. The banks are written, and the tracker clears the row from the
+slot's waiting lanes, at the following edge.
 
-The tracker completes an operation when all its lines have been sent and
-answered and its last bank write has landed. Done slots and the issue loop's
-empty operations share one completion arbiter, which grants one completion a
-cycle. The grant starts the bank read of the slot. The read data is
-registered in the ``wb_`` output flops next to the south pins, in the same
-cycle as the ``rob_`` output flops. Lanes that are not written back are
-zeroed before that register.
+A slot is done when none of its active lanes waits for a line. Done slots
+and the issue loop's empty operations share one completion arbiter, which
+grants one completion a cycle into the completion register. In the next
+cycle the banks are read at the granted slot, and the completion fields are
+split at the first faulting lane. The read data, with every lane that is not
+written back set to zero, is then registered in the ``wb_`` output flops in
+the same cycle as the ``rob_`` output flops.
+
+The edges of a one-line gather on an idle unit, with an L1 that answers in
+the first cycle allowed, are given in the following table.
+
+====== ==========================================================
+Edge   Event
+====== ==========================================================
+0      Operation accepted
+5      Request presented on ``l1_req_``
+7      Response registered at the north edge
+8      Request ID table entry registered
+9      Crossbar output registered next to the banks
+10     Bank write and tracker update
+11     Completion register
+12     Bank read
+13     ``wb_`` and ``rob_`` presented
+====== ==========================================================
 
 3. Units
 ========
@@ -165,33 +183,48 @@ wrappers.
 --------------------------------------
 
 The operation queue holds the two-entry input stage, which forms the pin
-registers of the ``sch_`` inputs, and a 64-entry queue. Queue metadata (base
-bits 47 to 0, lane mask, scale, tag, direction, element size and the captured
-chicken bits) is kept in flops, one clock gate for each entry. The index
-vectors and scatter data are kept in the four queue SRAMs, split by lane
-half as shown in section 4. Gather data is never stored. The unit also
-arbitrates the single SRAM port between the read and the write, computes
-``sch_ready`` and selects between the bypass and the queue read.
+registers of the ``sch_`` inputs, and a 64-entry queue. An input entry is
+loaded whenever it is the write entry and ``sch_ready`` is high, so the wide
+fields see no logic from the pins and ``sch_valid`` sets only the valid bit.
+Queue metadata (base bits 47 to 0, element mask, scale, tag, direction,
+element size and the captured ``merge_disable``) is kept in flops, with one
+clock gate for each entry. The index vectors and scatter data are kept in the
+four queue SRAMs, split by lane half as shown in section 4.
+
+Operations reach the address lanes oldest first, from the skid register,
+then the SRAM read in flight, then the queue, then the input stage. A read
+is issued only when the skid register can take its data a cycle later, and
+a read wins over a write. The SRAM read data lasts one cycle and goes
+straight to the address lanes, or into the skid register while the lanes
+are held. With the queue empty and the lanes moving, the oldest input entry
+waits a cycle to bypass rather than take a write and a later read.
 
 3.2 Address lanes (``gsu_addr_lane``)
 -------------------------------------
 
-Sixteen identical lanes each sign-extend their 32-bit index, or their half of
-a 64-bit index, shift it by the scale and add it to the base modulo 2**48.
-Bits 1 to 0 are cleared for a 32-bit element and bits 2 to 0 for a 64-bit
-element, with bit 2 set on the odd lane of a pair. Each lane registers its
-address and passes its scatter data word along.
+Sixteen identical lanes each sign-extend their 32-bit index, or take bits 47
+to 0 of their element's 64-bit index, shift it by the scale and add it to
+the base modulo 2**48. Each lane registers its line address (bits 47 to 6),
+its word offset in the line (bits 5 to 2) and its scatter data word. For a
+64-bit element the lowest offset bit is the lane's parity, so the two lanes
+of an element take the two words of the element. The lane mask is expanded
+from the element mask as the operation leaves the queue.
 
 3.3 Line matrix (``gsu_line_matrix``)
 -------------------------------------
 
-The matrix compares the 42-bit line addresses of every pair of lanes inside
-the comparator window and registers a 16 x 16 row matrix, in which row *i*
-marks the active lanes that share lane *i*'s line. With a window of 16 there
-are 120 pair comparators. With a window of 8, a 32-bit operation is compared
-in two halves (lanes 0 to 7 and 8 to 15), and only pairs inside one half are
-marked. A 64-bit operation is always one pass with every lane pair compared.
-With ``merge_disable`` set, each row holds its own lane alone.
+The matrix compares the 42-bit line addresses of the lane pairs inside the
+comparator window and registers two results for the issue loop: a vector of
+120 bits, one for each lane pair, set when both lanes are active and share a
+line, and the leader mask, which holds each active lane that no lower active
+lane shares a line with. With ``merge_disable`` set only the two lanes of a
+64-bit element are paired, so every element leads a line of its own.
+
+With a window of 16 there are 120 comparators. With a window of 8 there are
+56, in one block for each half, and pairs across the halves of a 32-bit
+operation are never marked. The eight element addresses of a 64-bit
+operation are then moved into the first block, so that every element pair
+is still compared and a 64-bit operation always issues in one pass.
 
 3.4 Issue loop (``gsu_issue``)
 ------------------------------
@@ -244,33 +277,45 @@ the row uses, and data is zero for a gather. The result is registered in the
 3.6 Response path (``gsu_response``)
 ------------------------------------
 
-The response path registers ``l1_rsp_`` at the north edge, looks up the
-request ID table, and passes gather lines through the element crossbar, in
-which each lane takes the 32-bit word at its own offset. The crossbar output
+The response path registers ``l1_rsp_`` at the north edge and holds the
+request ID table, whose 32 entries each keep the slot, direction, row and
+leader of a request. An entry is written when the issue loop's request
+register loads, in the same cycle as the ``l1_req_`` flops. A response is
+accepted when the issue loop's busy vector shows its request ID as
+outstanding, and the ID is released at the same edge. The element crossbar
+gives each lane the 32-bit word of the line at the lane's offset. Its output
 and a write enable for each lane of the row are registered next to the
 banks, which are written at the next edge at the slot's address. A scatter's
-response updates the tracker only.
+response clocks no data and updates the tracker only.
 
 3.7 Tracker (``gsu_tracker``)
 -----------------------------
 
 The tracker holds one entry for each of the 32 slots: tag, direction,
-element size, active lane mask, word offsets, the count of lines
-outstanding, an all-issued flag, the fault flag and the first faulting lane.
-The first faulting lane is the lowest leader among the requests answered
-with a fault, and it gives the element F of the interface specification
-(section 4, Completion). The tracker's completion arbiter grants one
-completion a cycle over done slots and the issue loop's empty operations. A
-done slot keeps its flag until it is granted.
+element size, active lane mask, word offsets, the lanes still waiting for a
+line, the fault flag and the first faulting lane. The entry is written when
+the operation is loaded into the issue loop's next set. The first faulting
+lane is the lowest leader among the requests answered with a fault, and it
+gives the element F of the interface specification (section 4, Completion).
+The lowest free slot is registered a cycle ahead.
+
+The completion arbiter grants the issue loop's empty operation first,
+because it holds the issue loop, except in the cycle after an empty
+operation has won while a slot was done. Done slots take turns from a
+rotating pointer, and a done slot stays done until it is granted, so no
+completion is lost or starved.
 
 3.8 Writeback (``gsu_writeback``)
 ---------------------------------
 
 The writeback unit reads the granted slot from all sixteen lane banks,
-registers the data in the ``wb_`` output flops with every lane that is not
-written back set to zero, and drives the ``rob_`` output flops in the same
-cycle. Lane masks are converted to element masks here. A slot is never read
-in the cycle in which it is written.
+splits the active lanes at the first faulting lane into lanes written back
+and lanes left pending, and converts both to element masks. The read data,
+with every lane that is not written back set to zero, is registered in the
+``wb_`` output flops in the same cycle as the ``rob_`` output flops. A
+scatter or an empty operation reads no bank. A slot is never read in the
+cycle in which it is written, because it is read two edges after its last
+write at the earliest.
 
 3.9 Registers (``gsu_csr``, ``gsu_counters``)
 ---------------------------------------------
@@ -315,10 +360,12 @@ Instance                Macro                Size (um)      Use
                                                             each of the 32 slots
 ======================= ==================== ============== ===================================
 
-Each queue SRAM has one word for each of the 64 queue entries. A lane bank
-has one word for each result slot, of which bits 31 to 0 are used. The queue
-SRAMs are single-port, with one read or one write a cycle. The lane banks
-have separate read and write ports, both clocked by ``clk``.
+The queue SRAMs stand in ``u_op_queue`` and the lane banks in the top
+module, each macro as ``u_ram`` inside its wrapper. Each queue SRAM has one
+word for each of the 64 queue entries, and each lane bank one word for each
+result slot, of which bits 31 to 0 are used. The queue SRAMs are
+single-port, with one read or one write a cycle. The lane banks have
+separate read and write ports, both clocked by ``clk``.
 
 Both macros have every signal pin on M4 along one short edge (the west edge
 in R0), horizontal M4 supply straps, and obstructions on M1 to M4 over their
@@ -401,12 +448,11 @@ wide registers with an enable.
 -------------
 
 Each reset pin passes a two-flop synchronizer (``gsu_reset_sync``) clocked
-by its own domain. The synchronizer flops have no reset, because scan flops
-have none. Every other flop that needs a reset is reset synchronously by the
-synchronizer's output, and data registers are not reset. Every ready output
-is gated by its domain's synchronized reset, and the AXI4-Lite readies also
-by the core's, so no port accepts a transfer while the logic behind it is in
-reset.
+by its own domain. The synchronizer flops themselves have no reset. Every
+other flop that needs a reset is reset synchronously by the synchronizer's
+output, and data registers are not reset. Every ready output is gated by
+its domain's synchronized reset, and the AXI4-Lite readies also by the
+core's, so no port accepts a transfer while the logic behind it is in reset.
 
 What each reset alone does is specified in the interface specification
 (section 1.2, What each reset does). In short, a core reset loses every
@@ -433,8 +479,8 @@ Metastability                     The first low sample may be lost, so 1 edge
 Pipeline                          1 edge of synchronized reset clears every
                                   valid bit, counter and state flop, because
                                   all are reset synchronously and no state
-                                  needs a second edge. SRAM reads in flight
-                                  carry no valid bit of their own.
+                                  needs a second edge. A queue SRAM read in
+                                  flight is dropped with its valid bit.
 The block in reset when the pin   2 + 1 + 1 = 4, so N >= 4
 rises
 Other domain's view of a core     The synchronized core reset lasts N - 1
@@ -481,9 +527,10 @@ Other cells (estimate)              36,860 x 0.09 um2               3,317 um2
 Queue SRAMs                         4 x 33.25 x 46.8 um             6,224 um2
 Lane banks                          16 x 6.08 x 16.8 um             1,634 um2
 Core area                           16,446 um2 / 0.46               35,753 um2
-Core outline (estimate)             W x W/2 = 35,753 um2            267.4 x 133.7 um
-Core outline on the site grid       4,952 sites of 0.054 um,        267.4 x 133.9 um
-                                    496 rows of 0.27 um
+Core height (estimate)              (35,753 um2 / 2) ** 0.5         133.7 um
+Core height on the rows             496 rows of 0.27 um             133.92 um
+Core width                          twice the height, 4,960 sites   267.84 um
+                                    of 0.054 um
 =================================== =============================== ============
 
 7.2 Regions
@@ -497,11 +544,13 @@ are given in the following table.
 ====================== ========================================================
 Region                 Contents
 ====================== ========================================================
-North band             ``l1_rsp_`` and ``l1_req_`` registers, element and mirror
-                       crossbars, under the ``l1_`` pins
+North band             ``l1_rsp_`` and ``l1_req_`` registers, element and
+                       mirror crossbars, under the ``l1_`` pins, about 40 um
+                       deep (30% of the height)
 Upper middle           Lane banks, one in each lane column of about 16.7 um
-Middle                 Address lanes under their banks; line matrix, issue
-                       loop, request ID table and tracker across the centre
+Middle                 Address lanes under their banks, and the line matrix,
+                       issue loop, request ID table and tracker across the
+                       centre
 South band, each half  One facing pair of queue SRAMs with a pin channel of
                        12 to 20 um, the half's input stage bits and ``wb_``
                        registers
@@ -518,34 +567,39 @@ queue SRAM pair faces its pin channel, the western macro of the pair placed
 MY and the eastern one R0, so both pin edges face the channel. The two pairs
 sit in the south band, one in each half, clear of the centre cut.
 
-Each lane bank is placed R0 or MY in its own lane column, with its pin edge
-facing the column's crossbar output. A bank with a halo of at most 4 um on
-each side needs 14.1 um of the 16.7 um column. Where a column cannot hold
-its bank, the banks are placed in two rows of eight. The macros block M1 to
-M4, so wires across a macro row use M5 and above only.
+The lane banks form one row below the north band. The bank of an even lane
+is placed MY at the west end of its column and the bank of an odd lane R0
+at the east end, so every pin edge faces into its own column. A bank with a
+halo of 4 um on each side needs 14.1 um of the 16.7 um column, so the row
+fits without the fallback of two rows of eight. The macros block M1 to M4,
+so wires across a macro row use M5 and above only.
 
 7.4 Pins
 --------
 
 Ports are grouped by interface, each on one edge, as listed in the following
-table. The pin placer keeps two tracks between pins.
+table. Pins are spread evenly along their edge, 3 um clear of each corner.
 
-======= =============================================== ====== ====================
+======= =============================================== ====== ========
 Edge    Ports                                           Pins   Layers
-======= =============================================== ====== ====================
-North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``;    1,145  M5
-        data pins in word order, words 0 to 7 west
-South   ``sch_``, ``wb_``; index, data and writeback    1,655  M5 and M7, above the
-        pins in lane order over their half, control            SRAMs
+======= =============================================== ====== ========
+North   ``l1_req_``, ``l1_req_credit``, ``l1_rsp_``,    1,145  M5, M7
+        data pins in word order, words 0 to 7 west,
+        control pins after word 7
+South   ``sch_``, ``wb_``, index, data and writeback    1,655  M5, M7
+        pins in lane order over their half, control
         fields near the centre
-East    ``rob_``, ``axil_``, ``scan_``, then ``clk``,   171    M4
-        ``clk_axil``, ``rst_n``, ``rst_axil_n`` at the
-        south end
+East    ``clk``, ``clk_axil``, ``rst_n``,               171    M4, M6
+        ``rst_axil_n`` at the south end, then
+        ``rob_``, ``axil_`` and ``scan_``
 West    none                                            0
-======= =============================================== ====== ====================
+======= =============================================== ====== ========
 
-At two tracks, 1,655 south pins need 159 um on M5 alone, so they are spread
-over the whole south edge on M5 and M7.
+At two tracks apart, the 1,655 south pins would need 159 um on M5 alone.
+They are therefore spread over the whole south edge, above the SRAMs, and
+alternate between M5 and M7, which puts a pin on each layer every 0.32 um
+(6.7 M5 tracks). The pins of every edge alternate between the edge's two
+layers. The die adds 2.16 um around the core for the pins.
 
 7.5 Channel density at the centre cut
 -------------------------------------
@@ -583,9 +637,10 @@ Total                                                                  2,115
 
 The tracks that cross the cut are taken from the technology LEF, as given in
 the following table. Only the horizontal layers cross a vertical cut. M2 is
-left to the cells' pins and rails, and M8 and M9 are not used. The kit's
-global routing adjustment takes 25% of every layer, and the M6 straps of the
-power grid (section 8) block about 12 of the 84 tracks in each 5.4 um pitch.
+left to the cells' pins and rails, and M8 and M9 carry no signal. The kit's
+global routing adjustment takes 25% of every layer, and each pair of M6
+straps of the power grid (section 8) blocks about 12 of the 169 tracks in
+its 10.8 um pitch.
 
 ====== ========== ======= =========== ============ =============
 Layer  Direction  Pitch   Tracks in   After the    After the
@@ -593,60 +648,67 @@ Layer  Direction  Pitch   Tracks in   After the    After the
 ====== ========== ======= =========== ============ =============
 M4     horizontal 48 nm   2,789       2,092        2,092
 M5     vertical   48 nm   parallel    parallel     parallel
-M6     horizontal 64 nm   2,092       1,569        1,346
+M6     horizontal 64 nm   2,092       1,569        1,457
 M7     vertical   64 nm   parallel    parallel     parallel
-Total                     4,881       3,661        3,438
+Total                     4,881       3,661        3,549
 ====== ========== ======= =========== ============ =============
 
-The estimated 2,115 nets take 43% of the raw tracks and 62% of the tracks
+The estimated 2,115 nets take 43% of the raw tracks and 60% of the tracks
 left after the adjustment and the straps. The limit for every vertical cut
-is 70% of the tracks left, which leaves a margin of 8 points here. The
-crossbars' 1,024 nets alone need about 57 um of the cut's height at 70%
-(25.7 usable tracks a micron). They therefore cross in the north band and
+is 70% of the tracks left, which leaves a margin of 10 points here. The
+crossbars' 1,024 nets alone need about 55 um of the cut's height at 70%
+(26.5 usable tracks a micron). They therefore cross in the north band and
 the lane bank band together, and the matrix's 736 nets cross in the middle
 band. Local nets of the units that straddle the centre are not in this
-count. Every cut is recounted from the placed design with all its nets and
-the macro blockages, and the crossbar slicing is chosen to lower the worst
-one.
+count. The channel-density check recounts every cut 2 um apart from the
+placed design, with all its nets, the macro blockages and the straps. It
+also counts M2, at half its tracks, and fails a cut above the same 70%. The
+crossbar slicing is chosen to lower the worst cut.
 
-With a window of 8, only 64-bit operations compare lanes in different
-halves. The odd lane of a 64-bit element always shares its even lane's
-line, so if those compares use the even lanes alone, the cross-half share
-falls to 336 addresses and 16 results, and the total to about 1,730 nets
-(estimate).
+The count takes the matrix and the issue sets at the centre, each fed with
+every line address. Two changes lower it if the placed count needs them.
+The 64 cross-half pairs can be compared on one side, so that 336 addresses
+cross instead of 672, and the issue loop's selection of the leader's line
+can be split by half, so that the issue sets stay in their halves and 42
+nets cross. With a window of 8 the comparators form one block in each half,
+and only the four even east lanes' addresses (168 nets) cross for the
+matrix, moved into the west block for 64-bit operations.
 
 8. Power
 ========
 
-The supply grid is listed in the following table. The block's supply pins
-are its M7 straps, through which the parent grid feeds it from M8. Pins on
-M6 would sit under the block's own M7 signal wiring and could not be reached
-from above.
+The supply grid is listed in the following table. Each pair holds one VDD
+and one VSS strap. The block's supply pins are its M9 straps, through which
+the parent grid feeds it. Signals stop at M7, so the parent reaches the
+pins without crossing the block's wiring.
 
-======= ============ ======================================== =============
-Layer   Direction    Straps                                   Pitch
-======= ============ ======================================== =============
-M1, M2  horizontal   Rails along every row                    0.27 um rows
-M5      vertical     VDD and VSS pair, 0.12 um wide           5.4 um
-M6      horizontal   VDD and VSS pair, 0.288 um wide          5.4 um
-M7      vertical     VDD and VSS pair, 0.384 um wide, pins    10.8 um
-======= ============ ======================================== =============
+======= ============ ========================================== ==========
+Layer   Direction    Straps                                     Pitch
+======= ============ ========================================== ==========
+M1, M2  horizontal   Rails along every row, 0.018 um            0.54 um
+M5      vertical     Pairs of 0.12 um                           5.4 um
+M6      horizontal   Pairs of 0.288 um                          10.8 um
+M7      vertical     Pairs of 0.544 um                          21.6 um
+M8      horizontal   Pairs of 1.6 um                            43.2 um
+M9      vertical     Pairs of 1.6 um, the block's supply pins   43.2 um
+======= ============ ========================================== ==========
 
-The macros' M4 supply straps are joined to the M5 straps that cross them.
-Rows keep a halo of 2 um from every macro edge so that the grid does not
-block pin access.
+The macros' M4 supply bars are reached by M5 straps of 0.12 um at a 2.7 um
+pitch over each macro, which the core grid's M6 straps cross. Rows keep a
+halo of 2 um from every macro edge, so that the grid does not block pin
+access.
 
 Static IR drop is limited to 3% of the supply on each rail. In a hierarchy
 the drops of the levels add, so the limit is shared. The block takes 2.0%,
-measured from its M7 pins, and leaves 1.0% to the parent grid between the
+measured from its M9 pins, and leaves 1.0% to the parent grid between the
 chip's supply and those pins. The sign-off IR analysis feeds each net at the
-block's pins on their highest layer, which is the same assumption, and its
-figure is held to 2.0%. The analysis assumes 2 mW for each 64x256 and 0.8 mW
-for each 32x46 (20.8 mW for the twenty macros), because their Liberty power
-is typical only and does not include access power at this rate. These
-figures and every IR figure that rests on them are estimates. The strap
-pitches are the starting point, and are tightened if the first IR analysis
-exceeds the block's share.
+block's pins on their highest layer, which is the same assumption. Its
+figure is held to 2.0% by a goal of the sign-off configuration, below the
+locked ceiling of 3%. The analysis adds 2 mW for each 64x256 and 0.8 mW for
+each 32x46 (20.8 mW for the twenty macros), as the specification's limits
+fix them. These figures and every IR figure that rests on them are
+estimates. The strap pitches are the starting point, and are tightened if
+the first IR analysis exceeds the block's share.
 
 9. Timing budgets
 =================
@@ -680,9 +742,40 @@ and Unc. is the setup uncertainty of section 5.2.
 
 Inside the block, 5% on-chip variation applies early and late to cells and
 nets, and 10% to the macros, which have typical views only. Each input is
-driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The
-issue loop, the largest register-to-register path, has the whole period less
-35 ps.
+driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The reset
+pins have no clocked budget. The wire from each to its synchronizer's first
+stage is bounded to 40% of its domain's period.
+
+The internal paths that take the largest share of their budget are derived
+in the following table (figures in ps, estimates until the first placed
+timing).
+
+=============================== ================================= ========
+Path                            Derivation                        Budget
+=============================== ================================= ========
+Issue loop, leader select to    1,250 - 35                        1,215
+request register and leaders
+Queue SRAM read through the     1,250 - 35 - 240 (SRAM, derated)  975
+dispatch mux and 48-bit add
+Slot lookup of the word offsets 1,250 - 35                        1,215
+through the element crossbar
+Bank read through the zeroing   1,250 - 35 - 240 (SRAM, derated)  975
+to the ``wb_data`` flops
+Synchronized core reset to the  1,250 (``core_clk`` edge to the   195
+AXI4-Lite readies               next ``axil_clk`` edge) - 1,000
+                                outside - 55
+Synchronized core reset to      1,250 - 500 outside - 35          715
+``sch_ready``
+=============================== ================================= ========
+
+The core reset reaches the AXI4-Lite readies through a gate after their
+flops, because the interface specification requires the readies to be low
+during a core reset (section 1.2, What each reset does). A ``core_clk`` edge
+that falls between two ``axil_clk`` edges leaves that path only 195 ps. The
+core reset synchronizer is therefore placed at the east edge next to the
+AXI4-Lite pins, and the ready gates take the synchronized reset from a
+short branch of their own, ahead of the buffer tree that carries it to the
+rest of the block.
 
 Placed timing at SS, with scan flops, clock gates, variation and uncertainty
 included, must be within 5% of the period (62 ps of negative slack at most)
@@ -693,12 +786,13 @@ before routing starts. At most 25% of the cells are SLVT.
 
 Flops are replaced by scan flops after the floorplan and stitched by
 location after the first global placement. Every chain has one clock: 16
-chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one on
-``axil_clk`` (``scan_in[16]``, ``scan_out[16]``). With about 14,400
-``core_clk`` flops, a core chain holds about 900 flops, and the
-``axil_clk`` chain about 200 (estimates). The two stages of a
-synchronizer are adjacent in their chain, first then second, so no chain
-ends on a first stage and the first stage still feeds only the second.
+chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``), each
+snaking through a vertical strip of the block with an equal share of its
+flops, and one on ``axil_clk`` (``scan_in[16]``, ``scan_out[16]``). With
+about 14,400 ``core_clk`` flops, a core chain holds about 900 flops, and
+the ``axil_clk`` chain about 200 (estimates). The four flops of the two
+reset synchronizers stay plain flops in no chain, so no chain passes
+through a first stage or ends on one.
 
 Clock gates are held open by ``scan_en`` during shift. Every reset is
 synchronous, so shift needs no reset bypass. A scan shift simulation runs
@@ -710,9 +804,11 @@ and ``scan_in`` is unread.
 
 The comparator window ``WINDOW`` in ``gsu_pkg`` moves the size the most. It
 is planned at 16, and any value from 8 to 16 is allowed once the first
-synthesis gives the area. At 8, a 32-bit operation is compared and issued in
-two passes and a line shared by the halves is requested twice, which lowers
-the line rate for such operations. The top module ``gsu`` has no parameter.
+synthesis gives the area. At 8, a 32-bit operation is compared in two
+halves and issued as two passes, and a line shared by the halves is
+requested twice, which lowers the line rate for such operations. The matrix
+then has 56 comparators instead of 120 and falls to about 3,600 cells
+(estimate). The top module ``gsu`` has no parameter.
 
 The counts by unit at a window of 16 are given in the following table. All
 of them are estimates from the plan, and the first synthesis adds the
@@ -752,8 +848,9 @@ Change Function                               Room kept
 ====== ====================================== ===================================
 ECO A  A scatter request is held while fewer  The credit counter's bit 1 (at
        than two credits remain                least two credits) is a flop output
-                                              next to the issue condition, so
-                                              the change adds gates only
+                                              beside bit 0 in the issue
+                                              condition, so the change adds
+                                              gates only
 ECO B  A sticky STATUS bit, set when a        STATUS bit 2 is reserved and reads
        gather completes with a fault on       zero, the sticky bits are a vector
        other than its first active element    in ``gsu_counters``, and the new
@@ -781,9 +878,9 @@ plusarg and are listed in the following table.
 Run             Covers
 =============== ===========================================================
 test=workload   Sustained gathers and scatters of one to sixteen lines from
-                an idle unit, with a backlog that builds and drains; prints
-                ``FIGURE line_rate_pct`` and ``FIGURE
-                first_request_cycles`` and gives the activity for power
+                an idle unit, with a backlog that builds and drains. It
+                prints ``FIGURE line_rate_pct`` and ``FIGURE
+                first_request_cycles`` and gives the activity for power.
 test=faults     Faulting lines, the first faulting element, and a restart
                 with a younger scatter
 test=elements   Element sizes, masks, empty operations and passes,
