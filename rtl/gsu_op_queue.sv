@@ -51,54 +51,85 @@ module gsu_op_queue
   // Input stage
   // ==========================================================================
 
-  // The two entries are the pin registers of the scheduler link. An entry is
-  // loaded in every cycle in which it is the write entry and sch_ready is
-  // high, whatever sch_valid is, so the wide fields see no logic from the
-  // pins and sch_valid only sets the valid bit.
+  // The two entries are the pin registers of the scheduler link, and entry 0
+  // always holds the older operation, so the dispatch sees it without a mux.
+  // An entry takes the pins in every cycle in which it is the write target
+  // and sch_ready is high, whatever sch_valid is, so the wide fields see no
+  // logic from the pins and sch_valid only sets the valid bit.
   logic                ready_q;
   logic [1:0]          in_valid_q;
-  logic                in_write_q;
-  logic                in_read_q;
-  op_meta_t            in_meta [2];
-  logic [1:0]          in_bypass_disable;
-  logic [VECTOR_W-1:0] in_index [2];
-  logic [VECTOR_W-1:0] in_data [2];
-  logic [1:0]          in_clk;
+  op_meta_t            first_meta_q;
+  logic                first_bypass_disable_q;
+  logic [VECTOR_W-1:0] first_index_q;
+  logic [VECTOR_W-1:0] first_data_q;
+  op_meta_t            second_meta_q;
+  logic                second_bypass_disable_q;
+  logic [VECTOR_W-1:0] second_index_q;
+  logic [VECTOR_W-1:0] second_data_q;
   logic                accept;
+  logic                in_pop;
+  logic                in_shift;
+  logic                in_target_first;
+  logic                in_load_first;
+  logic                in_load_second;
+  logic                in_first_clk;
+  logic                in_second_clk;
 
   assign sch_ready = ready_q & ~core_reset;
   assign accept = sch_valid & sch_ready;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_input_entry
-    gsu_clock_gate u_input_gate (
-      .clk         (clk),
-      .enable      (sch_ready & (in_write_q == entry[0])),
-      .test_enable (scan_en),
-      .gated_clk   (in_clk[entry])
-    );
+  // Entry 1 moves down when entry 0 leaves; the pins go to entry 0 when it
+  // is free after this cycle's pop and entry 1 is not moving into it.
+  assign in_shift = in_pop & in_valid_q[1];
+  assign in_target_first = ~in_valid_q[0] | (in_pop & ~in_valid_q[1]);
+  assign in_load_first = (sch_ready & in_target_first) | in_shift;
+  assign in_load_second = sch_ready & ~in_target_first;
 
-    op_meta_t            meta_q;
-    logic                bypass_disable_q;
-    logic [VECTOR_W-1:0] index_q;
-    logic [VECTOR_W-1:0] data_q;
+  gsu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (in_load_first),
+    .test_enable (scan_en),
+    .gated_clk   (in_first_clk)
+  );
 
-    always_ff @(posedge in_clk[entry]) begin
-      meta_q.base <= sch_base;
-      meta_q.mask <= sch_mask;
-      meta_q.scale <= sch_scale;
-      meta_q.tag <= sch_tag;
-      meta_q.scatter <= sch_scatter;
-      meta_q.elem64 <= sch_elem64;
-      meta_q.merge_disable <= ctrl_merge_disable;
-      bypass_disable_q <= ctrl_bypass_disable;
-      index_q <= sch_index;
-      data_q <= sch_data;
+  gsu_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (in_load_second),
+    .test_enable (scan_en),
+    .gated_clk   (in_second_clk)
+  );
+
+  always_ff @(posedge in_second_clk) begin
+    second_meta_q.base <= sch_base;
+    second_meta_q.mask <= sch_mask;
+    second_meta_q.scale <= sch_scale;
+    second_meta_q.tag <= sch_tag;
+    second_meta_q.scatter <= sch_scatter;
+    second_meta_q.elem64 <= sch_elem64;
+    second_meta_q.merge_disable <= ctrl_merge_disable;
+    second_bypass_disable_q <= ctrl_bypass_disable;
+    second_index_q <= sch_index;
+    second_data_q <= sch_data;
+  end
+
+  always_ff @(posedge in_first_clk) begin
+    if (in_shift) begin
+      first_meta_q <= second_meta_q;
+      first_bypass_disable_q <= second_bypass_disable_q;
+      first_index_q <= second_index_q;
+      first_data_q <= second_data_q;
+    end else begin
+      first_meta_q.base <= sch_base;
+      first_meta_q.mask <= sch_mask;
+      first_meta_q.scale <= sch_scale;
+      first_meta_q.tag <= sch_tag;
+      first_meta_q.scatter <= sch_scatter;
+      first_meta_q.elem64 <= sch_elem64;
+      first_meta_q.merge_disable <= ctrl_merge_disable;
+      first_bypass_disable_q <= ctrl_bypass_disable;
+      first_index_q <= sch_index;
+      first_data_q <= sch_data;
     end
-
-    assign in_meta[entry] = meta_q;
-    assign in_bypass_disable[entry] = bypass_disable_q;
-    assign in_index[entry] = index_q;
-    assign in_data[entry] = data_q;
   end
 
   // Oldest entry
@@ -108,11 +139,11 @@ module gsu_op_queue
   logic [VECTOR_W-1:0] head_index;
   logic [VECTOR_W-1:0] head_data;
 
-  assign head_valid = in_valid_q[in_read_q];
-  assign head_bypass_disable = in_bypass_disable[in_read_q];
-  assign head_meta = in_meta[in_read_q];
-  assign head_index = in_index[in_read_q];
-  assign head_data = in_data[in_read_q];
+  assign head_valid = in_valid_q[0];
+  assign head_bypass_disable = first_bypass_disable_q;
+  assign head_meta = first_meta_q;
+  assign head_index = first_index_q;
+  assign head_data = first_data_q;
 
   // ==========================================================================
   // Dispatch control
@@ -140,7 +171,6 @@ module gsu_op_queue
   logic               queue_read;
   logic               queue_write;
   logic               hold_for_bypass;
-  logic               in_pop;
 
   assign queue_empty = queue_count_q == '0;
   assign queue_full = queue_count_q == QUEUE_DEPTH[QUEUE_W:0];
@@ -166,24 +196,17 @@ module gsu_op_queue
 
   logic [1:0] in_valid_next;
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      in_valid_next[entry] = (accept & (in_write_q == entry[0])) | (in_valid_q[entry] & ~(in_pop & (in_read_q == entry[0])));
-    end
-  end
+  assign in_valid_next[0] = (accept & in_target_first) | in_shift | (in_valid_q[0] & ~in_pop);
+  assign in_valid_next[1] = (accept & ~in_target_first) | (in_valid_q[1] & ~in_pop);
 
   // sch_ready follows the occupancy left after this cycle's arbitration
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ready_q <= 1'b1;
       in_valid_q <= '0;
-      in_write_q <= 1'b0;
-      in_read_q <= 1'b0;
     end else begin
       ready_q <= ~&in_valid_next;
       in_valid_q <= in_valid_next;
-      in_write_q <= in_write_q ^ accept;
-      in_read_q <= in_read_q ^ in_pop;
     end
   end
 
