@@ -30,11 +30,11 @@ DR-2  A ready is high at the edge at    serious   Every ready is gated by its   
       which its logic enters reset, so             domain's synchronized reset, and
       an accepted transfer is lost                 the AXI4-Lite readies also by the
                                                    core's
-DR-3  An operation or a pass with no    serious   The next set is loaded whenever    test=elements
-      active element is never left,                the pending mask left is zero,
-      and the issue loop hangs                     and an empty operation completes
-                                                   without a credit, request ID or
-                                                   slot
+DR-3  An operation or a pass with no    serious   The next operation moves in        test=elements
+      active element is never left,                whenever the current one has no
+      and the issue loop hangs                     line left, and an empty operation
+                                                   completes without a credit,
+                                                   request ID or slot
 DR-4  A registered ready with a single  serious   The input stage holds two          test=limits
       input register takes a second                operations, and ``sch_ready``
       operation when the queue write               follows its occupancy after the
