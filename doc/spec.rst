@@ -183,9 +183,11 @@ wrappers.
 --------------------------------------
 
 The operation queue holds the two-entry input stage, which forms the pin
-registers of the ``sch_`` inputs, and a 64-entry queue. An input entry is
-loaded whenever it is the write entry and ``sch_ready`` is high, so the wide
-fields see no logic from the pins and ``sch_valid`` sets only the valid bit.
+registers of the ``sch_`` inputs, and a 64-entry queue. The input stage is a
+shift register whose entry 0 always holds the older operation, so the
+dispatch reads it without a select. An entry takes the pins whenever it is
+the write target and ``sch_ready`` is high, so ``sch_valid`` sets only the
+valid bit and does not gate the wide fields.
 Queue metadata (base bits 47 to 0, element mask, scale, tag, direction,
 element size and the captured ``merge_disable``) is kept in flops, with one
 clock gate for each entry. The index vectors and scatter data are kept in the
