@@ -9,8 +9,9 @@ Figurehead-GSU integration notes
 The block ``gsu`` is the vector gather/scatter unit of one core, hardened
 flat in ASAP7 with signal routing on M1 to M7. Its core is a 2:1 rectangle
 of about 268 x 134 um (estimate until the first synthesis), with the long
-edges north and south, and the die adds 2.16 um on every side. Its ports and registers are specified in the
-interface specification, and its structure in the design specification.
+edges north and south, and the die adds 2.16 um on every side. Its ports
+and registers are specified in the interface specification, and its
+structure in the design specification.
 
 1. Clocks
 =========
