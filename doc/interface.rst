@@ -43,10 +43,10 @@ Event                                    Edge
 Domain logic leaves reset (no metastable  2
 delay in the first synchronizer stage)
 Domain logic leaves reset, worst case     3
-First transfer that a port can accept     3 at the earliest (the first
-                                          edge at which the port's ready
-                                          is seen high)
-First L1 credit that is counted           3
+First transfer that a port can accept     2, or 3 with a metastable
+                                          first stage (the first edge at
+                                          which the port's ready is high)
+First L1 credit that is surely counted    3
 ======================================== ===================================
 
 The minimum length of each reset is given in the following table. Both are
