@@ -1,0 +1,72 @@
+# ============================================================================
+# config.mk: layout flow settings of gsu
+# ============================================================================
+
+export DESIGN_NAME      = gsu
+export DESIGN_NICKNAME  = gsu
+export PLATFORM         = asap7
+export FLOW_DIR_REPO    = $(abspath $(dir $(DESIGN_CONFIG)))
+
+# ----------------------------------------------------------------------------
+# Netlist, libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export VERILOG_FILES    = $(SYNTH_NETLIST_FILES)
+export SDC_FILE         = $(FLOW_DIR_REPO)/constraints/gsu_flow.sdc
+export GSU_SDC          = $(SDC_FILE)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline, macro places and pins come from floorplan.py.
+
+PLAN_DIR ?= $(abspath $(FLOW_DIR_REPO)/../build/flow/floorplan)
+include $(PLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
+export FOOTPRINT_TCL        = $(PLAN_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export MACRO_PLACE_HALO     = 2 2
+export PDN_TCL              = $(FLOW_DIR_REPO)/pdn.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR_REPO)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                   = 0.62
+export GPL_TIMING_DRIVEN               = 1
+export GPL_ROUTABILITY_DRIVEN          = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR_REPO)/scan_stitch.tcl
+export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
+export HOLD_SLACK_MARGIN               = 20
+export SETUP_SLACK_MARGIN              = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL              = $(FLOW_DIR_REPO)/cts_pre.tcl
+export POST_CTS_TCL             = $(FLOW_DIR_REPO)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR  = 0
+export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR_REPO)/final_pre.tcl
+export SKIP_REPORT_METRICS      = 0
