@@ -1,0 +1,75 @@
+# ============================================================================
+# pdn.tcl: power grid of gsu
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Each strap layer feeds the one below within a few microns, so the drop
+# stays far under 3% with every supply pin on the M9 straps.
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Upper straps spread evenly over the core, about the target pitch apart
+proc even_strap {layer direction target width spacing track} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    if {$direction eq "vertical"} {
+        set extent [expr {double([$core dx]) / $unit}]
+    } else {
+        set extent [expr {double([$core dy]) / $unit}]
+    }
+    set count [expr {max(2, round($extent / $target))}]
+    set pitch [expr {round($extent / $count / $track) * $track}]
+    set offset [expr {round(($pitch - $width) / 2 / $track) * $track}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+even_strap M7 vertical   21.6 0.544 0.096 0.064
+even_strap M8 horizontal 40.0 1.6   1.0   0.080
+even_strap M9 vertical   40.0 1.6   1.0   0.080
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default cuts break the V6 and V8 spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The SRAM supply pins are M4 bars across the whole macro. M5 straps over
+# each macro reach them, and the core grid's M6 straps cross those.
+
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $macro_masters} {
+        lappend macro_masters [$master getName]
+    }
+}
+
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+    -halo {1 1 1 1} -orient {R0 MY MX R180}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
