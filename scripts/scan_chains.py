@@ -4,6 +4,8 @@
 
 import re
 
+from lefdef import plain
+
 
 class ChainError(Exception):
     pass
@@ -13,7 +15,10 @@ HEADER = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+inverted\s+([01])
 
 
 def read_chains(path):
-    """Chains in list order: index, clock, ports, inversion and flops."""
+    """Chains in list order: index, clock, ports, inversion and flops.
+
+    Flop names are kept without their escapes, as in the Verilog netlist.
+    """
     chains = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -28,7 +33,7 @@ def read_chains(path):
             elif text.startswith("chain"):
                 raise ChainError(f"{path}:{number}: cannot read chain header '{text}'")
             elif len(text.split()) == 1 and chains:
-                chains[-1]["flops"].append(text)
+                chains[-1]["flops"].append(plain(text))
             else:
                 raise ChainError(f"{path}:{number}: cannot read '{text}'")
     if not chains:
