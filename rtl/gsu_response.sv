@@ -100,22 +100,26 @@ module gsu_response
   // Lookup stage
   // ==========================================================================
 
-  // A response whose request ID is not outstanding is dropped here
+  // A response whose request ID is not outstanding is dropped here. The ID
+  // is released from the lookup register a cycle later, which keeps the
+  // table lookup out of the free-ID search, so an ID answered in the
+  // previous cycle is also treated as free.
   logic                hit;
   logic [SLOT_W-1:0]   hit_slot;
   logic                hit_scatter;
   logic [LANES-1:0]    hit_row;
   logic [LANE_W-1:0]   hit_leader;
+  logic                r1_valid_q;
+  logic [RID_W-1:0]    r1_rid_q;
 
-  assign hit = rsp_valid_q & rid_busy[rsp_rid_q];
+  assign hit = rsp_valid_q & rid_busy[rsp_rid_q] & ~(r1_valid_q & (r1_rid_q == rsp_rid_q));
   assign {hit_slot, hit_scatter, hit_row, hit_leader} = table_entry[rsp_rid_q];
 
-  assign rid_release = hit;
-  assign rid_release_id = rsp_rid_q;
+  assign rid_release = r1_valid_q;
+  assign rid_release_id = r1_rid_q;
 
   logic                lookup_clk;
   logic                lookup_data_clk;
-  logic                r1_valid_q;
   logic [SLOT_W-1:0]   r1_slot_q;
   logic                r1_scatter_q;
   logic [LANES-1:0]    r1_row_q;
@@ -146,6 +150,7 @@ module gsu_response
   end
 
   always_ff @(posedge lookup_clk) begin
+    r1_rid_q <= rsp_rid_q;
     r1_slot_q <= hit_slot;
     r1_scatter_q <= hit_scatter;
     r1_row_q <= hit_row;

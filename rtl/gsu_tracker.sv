@@ -135,7 +135,9 @@ module gsu_tracker
 
   logic [SLOTS-1:0] slot_free_next;
 
-  assign slot_free_next = ~((slot_valid_q & ~grant_onehot) | take_onehot);
+  // A granted slot is offered again a cycle after its grant, which keeps the
+  // completion arbiter out of the free-slot search.
+  assign slot_free_next = ~(slot_valid_q | take_onehot);
 
   // The lowest free slot is chosen a cycle ahead
   always_ff @(posedge clk) begin
