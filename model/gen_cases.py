@@ -422,16 +422,17 @@ def elements(window, rng):
         addresses = mixed64 if elem64 else mixed
         case.add(build(scatter, elem64, region, addresses, mask, 0, rng))
 
-    # empty operation against another completion, latency swept
+    # empty operation against another completion, offer gap swept
     case.phase()
-    for latency in range(1, 17):
-        target = [(lines[latency % 20] << 6) + 4 * e for e in range(16)]
-        case.add(build(False, False, region, target, 0x0003, 0, rng),
-                 barrier=True, latency=latency)
-        scatter = latency % 2 == 0
-        elem64 = latency % 3 == 0
-        case.add(build(scatter, elem64, region, target, 0xFF00 if elem64 else 0,
-                       0, rng))
+    pairs = [(False, False, False, gap) for gap in range(10)]
+    pairs += [(True, True, False, gap) for gap in range(10)]
+    pairs += [(True, False, True, gap) for gap in range(6)]
+    for k, (first_scatter, empty_scatter, empty64, gap) in enumerate(pairs):
+        target = [(lines[k % 20] << 6) + 4 * e for e in range(16)]
+        case.add(build(first_scatter, False, region, target, 0x0003, 0, rng),
+                 barrier=True, latency=4)
+        case.add(build(empty_scatter, empty64, region, target,
+                       0xFF00 if empty64 else 0, 0, rng), gap=gap)
     return case
 
 
@@ -442,7 +443,7 @@ def limits(window, rng):
 
     # queue fills while credits are held
     case.phase()
-    for _ in range(74):
+    for _ in range(100):
         op, _ = random_op(rng, False, region, rng.randint(1, 2))
         case.add(op)
 
@@ -467,6 +468,12 @@ def limits(window, rng):
         lines = rng.choice([1, 1, 1, 2, 8, 16]) if k % 10 else 16
         op, _ = random_op(rng, False, region, lines)
         case.add(op, gap=rng.choice([0, 0, 0, 1, 2, 3]))
+
+    # one-line gathers, one at a time, for responses to free IDs
+    case.phase()
+    for _ in range(8):
+        op, _ = random_op(rng, False, region, 1)
+        case.add(op, barrier=True, gap=2)
     return case
 
 
