@@ -199,12 +199,17 @@ module gsu_tracker
   // Completion register
   // ==========================================================================
 
-  logic [TAG_W-1:0] grant_tag;
-  logic             grant_scatter;
-  logic             grant_elem64;
-  logic [LANES-1:0] grant_active;
-
-  assign {grant_tag, grant_scatter, grant_elem64, grant_active} = slot_static[grant_slot];
+  // Only the grant is registered. The slot's fields are read through it in
+  // the next cycle, which is safe because a granted slot is neither updated
+  // nor offered again before then.
+  logic              cmp_empty_q;
+  logic [SLOT_W-1:0] cmp_slot_q;
+  logic [TAG_W-1:0]  cmp_empty_tag_q;
+  logic              cmp_empty_scatter_q;
+  logic [TAG_W-1:0]  slot_tag;
+  logic              slot_scatter;
+  logic              slot_elem64;
+  logic [LANES-1:0]  slot_active;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -214,26 +219,25 @@ module gsu_tracker
     end
   end
 
-  // An empty operation completes with no active lane and no fault
   always_ff @(posedge clk) begin
-    if (empty_grant) begin
-      cmp_slot <= '0;
-      cmp_tag <= empty_tag;
-      cmp_scatter <= empty_scatter;
-      cmp_elem64 <= 1'b0;
-      cmp_active <= '0;
-      cmp_fault <= 1'b0;
-      cmp_fault_lane <= '0;
-    end else if (slot_grant) begin
-      cmp_slot <= grant_slot;
-      cmp_tag <= grant_tag;
-      cmp_scatter <= grant_scatter;
-      cmp_elem64 <= grant_elem64;
-      cmp_active <= grant_active;
-      cmp_fault <= slot_fault[grant_slot];
-      cmp_fault_lane <= slot_fault_lane[grant_slot];
+    if (empty_grant | slot_grant) begin
+      cmp_empty_q <= empty_grant;
+      cmp_slot_q <= grant_slot;
+      cmp_empty_tag_q <= empty_tag;
+      cmp_empty_scatter_q <= empty_scatter;
     end
   end
+
+  assign {slot_tag, slot_scatter, slot_elem64, slot_active} = slot_static[cmp_slot_q];
+
+  // An empty operation completes with no active lane and no fault
+  assign cmp_slot = cmp_slot_q;
+  assign cmp_tag = cmp_empty_q ? cmp_empty_tag_q : slot_tag;
+  assign cmp_scatter = cmp_empty_q ? cmp_empty_scatter_q : slot_scatter;
+  assign cmp_elem64 = ~cmp_empty_q & slot_elem64;
+  assign cmp_active = cmp_empty_q ? '0 : slot_active;
+  assign cmp_fault = ~cmp_empty_q & slot_fault[cmp_slot_q];
+  assign cmp_fault_lane = slot_fault_lane[cmp_slot_q];
 
   assign busy = |slot_valid_q | cmp_valid;
 
