@@ -70,7 +70,7 @@ floorplan_check:
 
 clock_tree:
 	@mkdir -p $(CHECKS_DIR)
-	status=0; \
+	@status=0; \
 	for entry in $(CHECK_CORNERS); do \
 	    corner=$${entry%%:*}; \
 	    case $$corner in \
