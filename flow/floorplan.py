@@ -22,6 +22,7 @@ CORE_MARGIN  = 2.16     # die edge to core, room for the pins
 QUEUE_GAP    = 16.0     # pin channel between a facing pair of queue SRAMs
 NORTH_BAND   = 0.30     # share of the core height above the lane banks
 PIN_LENGTH   = 0.30
+MACRO_GRID   = 2.16     # rows (0.27) and M4 tracks (0.048) meet, so macro pins lie on tracks
 EDGE_END     = 3.0      # free length at each end of an edge
 
 VERTICAL_PINS   = ("M5", "M7")
@@ -139,7 +140,7 @@ def macro_places(cells, sizes, x0, y0, width, height):
     column = width / LANES
     if bank_w + 2 * 2.0 > column:
         raise SystemExit("floorplan: a lane column of %.2f um holds no bank" % column)
-    bank_y = snap_down(y0 + height * (1 - NORTH_BAND) - bank_h, ROW_HEIGHT)
+    bank_y = snap_down(y0 + height * (1 - NORTH_BAND) - bank_h, MACRO_GRID)
     for lane in range(LANES):
         if lane % 2 == 0:
             x = snap(x0 + lane * column, SITE_WIDTH)
