@@ -424,8 +424,8 @@ def elements(window, rng):
 
     # empty operation against another completion, offer gap swept
     case.phase()
-    pairs = [(False, False, False, gap) for gap in range(10)]
-    pairs += [(True, True, False, gap) for gap in range(10)]
+    pairs = [(False, False, False, gap) for gap in range(14)]
+    pairs += [(True, True, False, gap) for gap in range(14)]
     pairs += [(True, False, True, gap) for gap in range(6)]
     for k, (first_scatter, empty_scatter, empty64, gap) in enumerate(pairs):
         target = [(lines[k % 20] << 6) + 4 * e for e in range(16)]
