@@ -1,0 +1,336 @@
+.. ===========================================================================
+.. verification.rst: testbench, runs and open misses of gsu
+.. ===========================================================================
+
+=====================================
+Figurehead-GSU verification plan
+=====================================
+
+The unit is verified at its ports by one self-checking top-level testbench,
+``gsu_tb``, written from the interface specification alone. A reference
+model turns each case into the exact stream of line requests that the unit
+must send and the completion that each operation must report, and the
+testbench checks every request, response, completion and register read of
+the design against them while models of the scheduler, the L1 data cache and
+an AXI4-Lite master drive it.
+
+1. Testbench
+============
+
+The testbench consists of the modules in the following table, one a file
+in ``tb/``.
+
+===================== ===========================================================
+Module                Function
+===================== ===========================================================
+``gsu_tb``            Clocks, resets, the design as ``dut``, the test programs
+``gsu_tb_pkg``        Case records, scoreboard, bench event counts, memory
+                      contents before any scatter
+``gsu_sched_model``   Offers operations in case order; holds a scatter while an
+                      older gather is unreported; barriers, gaps, dropped valids
+``gsu_l1_model``      Credits from edge 3, one response a cycle in random order
+                      and latency, memory performed in request order, faults
+                      from the model, responses to free request IDs
+``gsu_rob_checker``   Each tag reported once; ``rob_`` and ``wb_`` against the
+                      model, in the same cycle for a gather
+``gsu_axil_master``   AXI4-Lite writes and reads with random handshake delays
+``gsu_port_checker``  Readies and valids in reset, unknown control outputs,
+                      AXI4-Lite response stability and ``OKAY``
+===================== ===========================================================
+
+``clk`` runs at ``+period_ns`` (1.25 ns by default) and ``clk_axil`` at twice
+that period with rising edges aligned. Inputs change on the falling edge of
+``clk``, and AXI4-Lite inputs on the falling edge of ``clk`` inside the low
+half of ``clk_axil``. Outputs are sampled at the rising edges. A watchdog
+ends every run after 400,000 cycles, and every wait for a group of
+operations ends the run after 8,000 cycles.
+
+2. Reference model and cases
+============================
+
+``model/gsu_ref.py`` models the unit one operation at a time: element
+addresses, line grouping with a comparator window of 16 or 8, request order,
+byte enables and scatter data with the highest element winning, memory with
+contents that are a function of the address, faults by 4 KiB page, the first
+faulting element, ``rob_pending``, ``wb_elem_en``, ``wb_data`` and the event
+counts. Its results do not depend on timing, because the L1 performs the
+requests to one line in the order sent and the scheduler keeps the ordering
+rule.
+
+``model/gen_cases.py`` writes four files for each case into
+``tests/cases/``: operations (with the bench controls barrier, squash, gap,
+CTRL bits, fixed L1 latency and reset segment), expected completions,
+expected requests and a header. The cases are listed in the following
+table.
+
+============ =========== ========= ==================================================
+Case         Operations  Requests  Contents
+============ =========== ========= ==================================================
+workload     120         545       20 scatters, 40 gathers of 1 to 16 lines, 60
+                                   one-line gathers
+faults       53          219       faults on first, middle, several and all lines;
+                                   restart; random traffic over faulting pages
+elements     104         189       duplicates, layouts, scales, misaligned and
+                                   wrapped addresses, empty masks, collisions
+limits       192         449       queue full, request IDs, result slots, gapped
+                                   stream, responses to free IDs
+axil         76          410       traffic under each CTRL bit, fault sweep,
+                                   counter traffic, idle latency
+resets       96          600       eight segments of 12 operations, each in its own
+                                   address region
+============ =========== ========= ==================================================
+
+The cases are generated for a window of 16. ``gen_cases.py --window 8``
+writes them for a window of 8, which the testbench reports when it reads
+them.
+
+3. Runs
+=======
+
+The runs are listed in the following table. Each prints what it checked and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. ``make -f tb/bench.mk bench``
+builds the testbench in Verilator and runs them all.
+
+============== ========================================== ==========================================
+Run            Plusargs                                   Covers
+============== ========================================== ==========================================
+workload       ``+test=workload``                         Gap-free stream from an idle unit,
+                                                          backlog building and draining, line
+                                                          rate, first request, counters against the
+                                                          model; the power workload
+faults         ``+test=faults +seed=3``                   Faults on the first, a middle, several
+                                                          and all lines of gathers and scatters,
+                                                          32- and 64-bit; fault and restart with a
+                                                          younger scatter held back
+elements       ``+test=elements +seed=4``                 Duplicates, 32- and 64-bit elements,
+                                                          scales, misaligned and wrapped
+                                                          addresses, zero and half-empty masks,
+                                                          ``elem64`` with a zero low byte, empty
+                                                          operation against another completion
+limits         ``+test=limits +seed=5``                   Credits held back, queue full, 32
+                                                          request IDs, 32 result slots, queue read
+                                                          against an arrival, responses to free IDs
+                                                          at the edge that launches the ID
+axil           ``+test=axil +seed=6``                     Every register, CTRL strobes and
+                                                          reserved bits, ``merge_disable``,
+                                                          ``bypass_disable``, ``count_disable``,
+                                                          STATUS busy and W1C, COUNT_CLEAR idle and
+                                                          in traffic, LO and HI reads in traffic
+reset_core     ``+test=reset_core +seed=7``               Core reset alone in traffic at the
+                                                          minimum length and at 7 cycles, operation
+                                                          and AXI4-Lite read held through it,
+                                                          credits from edge 3, CTRL kept
+reset_axil     ``+test=reset_axil +seed=8``               AXI4-Lite reset alone in traffic; each
+                                                          reset in each of 10 ``clk`` cycles of a
+                                                          write and a read; both across a write
+reset_both_1   ``+test=reset_both +seed=1``               Random start state, then both resets
+               ``+verilator+rand+reset+2``                together, released together and
+               ``+verilator+seed+11``                     staggered, each with first accesses
+reset_both_2   ``+test=reset_both +seed=2``               The same from an all-ones start, in
+               ``+verilator+rand+reset+1``                other phases
+============== ========================================== ==========================================
+
+Every run takes between 0.03 and 0.11 s in Verilator, about 0.5 s for all
+nine, and the build about 45 s. ``make -f tb/bench.mk bench-negative`` runs
+the workload with the L1 model granting a 17th credit, and passes only when
+the bench fails with that message.
+
+4. Checks
+=========
+
+The checks made in every run are listed in the following table.
+
+================================= ==================================================
+Check                             Rule
+================================= ==================================================
+Request fields                    Each request equals the next one of the model's
+                                  stream in write, line, byte enables and, for a
+                                  scatter, the enabled bytes of data; a gather line
+                                  carries zero data
+Credits                           No request without a credit; the L1 model never
+                                  holds the unit above 16 (its own check)
+Request IDs                       None reused while outstanding
+Result slots                      At most 32 gathers between their first request
+                                  and their report
+Completions                       Each accepted tag reported once on ``rob_``, a
+                                  gather with ``wb_`` in the same cycle, a scatter
+                                  never on ``wb_``; fields against the model
+Lost operations                   None reported after a core reset
+Readies in reset                  ``sch_ready`` low from the fourth edge that
+                                  samples ``rst_n`` low up to edge 2 after it rises;
+                                  the AXI4-Lite readies likewise for either reset
+Valids in reset                   ``l1_req_valid``, ``rob_valid`` and ``wb_valid``
+                                  low in the same window
+``sch_ready``                     Unchanged when ``sch_valid`` changes in the cycle
+Unknown outputs                   No unknown ready, valid, request, ``rob_`` or
+                                  ``wb_`` field out of reset (four-state only)
+AXI4-Lite                         ``bvalid`` and ``rvalid`` held until taken,
+                                  ``rdata`` stable, responses ``OKAY``
+Counters                          All eight equal the bench's own counts when the
+                                  unit is quiet, and the bench counts equal the model
+================================= ==================================================
+
+5. Figures
+==========
+
+The workload run prints the figures in the following table.
+
+========================= =====================================================
+Figure                    Definition
+========================= =====================================================
+``line_rate_pct``         100 times the line requests over the cycles from the
+                          first request of the stream to the last, both counted
+``first_request_cycles``  Edges from the edge that accepts the first operation
+                          at an idle unit to the edge that launches its first
+                          request (the L1 samples it one edge later)
+``cycles``                Cycles from the first request to the last
+``workload_start_ns``,    Times of the first acceptance and the last report,
+``workload_end_ns``       for the power window
+========================= =====================================================
+
+6. Review findings
+==================
+
+The design review findings that the testbench covers are listed in the
+following table. DR-6 and DR-7 are floorplan findings, covered by the
+channel-density and floorplan checks, not by the testbench.
+
+===== ============ ==========================================================
+No.   Run          Case
+===== ============ ==========================================================
+DR-1  reset_core   Core reset with 5 to 8 requests and credits outstanding,
+                   L1 model reset with it, then 16 requests on the 16 credits
+                   granted from edge 3; responses to free IDs during and after
+                   reset; a 17th credit is the L1 model's own error
+DR-2  all          Port checker on every reset; operation and AXI4-Lite access
+                   held through each reset and accepted at the first ready
+DR-3  elements     Masks 0x0000, 0x00FF, 0xFF00, ``elem64`` with 0xFF00 and
+                   0x0000 inside a back-to-back stream
+DR-4  limits       Gapped stream of 1- to 16-line gathers behind a backlog with
+                   20% of valids dropped; every tag reported once
+DR-5  workload     One-line gathers after a backlog of 1- to 16-line
+                   operations; ``line_rate_pct`` against its goal of 100
+DR-6  none         Floorplan finding
+DR-7  none         Floorplan finding
+===== ============ ==========================================================
+
+The cases of the second review are covered as the following table gives.
+
+====== ==================================================== =============================
+Case   Description                                          Test
+====== ==================================================== =============================
+1      A younger scatter to an address of an older faulting faults, second phase: the
+       gather                                               scatter is held until the
+                                                            gather reports its fault and
+                                                            squashed; the gather restarts
+                                                            from its first faulting
+                                                            element and reads the old
+                                                            data; the scatter then runs
+                                                            and a third gather reads it
+2      Credits granted at exactly edge 3 after ``rst_n``    reset_core and every reset:
+       rises                                                the L1 model grants from edge
+                                                            3 and returns no credit until
+                                                            the unit has sent exactly 16
+                                                            requests
+3      An empty operation and a finished slot needing       elements, third phase: the
+       ``rob_`` together                                    empty operation's offer gap
+                                                            swept over 0 to 13 cycles;
+                                                            both reported once, in
+                                                            different cycles, 6 of 34
+                                                            pairs in successive cycles
+5      A 48-bit counter read as LO then HI around a carry   axil: LO and HI read during
+       out of bit 31                                        traffic at small values; the
+                                                            carry is not reached
+====== ==================================================== =============================
+
+A counter cannot be brought near 2**32 in a short run, because no register
+loads a counter and 2**32 events take over 5 s of simulated time. The carry
+case is therefore not reached. What is tested is the snapshot rule at small
+values: each LO value must equal the bench count at an edge between three
+edges before its read address is accepted and its ``rvalid``, with HI zero.
+
+7. Results against the RTL
+==========================
+
+The results against the RTL at the time of writing are given in the
+following table.
+
+============== ======= =================================================
+Run            Result  Failures
+============== ======= =================================================
+workload       FAIL    Miss 1 only; line rate 100%, first request 5
+faults         FAIL    Miss 1 only
+elements       FAIL    Miss 1 only
+limits         FAIL    Misses 1 and 2
+axil           FAIL    Misses 1 and 3
+reset_core     FAIL    Miss 1 at every reset
+reset_axil     FAIL    Miss 1 at every core reset
+reset_both_1   FAIL    Miss 1 at every core reset
+reset_both_2   FAIL    Miss 1 at every core reset
+============== ======= =================================================
+
+In the four-state simulator (``tools/sim.mk``) the seven runs that start
+from unknown state also meet miss 4.
+
+8. Open misses
+==============
+
+The failures of the RTL against the specification are listed in the
+following table. Edges are counted from the start of the run.
+
+===== ============ ======== ====================================== ======================================
+Miss  Run          Edge     Expected                               Seen
+===== ============ ======== ====================================== ======================================
+1     every run    10       ``sch_ready`` low up to edge 2 after   ``sch_ready`` high at edge 2; an
+                            ``rst_n`` rises, first transfer at     operation held through a core reset
+                            edge 3 (1.1)                           is accepted at edge 2 (reset_core,
+                                                                   edges 159 and 647)
+2     limits       1206     A response to a free request ID is     A response to the lowest free ID at
+                            dropped and changes nothing (3.2)      the edge that launches a request
+                                                                   with that ID is taken as its
+                                                                   response: wrong ``wb_data``
+                                                                   (op 185), ``rob_fault`` set with no
+                                                                   fault (op 188)
+3     axil         2714     EVENT_3_LO is the count at an edge     0, the count 9 to 200 edges before
+                            between the acceptance of its read     the read address was accepted; a
+                            address (2706) and ``rvalid`` (2712),  second read gives the count 11 edges
+                            6 to 8 (6.1)                           early (edge 2848)
+4     workload,    39       Known request fields and valids once   ``l1_req_rid`` unknown on the second
+      others                out of reset                           request, then ``sch_ready``,
+      (four-state)                                                 ``l1_req_valid``, ``rob_valid``
+                                                                   unknown; no operation completes
+===== ============ ======== ====================================== ======================================
+
+Miss 1 leaves the operation correct: the one accepted at edge 2 completes
+with the right data. Either the RTL raises ``sch_ready`` one edge later, or
+the specification's reset table moves the first transfer to edge 2, with
+the checker's window moved with it.
+
+9. Limits of the testbench
+==========================
+
+The testbench cannot tell a STATUS clear that wins from one that loses
+against a fault in the same cycle, because the cycle in which the clear
+acts is not visible at the ports. It checks that a fault before the write
+handshake is cleared, that one at or after the write response is kept, and
+that one threshold separates the two. COUNT_CLEAR in traffic is checked
+the same way, between bounds.
+
+The first transfer after a reset that holds both domains is checked to be
+at edge 3 of ``clk_axil`` only when ``rst_n`` rises first; when
+``rst_axil_n`` rises first the edge is printed and only its lower bound is
+checked.
+
+The model is run at a window of 16 only. A window of 8 needs the cases
+regenerated and is not run against the RTL, since the testbench cannot
+change the design's parameters.
+
+Responses to free request IDs at the edge that launches that ID are sent
+only in the last phase of the limits run, because the specification gives
+a compliant L1 no reason to send them. In the other runs they go where the
+unit cannot launch a request in the same cycle.
+
+A queue read meeting an arrival is provoked by random gaps and dropped
+valids and is not confirmed at the ports. The result-slot limit is reached
+only together with the request ID limit, since every gather in flight has
+at least one request outstanding.
