@@ -196,10 +196,10 @@ def main():
     text = re.sub(r"(_ASAP7_75t)_(?:L|SL|SRAM)\b", r"\1_R", text)
     (work / "netlist.v").write_text(text)
 
+    instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(", text, flags=re.M))
     for chain in chains:
         for flop in chain["flops"]:
-            escaped = re.escape(flop)
-            if not re.search(r"(?:\s|\\)%s\s*\(" % escaped, text):
+            if flop not in instances:
                 raise ShiftError(f"chain {chain['index']}: flop {flop} is not in the netlist")
 
     # the kit's UDP tables are left out, since Verilator cannot read them
