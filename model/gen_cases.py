@@ -361,6 +361,13 @@ def faults(window, rng):
         scatter = rng.random() < 0.4
         op, _ = random_op(rng, scatter, span, rng.randint(1, 10))
         case.add(op)
+
+    # faulting one-line gathers spread over every result slot
+    case.phase()
+    for k in range(64):
+        line = bad_lines[k % 6] if k % 3 else good_lines[k % 9]
+        addresses = [(line << 6) + 4 * e for e in range(16)]
+        case.add(build(False, False, base, addresses, 1 << (k % 16), 0, rng))
     return case
 
 
@@ -405,6 +412,21 @@ def elements(window, rng):
     below = 0xABCD000000000000 | ((1 << 48) - 0x100)
     case.add(build(True, False, below, wrap, 0xFFFF, 0, rng))
     case.add(build(False, False, 0x1234000000000040, wrap, 0xFFFF, 0, rng))
+
+    # every element to every word of a line and back
+    ones = (1 << 512) - 1
+    for shift in range(16):
+        line = lines[shift] << 6
+        spread16 = [line + 4 * ((e + shift) % 16) for e in range(16)]
+        data = ones if shift % 2 == 0 else rng.getrandbits(512)
+        case.add(build(True, False, region, spread16, 0xFFFF, 0, rng, data))
+        case.add(build(False, False, region, spread16, 0xFFFF, 0, rng))
+    for shift in range(8):
+        line = lines[16 + shift % 4] << 6
+        spread8 = [line + 8 * ((e + shift) % 8) for e in range(8)]
+        data = ones if shift % 2 == 0 else rng.getrandbits(512)
+        case.add(build(True, True, region, spread8, 0xFF, 0, rng, data))
+        case.add(build(False, True, region, spread8, 0xFF, 0, rng))
 
     # empty operations and half-empty masks in a back-to-back stream
     case.phase()
