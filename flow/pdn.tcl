@@ -15,8 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Each strap layer feeds the one below within a few microns, so the drop
-# stays far under 3% with every supply pin on the M9 straps.
+# M8 and M9 carry no signals, so they form a dense mesh; each layer below is
+# fed from above within about 11 um, which keeps the drop under the block's 2%.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -42,8 +42,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 even_strap M7 vertical   21.6 0.544 0.096 0.064
-even_strap M8 horizontal 40.0 1.6   1.0   0.080
-even_strap M9 vertical   40.0 1.6   1.0   0.080
+even_strap M8 horizontal 10.8 1.6   1.0   0.080
+even_strap M9 vertical   10.8 1.6   1.0   0.080
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,8 +57,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
-# The SRAM supply pins are M4 bars across the whole macro. M5 straps over
-# each macro reach them, and the core grid's M6 straps cross those.
+# The SRAM supply pins are M4 bars across the whole macro. Wide M5 straps
+# over each macro reach them, and the core grid's M6 straps cross those. With
+# narrow straps a register file's 0.8 mW dropped 10 mV on them alone.
 
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -70,6 +71,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
     -halo {1 1 1 1} -orient {R0 MY MX R180}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
