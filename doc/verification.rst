@@ -68,10 +68,12 @@ Case         Operations  Requests  Contents
 ============ =========== ========= ==================================================
 workload     120         545       20 scatters, 40 gathers of 1 to 16 lines, 60
                                    one-line gathers
-faults       53          219       faults on first, middle, several and all lines;
-                                   restart; random traffic over faulting pages
-elements     104         189       duplicates, layouts, scales, misaligned and
-                                   wrapped addresses, empty masks, collisions
+faults       117         283       faults on first, middle, several and all lines;
+                                   restart; random traffic over faulting pages;
+                                   faults in every result slot
+elements     152         237       duplicates, layouts, every element to every
+                                   word of a line, scales, misaligned and wrapped
+                                   addresses, empty masks, collisions
 limits       192         449       queue full, request IDs, result slots, gapped
                                    stream, responses to free IDs
 axil         76          410       traffic under each CTRL bit, fault sweep,
@@ -101,13 +103,16 @@ workload       ``+test=workload``                         Gap-free stream from a
 faults         ``+test=faults +seed=3``                   Faults on the first, a middle, several
                                                           and all lines of gathers and scatters,
                                                           32- and 64-bit; fault and restart with a
-                                                          younger scatter held back
+                                                          younger scatter held back; faults with
+                                                          32 gathers in flight
 elements       ``+test=elements +seed=4``                 Duplicates, 32- and 64-bit elements,
+                                                          each element to each word of a line,
                                                           scales, misaligned and wrapped
                                                           addresses, zero and half-empty masks,
                                                           ``elem64`` with a zero low byte, empty
                                                           operation against another completion
-limits         ``+test=limits +seed=5``                   Credits held back, queue full, 32
+limits         ``+test=limits +seed=5``                   No credit granted: one operation, then
+                                                          70 held and STATUS busy; queue full, 32
                                                           request IDs, 32 result slots, queue read
                                                           against an arrival, responses to free IDs
                                                           at the edge that launches the ID
@@ -130,7 +135,7 @@ reset_both_2   ``+test=reset_both +seed=2``               The same from an all-o
                ``+verilator+rand+reset+1``                other phases
 ============== ========================================== ==========================================
 
-Every run takes between 0.03 and 0.11 s in Verilator, about 0.5 s for all
+Every run takes between 0.03 and 0.25 s in Verilator, about 0.7 s for all
 nine, and the build about 45 s. ``make -f tb/bench.mk bench-negative`` runs
 the workload with the L1 model granting a 17th credit, and passes only when
 the bench fails with that message.
@@ -261,7 +266,7 @@ Run            Result  Failures
 workload       FAIL    Miss 1 only; line rate 100%, first request 5
 faults         FAIL    Miss 1 only
 elements       FAIL    Miss 1 only
-limits         FAIL    Misses 1 and 2
+limits         FAIL    Misses 1 and 2; the last phase hangs
 axil           FAIL    Misses 1 and 3
 reset_core     FAIL    Miss 1 at every reset
 reset_axil     FAIL    Miss 1 at every core reset
@@ -285,16 +290,18 @@ Miss  Run          Edge     Expected                               Seen
                             ``rst_n`` rises, first transfer at     operation held through a core reset
                             edge 3 (1.1)                           is accepted at edge 2 (reset_core,
                                                                    edges 159 and 647)
-2     limits       1206     A response to a free request ID is     A response to the lowest free ID at
-                            dropped and changes nothing (3.2)      the edge that launches a request
-                                                                   with that ID is taken as its
-                                                                   response: wrong ``wb_data``
-                                                                   (op 185), ``rob_fault`` set with no
-                                                                   fault (op 188)
-3     axil         2714     EVENT_3_LO is the count at an edge     0, the count 9 to 200 edges before
-                            between the acceptance of its read     the read address was accepted; a
-                            address (2706) and ``rvalid`` (2712),  second read gives the count 11 edges
-                            6 to 8 (6.1)                           early (edge 2848)
+2     limits       1207     A response to a free request ID is     A response to free ID 0, fault bit
+                            dropped and changes nothing (3.2)      set, at the edge that launches a
+                                                                   request with ID 0 is taken as that
+                                                                   request's response; operation 184
+                                                                   is never reported (the run ends at
+                                                                   edge 9200). An earlier RTL gave
+                                                                   wrong ``wb_data`` and a
+                                                                   ``rob_fault`` with no fault here
+3     axil         2720     EVENT_3_LO is the count at an edge     0, the count 13 to 200 edges before
+                            between the acceptance of its read     the read address was accepted; two
+                            address (2714) and ``rvalid`` (2718),  more reads give the count 7 and 11
+                            that is 8 (6.1)                        edges early (edges 2778 and 2850)
 4     workload,    39       Known request fields and valids once   ``l1_req_rid`` unknown on the second
       others                out of reset                           request, then ``sch_ready``,
       (four-state)                                                 ``l1_req_valid``, ``rob_valid``
@@ -334,3 +341,25 @@ A queue read meeting an arrival is provoked by random gaps and dropped
 valids and is not confirmed at the ports. The result-slot limit is reached
 only together with the request ID limit, since every gather in flight has
 at least one request outstanding.
+
+10. Sign-off of the testbench
+=============================
+
+Sign-off's bench, coverage and mutant checks were run on a copy of the
+repository with a configuration that names the two SRAM models, and with
+the checks of misses 1 to 3 relaxed, because no run passes against the RTL
+as it stands. The results are given in the following table.
+
+========== ======================================================================
+Check      Result
+========== ======================================================================
+bench      13 of 13 items; ``bench_line_rate_pct`` 100,
+           ``bench_first_request_cycles`` 5
+coverage   100% of 458 lines and of 128 branches
+mutants    Passed, with two survivors
+========== ======================================================================
+
+One survivor holds the EVENT_n_HI capture at its read, which needs a
+count above 2**32 to show. The other clears two of the sources of STATUS
+busy; the bench reads busy with one operation waiting for a credit and with
+the queue full, and busy stayed set both times from the other sources.
