@@ -222,15 +222,14 @@ Requests to different lines may be performed in any order.
 
 Operations are issued in the order in which they were accepted. Within an
 operation the lines are sent in ascending order of their leader, the
-lowest-numbered active element that the line serves. A 32-bit operation
-issues as one pass of sixteen elements with the comparator window of 16;
-with a window of 8 it issues as two passes (elements 0 to 7, then 8 to 15),
-and a line shared by both passes is requested twice. A 64-bit operation
-always issues in one pass. With the chicken bit ``merge_disable`` set, every
+lowest-numbered active element that the request serves. The comparator
+window is 8 elements, so a 32-bit operation issues as two passes (elements
+0 to 7, then 8 to 15), and a line shared by both passes is requested twice,
+once for each pass. A 64-bit operation always issues in one pass. With the chicken bit ``merge_disable`` set, every
 active element is sent as a request of its own, in ascending element order,
 duplicates included.
 
-An operation of N distinct lines (in one pass) issues in N consecutive
+An operation of N requests issues in N consecutive
 cycles when credits, request IDs and slots are available. An empty
 operation sends no request and takes no credit, request ID or slot.
 
@@ -307,7 +306,8 @@ ports have no ready and must accept a completion in every cycle.
 
 The first line request of an operation accepted by an idle unit is
 presented at most 6 cycles after the accepting edge, when a credit is
-available. A stream of operations issues one line request a cycle while
+available and ``bypass_disable`` is clear. With ``bypass_disable`` set the
+operation passes through the queue, which adds two cycles. A stream of operations issues one line request a cycle while
 credits, request IDs and slots are available.
 
 6. AXI4-Lite slave (east edge, ``clk_axil``)
