@@ -246,23 +246,34 @@ Check                Bad input                        Result
 10. Status
 ==========
 
-The results on the design so far are listed in the following table.
+The results of ``make checks`` on the first full flow run are listed in the
+following table. The whole run takes about 10 minutes, most of it the scan
+shift's Verilator build of the 94,000-cell netlist.
 
-=================== ============================================== ==========
-Check               Input                                          Result
-=================== ============================================== ==========
-``x_check``         RTL                                            PASS, no
-                                                                   unknown in
-                                                                   64 cycles
-``slvt_share``      Synthesized netlist (not the final one):        4.13%
-                    63,523 logic cells, 2,625 SLVT
-``channel_density`` Not run: no placed design yet
-``floorplan_check`` Not run: no placed design or chain list yet
-``clock_tree``      Not run: no routed design yet
-``scan_shift``      Not run: no stitched netlist yet
-=================== ============================================== ==========
+=================== ============================ ===============================================
+Check               Input                        Result
+=================== ============================ ===============================================
+``channel_density`` ``3_3_place_gp.def``         FAIL: 20 vertical cuts over 70%, worst 0.831
+                                                 (2,529 nets, 3,042 usable tracks at 108.2 um);
+                                                 centre cut 0.498; horizontal cuts at most 0.296
+``floorplan_check`` ``3_3_place_gp.def``,        PASS: core 295.92 x 147.96 um (2.000:1),
+                    ``config.mk``, chain list    utilization 48.0%, keep-outs at most 2.16 um,
+                                                 17 chains of 20,998 flops
+``clock_tree``      ``6_final.def`` and          FAIL: ``core_clk`` insertion 553.0, 430.5 and
+                    ``6_final.spef``             348.4 ps, skew 168.7, 176.1 and 140.3 ps at SS,
+                                                 TT and FF; ``axil_clk`` 371.6, 203.1 and
+                                                 168.0 ps, skew at most 3.0 ps (pass)
+``slvt_share``      ``6_final.v``                PASS: 7.85% of 94,377 logic cells
+``scan_shift``      ``6_final.v``, chain list    PASS: 17 chains, 20,998 flops, 2,632 cycles,
+                                                 no mismatch
+``x_check``         RTL                          PASS: no unknown control output in 64 cycles
+=================== ============================ ===============================================
+
+Every vertical cut over the limit runs through a queue SRAM pair (84 to
+116 um in the west half, 184 to 188 um in the east), where the macros take
+M2 to M4 over 46.8 um and only M6 is left beside the M4 tracks above and
+below them.
 
 Before the design existed, the clock-tree script, the channel-density
 script and the SLVT count were also tried on the stock flow's small example
-design routed by the stock flow, where they read its DEF, SPEF and
-netlist without error.
+design, where they read its DEF, SPEF and netlist without error.
