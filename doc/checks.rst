@@ -270,9 +270,8 @@ Check               Input                        Result
 =================== ============================ ===============================================
 
 Every vertical cut over the limit runs through a queue SRAM pair (84 to
-116 um in the west half, 184 to 188 um in the east), where the macros take
-M2 to M4 over 46.8 um and only M6 is left beside the M4 tracks above and
-below them.
+116 um in the west half, 184 to 188 um in the east). The macros block M1
+to M4 over their 46.8 um height, so that only M6 crosses them.
 
 Before the design existed, the clock-tree script, the channel-density
 script and the SLVT count were also tried on the stock flow's small example
