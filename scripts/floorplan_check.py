@@ -53,6 +53,7 @@ def flow_settings(config, flow_home):
     rules = "\n".join(f"\t@echo '{name}=$({name})'" for name in SETTINGS)
     with tempfile.NamedTemporaryFile("w", suffix=".mk", delete=False) as handle:
         handle.write(f"PLATFORM ?= asap7\nFLOW_HOME ?= {flow_home}\n"
+                     f"DESIGN_CONFIG ?= {Path(config).resolve()}\n"
                      f"include {Path(config).resolve()}\n.PHONY: show\nshow:\n{rules}\n")
         makefile = handle.name
     result = subprocess.run(["make", "--no-print-directory", "-f", makefile, "show"],
