@@ -51,7 +51,7 @@ export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR_REPO)/scan_stitch.tcl
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
-export HOLD_SLACK_MARGIN               = 20
+export HOLD_SLACK_MARGIN               = 5
 export SETUP_SLACK_MARGIN              = 0
 
 # ----------------------------------------------------------------------------
@@ -61,7 +61,6 @@ export SETUP_SLACK_MARGIN              = 0
 export PRE_CTS_TCL              = $(FLOW_DIR_REPO)/cts_pre.tcl
 export POST_CTS_TCL             = $(FLOW_DIR_REPO)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
-export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing and finish

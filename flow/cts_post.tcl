@@ -43,12 +43,39 @@ foreach entry $::sram_clock_pins {
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins on register leaves"
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# axil_clk against core_clk
 # ----------------------------------------------------------------------------
-# Port budgets count from the mean arrival at the registers, which exists
-# only now: the constraints are read again.
+# The AXI4-Lite readies are gated by the core reset, a half-period path from
+# core_clk into axil_clk, and the builder leaves the small axil_clk tree some
+# 90 ps ahead of core_clk. Buffers at the clk_axil pin bring its mean arrival
+# to within 10 ps of core_clk's at the slow corner.
 
 set ::clock_tree_built 1
+read_sdc $::env(GSU_SDC)
+estimate_parasitics -placement
+
+set axil_port [$block findBTerm clk_axil]
+set unit [$block getDbUnitsPerMicron]
+set bpin_box [lindex [[lindex [$axil_port getBPins] 0] getBoxes] 0]
+set axil_x [expr {[[$block getCoreArea] xMax] / double($unit) - 3.0}]
+set axil_y [expr {([$bpin_box yMin] + [$bpin_box yMax]) / 2.0 / $unit}]
+for {set added 0} {$added < 12} {incr added} {
+    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axil_clk slow]}]
+    if {$gap < 10} {
+        break
+    }
+    insert_buffer -net [[$axil_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+        -location [list $axil_x $axil_y] -buffer_name axil_balance -net_name axil_balance
+    estimate_parasitics -placement
+}
+puts "clock: $added buffers ahead of the axil_clk tree, core_clk leads by [format %.1f $gap] ps"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the tree
+# has changed: the constraints are read again.
+
 read_sdc $::env(GSU_SDC)
 estimate_parasitics -placement
 report_clock_min_period
@@ -58,3 +85,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_metrics 4 "cts final"
