@@ -138,7 +138,16 @@ module gsu_issue
   logic [RIDS-1:0] rid_free_next;
 
   assign rid_set = {{(RIDS-1){1'b0}}, issue_fire} << rid_next_q;
-  assign rid_clear = {{(RIDS-1){1'b0}}, rid_release} << rid_release_id;
+
+  // The released ID comes from an unreset register. It is decoded bit by
+  // bit rather than shifted, because a shift by an unknown amount is all
+  // unknown even with the release bit low.
+  always_comb begin
+    for (int rid = 0; rid < RIDS; rid++) begin
+      rid_clear[rid] = rid_release & (rid_release_id == rid[RID_W-1:0]);
+    end
+  end
+
   assign rid_busy_next = (rid_busy_q | rid_set) & ~rid_clear;
   assign rid_free_next = ~rid_busy_next;
 
