@@ -4,7 +4,7 @@
 # ============================================================================
 """Write the operation, request and completion files of every bench case.
 
-Usage: gen_cases.py [--window 16|8] [--out tests/cases]
+Usage: gen_cases.py [--window 8|16] [--out tests/cases]
 """
 
 import argparse
@@ -563,7 +563,8 @@ def resets(window, rng):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--window", type=int, default=16, choices=(8, 16))
+    parser.add_argument("--window", type=int, default=gsu_ref.WINDOW,
+                        choices=(8, 16))
     parser.add_argument("--out", default=None)
     parser.add_argument("--seed", type=int, default=20240)
     args = parser.parse_args()

@@ -15,7 +15,7 @@ ADDR_BITS = 48
 ADDR_MASK = (1 << ADDR_BITS) - 1
 LINE_BYTES = 64
 PAGE_SHIFT = 12
-WINDOW = 16
+WINDOW = 8
 
 COUNTER_NAMES = ("OPS", "GATHERS", "SCATTERS", "REQUESTS", "RESPONSES",
                  "FAULTS", "FAULT_LINES", "SCH_STALLS")
@@ -254,7 +254,7 @@ class Unit:
 # ----------------------------------------------------------------------------
 
 def _self_check():
-    unit = Unit(window=16, fault_pages={0x12345})
+    unit = Unit(fault_pages={0x12345})
 
     # duplicates, highest element wins
     index = 0
@@ -262,9 +262,13 @@ def _self_check():
         index |= (4 * (e % 2)) << (32 * e)
     data = sum((0x100 + e) << (32 * e) for e in range(16))
     scatter = Operation(True, False, 0x1000, index, 0xFFFF, 0, 1, data)
-    requests = line_requests(scatter)
+    requests = line_requests(scatter, window=16)
     assert len(requests) == 1 and requests[0].byte_enable == 0xFF
     assert requests[0].data == (0x10F << 32) | 0x10E
+    requests = line_requests(scatter)
+    assert len(requests) == 2 and requests[1].leader == 8
+    assert requests[0].data == (0x107 << 32) | 0x106
+    assert requests[1].data == (0x10F << 32) | 0x10E
     unit.execute(scatter)
     gather = Operation(False, False, 0x1000, index, 0xFFFF, 0, 2)
     completion = unit.execute(gather)
@@ -272,7 +276,8 @@ def _self_check():
     assert (completion.data >> 32) & 0xFFFFFFFF == 0x10F
 
     # window of 8 requests a shared line twice
-    assert len(line_requests(gather, window=8)) == 2
+    assert len(line_requests(gather)) == 2
+    assert len(line_requests(gather, window=16)) == 1
 
     # first faulting element from the lowest faulting leader
     index = 0x3 | (((0x12345 << 12) - 0x1000) << 64)
