@@ -21,14 +21,14 @@ The findings are listed in the following table.
 ===== ================================= ========= ================================== ==========================
 No.   Failing case                      Severity  Fix, or reason for none            Covered by
 ===== ================================= ========= ================================== ==========================
-DR-1  A core reset with lines and       serious   The L1 shares ``rst_n`` and drops  test=resets
+DR-1  A core reset with lines and       serious   The L1 shares ``rst_n`` and drops  test=reset_core
       credits outstanding lets old                 this unit's requests, the credit
       credits overfill the counter                 counter restarts at zero, and a
       and an old response land in a                response to a request ID that is
       new gather's slot                            not outstanding is dropped
-DR-2  A ready is high at the edge at    serious   Every ready is gated by its        test=resets
-      which its logic enters reset, so             domain's synchronized reset, and
-      an accepted transfer is lost                 the AXI4-Lite readies also by the
+DR-2  A ready is high at the edge at    serious   Every ready is gated by its        test=reset_core,
+      which its logic enters reset, so             domain's synchronized reset, and   test=reset_axil,
+      an accepted transfer is lost                 the AXI4-Lite readies also by the  test=reset_both
                                                    core's
 DR-3  An operation or a pass with no    serious   The next operation moves in        test=elements
       active element is never left,                whenever the current one has no
@@ -81,8 +81,8 @@ SR-1  A younger scatter writes memory   serious   The scheduler offers a scatter
       before an older gather's fault               only when no older gather is in
       is known, and the restart reads              flight (interface specification,
       the new data                                 section 2.2)
-SR-2  Credits granted while the unit    serious   The L1 sends its first credit at   test=resets
-      is still leaving reset are lost              edge 3 at the earliest (interface
+SR-2  Credits granted while the unit    serious   The L1 sends its first credit at   test=reset_core,
+      is still leaving reset are lost              edge 3 at the earliest (interface  test=reset_both
                                                    specification, section 1.3)
 SR-3  An empty operation and a          serious   Both go through the tracker's      test=elements
       finished slot need the one                   completion arbiter, and the loser
