@@ -282,9 +282,13 @@ the row uses, and data is zero for a gather. The result is registered in the
 The response path registers ``l1_rsp_`` at the north edge and holds the
 request ID table, whose 32 entries each keep the slot, direction, row and
 leader of a request. An entry is written when the issue loop's request
-register loads, in the same cycle as the ``l1_req_`` flops. A response is
-accepted when the issue loop's busy vector shows its request ID as
-outstanding, and the ID is released at the same edge. The element crossbar
+register loads, in the same cycle as the ``l1_req_`` flops. Beside the
+response pins a copy of the outstanding IDs is registered, taken from the
+issue loop's busy vector less the ID that launches at that edge, the ID on
+the request pins and the IDs already answered, because the L1 answers no
+earlier than the cycle after a request is presented. A response is accepted
+when that copy holds its request ID, and the ID leaves the busy vector two
+edges after the response is registered. The element crossbar
 gives each lane the 32-bit word of the line at the lane's offset. Its output
 and a write enable for each lane of the row are registered next to the
 banks, which are written at the next edge at the slot's address. A scatter's

@@ -323,6 +323,8 @@ module gsu
     .table_row          (req_row),
     .table_leader       (req_leader),
     .rid_busy           (rid_busy),
+    .pin_valid          (l1_req_valid),
+    .pin_rid            (l1_req_rid),
     .rid_release        (rid_release),
     .rid_release_id     (rid_release_id),
     .lookup_slot        (lookup_slot),

@@ -25,6 +25,8 @@ module gsu_response
 
   // Request IDs
   input  logic [RIDS-1:0]           rid_busy,
+  input  logic                      pin_valid,
+  input  logic [RID_W-1:0]          pin_rid,
   output logic                      rid_release,
   output logic [RID_W-1:0]          rid_release_id,
 
@@ -97,22 +99,47 @@ module gsu_response
   end
 
   // ==========================================================================
+  // Outstanding IDs
+  // ==========================================================================
+
+  // The L1 answers a request no earlier than the cycle after it is on the
+  // pins, so an ID counts as outstanding from the second edge after its
+  // launch until its answer is taken. The vector is registered beside the
+  // response pins, from the busy vector less the ID that launches at this
+  // edge, the ID on the pins, and the IDs answered but not yet released.
+  logic                hit;
+  logic                r1_valid_q;
+  logic [RID_W-1:0]    r1_rid_q;
+  logic [RIDS-1:0]     outstanding;
+  logic [RIDS-1:0]     rsp_outstanding_q;
+
+  always_comb begin
+    for (int rid = 0; rid < RIDS; rid++) begin
+      outstanding[rid] = rid_busy[rid]
+                       & ~(table_write & (table_rid == rid[RID_W-1:0]))
+                       & ~(pin_valid & (pin_rid == rid[RID_W-1:0]))
+                       & ~(hit & (rsp_rid_q == rid[RID_W-1:0]))
+                       & ~(r1_valid_q & (r1_rid_q == rid[RID_W-1:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_outstanding_q <= outstanding;
+  end
+
+  // ==========================================================================
   // Lookup stage
   // ==========================================================================
 
   // A response whose request ID is not outstanding is dropped here. The ID
   // is released from the lookup register a cycle later, which keeps the
-  // table lookup out of the free-ID search, so an ID answered in the
-  // previous cycle is also treated as free.
-  logic                hit;
+  // table lookup out of the free-ID search.
   logic [SLOT_W-1:0]   hit_slot;
   logic                hit_scatter;
   logic [LANES-1:0]    hit_row;
   logic [LANE_W-1:0]   hit_leader;
-  logic                r1_valid_q;
-  logic [RID_W-1:0]    r1_rid_q;
 
-  assign hit = rsp_valid_q & rid_busy[rsp_rid_q] & ~(r1_valid_q & (r1_rid_q == rsp_rid_q));
+  assign hit = rsp_valid_q & rsp_outstanding_q[rsp_rid_q];
   assign {hit_slot, hit_scatter, hit_row, hit_leader} = table_entry[rsp_rid_q];
 
   assign rid_release = r1_valid_q;
