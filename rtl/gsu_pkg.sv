@@ -9,7 +9,7 @@ package gsu_pkg;
   // ==========================================================================
 
   localparam int LANES       = 16;
-  localparam int WINDOW      = 16;
+  localparam int WINDOW      = 8;
   localparam int WORD_W      = 32;
   localparam int VECTOR_W    = LANES * WORD_W;
   localparam int ADDR_W      = 48;
