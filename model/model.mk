@@ -16,7 +16,8 @@ MODEL_CC      ?= cc
 # Each run is a copy of its model with some constants replaced.
 MODEL_GOOD := l1_link_base l1_link_eco issue_pipe_base issue_pipe_eco
 MODEL_BAD  := l1_link_fullreset l1_link_earlycredit l1_link_onecredit \
-              issue_pipe_readyreset issue_pipe_edge2credit issue_pipe_emptyload
+              issue_pipe_readyreset issue_pipe_edge2credit issue_pipe_emptyload \
+              issue_pipe_onecredit
 
 SET_base        :=
 SET_eco         := ECO_A=true
@@ -56,7 +57,7 @@ $(MODEL_OUT)/issue_pipe_%.m: $(MODEL_SRC)/issue_pipe.m $(MAKEFILE_LIST)
 	$(model_copy)
 
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
-	$(RUMUR) --deadlock-detection stuck --threads $(MODEL_THREADS) --output $@ $<
+	$(RUMUR) --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
