@@ -64,12 +64,12 @@ EQUIV_WALL_S  ?= 3000
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top gsu --names words --remove-port scan_out \
-	    --lib $(word 1,$(SYNTH_MACRO_LIBS)) --lib $(word 2,$(SYNTH_MACRO_LIBS)) \
+	$(SYNTH_TOOL) ref --top gsu --remove-port scan_out \
+	    $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 	    --ignore-assertions --threads $(NUM_CORES) \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	python3 flow/strip_ports.py --ports scan_out --cells 'TAPCELL*' 'FILLER*' 'DECAP*' \
-	    $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	python3 flow/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v \
+	    --ports scan_out --cells 'TAPCELL*' 'FILLER*' 'DECAP*' 
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -78,6 +78,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  "verilog_design1_top: 'gsu'" \
 	  "verilog_design2_top: 'gsu'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))]" \
+	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'clk_axil']" \
