@@ -79,7 +79,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # The CI variant stops after global placement and fails on what the flow
 # checks there.
 ci: $(RESULTS)/3_3_place_gp.odb
-	STAGE=3_3_place_gp $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/check_placed.tcl
+	STAGE=3_3_place_gp RESULTS_DIR_REPO=$(RESULTS) $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/check_placed.tcl
 	$(MAKE) --no-print-directory equiv
 
 # ----------------------------------------------------------------------------
