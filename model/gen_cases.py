@@ -478,10 +478,12 @@ def limits(window, rng):
         op, _ = random_op(rng, False, region, rng.randint(3, 8))
         case.add(op)
 
-    # result slots run out with one-line gathers
+    # Result slots run out with one-line gathers.  Each keeps to one pass,
+    # so that it holds one request ID and 32 IDs can fill 32 slots.
     case.phase()
-    for _ in range(36):
+    for k in range(36):
         op, _ = random_op(rng, False, region, 1, elem64=False)
+        op.mask &= 0xFF00 if k % 2 else 0x00FF
         case.add(op)
 
     # gapped stream behind a backlog
