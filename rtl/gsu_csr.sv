@@ -99,13 +99,16 @@ module gsu_csr (
   assign data_held_next = w_accept | (data_held & ~write_now);
   assign write_response_next = write_now | (write_response & ~axil_bready);
 
+  // The ready flops reset high, so that a port takes its first transfer at
+  // clk_axil edge 2 after the reset ends, and port_reset holds them low
+  // until then.
   always_ff @(posedge clk_axil) begin
     if (axil_reset) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_response <= 1'b0;
-      awready_flop <= 1'b0;
-      wready_flop <= 1'b0;
+      awready_flop <= 1'b1;
+      wready_flop <= 1'b1;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
@@ -181,7 +184,7 @@ module gsu_csr (
     if (axil_reset) begin
       read_pending <= 1'b0;
       read_response <= 1'b0;
-      arready_flop <= 1'b0;
+      arready_flop <= 1'b1;
     end else begin
       read_pending <= ar_accept;
       read_response <= read_response_next;
