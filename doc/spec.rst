@@ -335,6 +335,29 @@ synchronous, these signals cross as ordinary timed paths without
 synchronizers. The sticky bits are kept as a vector, and the read mux drives
 reserved bits as constant zeros, which leaves room for ECO B (section 12).
 
+Every counter counts its event at the second ``clk`` edge after the edge at
+which the event is seen at the pins, so that a COUNT_CLEAR or
+``count_disable`` cuts all eight counters at the same port cycle. The events
+reach ``gsu_counters`` with different delays and are aligned there, as the
+following table gives. A read of EVENT_n_LO returns the counter as it stands
+after the ``clk`` edge that follows the acceptance of the read address, so
+it holds the events seen at the pins up to the edge before that acceptance.
+
+================================== ===================== ===================
+Events                             Source                Registers added
+================================== ===================== ===================
+GATHERS, SCATTERS, REQUESTS,       ``rob_`` and          2
+FAULTS                             ``l1_req_`` output
+                                   flops
+OPS, SCH_STALLS                    Registered once       1
+                                   behind the pins
+RESPONSES, FAULT_LINES             Request ID lookup     0
+                                   register
+================================== ===================== ===================
+
+The STATUS sticky bit ``fault_seen`` is set from the FAULTS event without
+this delay.
+
 3.10 Wrappers
 -------------
 

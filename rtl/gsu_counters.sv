@@ -19,6 +19,36 @@ module gsu_counters (
   localparam int STICKY_BITS = 1;
 
   // ==========================================================================
+  // Event alignment
+  // ==========================================================================
+
+  // Every event is counted at the second clk edge after the edge at which
+  // it is seen at the pins, so that a clear or count_disable cuts all
+  // counters at the same port cycle. The events from output flops (GATHERS,
+  // SCATTERS, REQUESTS, FAULTS) arrive with no delay and get two registers,
+  // OPS and SCH_STALLS arrive registered once and get one, and the response
+  // events arrive from the lookup register, two edges late already.
+  logic [3:0]          output_event_q;
+  logic [3:0]          output_event_late_q;
+  logic [1:0]          input_event_q;
+  logic [COUNTERS-1:0] aligned_pulse;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      output_event_q <= '0;
+      output_event_late_q <= '0;
+      input_event_q <= '0;
+    end else begin
+      output_event_q <= {event_pulse[5], event_pulse[3], event_pulse[2], event_pulse[1]};
+      output_event_late_q <= output_event_q;
+      input_event_q <= {event_pulse[7], event_pulse[0]};
+    end
+  end
+
+  assign aligned_pulse = {input_event_q[1], event_pulse[6], output_event_late_q[3], event_pulse[4],
+                          output_event_late_q[2:0], input_event_q[0]};
+
+  // ==========================================================================
   // Event counters
   // ==========================================================================
 
@@ -33,7 +63,7 @@ module gsu_counters (
       end else if (!count_disable) begin
         if (count_clear) begin
           count[n] <= '0;
-        end else if (event_pulse[n]) begin
+        end else if (aligned_pulse[n]) begin
           count[n] <= count[n] + 1'b1;
         end
       end
