@@ -463,10 +463,11 @@ def limits(window, rng):
     case = Case("limits", window)
     region = (0x2B0000040000, 0x8000)
 
-    # queue fills while credits are held
+    # Queue fills while credits are held.  The first operation is a
+    # scatter, which holds no result slot while it waits for a credit.
     case.phase()
-    for _ in range(100):
-        op, _ = random_op(rng, False, region, rng.randint(1, 2))
+    for k in range(100):
+        op, _ = random_op(rng, k == 0, region, rng.randint(1, 2))
         case.add(op)
 
     # request IDs run out while responses are slow
