@@ -834,11 +834,11 @@ and ``scan_in`` is unread.
 The comparator window ``WINDOW`` in ``gsu_pkg`` moves the size the most. It
 was planned at 16, with any value from 8 to 16 allowed once the first
 synthesis gave the area. It is set to 8, because synthesis gave about
-66,000 cells at 16 and 63,436 cells at 8, and 8 comes nearer the planned
+66,000 cells at 16 and 63,322 cells at 8, and 8 comes nearer the planned
 50,000. A 32-bit operation is then compared in two halves and issued as two
 passes, and a line shared by the halves is requested twice, which lowers
-the line rate for such operations. The matrix has 56 comparators instead of 120. The top
-module ``gsu`` has no parameter.
+the line rate for such operations. The matrix has 56 comparators instead
+of 120. The top module ``gsu`` has no parameter.
 
 The counts by unit are given in the following table. The planned counts
 are the plan's estimates at a window of 16. The others come from synthesis
@@ -848,19 +848,19 @@ only. Macros are not counted as cells.
 =============================== ========== ============== ============== ========== ==========
 Unit                            Instances  Planned flops  Planned cells  Flops      Cells
 =============================== ========== ============== ============== ========== ==========
-``gsu_op_queue``                1          6,300          11,000         8,364      13,608
-``gsu_addr_lane``               16         800            6,000          1,248      7,214
-``gsu_line_matrix``             1          240            7,000          136        3,867
-``gsu_issue``                   1          3,000          6,000          3,369      6,606
-``gsu_request``                 1          700            7,000          625        6,273
-``gsu_response``                1          600            7,000          2,468      9,939
-``gsu_tracker``                 1          1,800          4,000          3,613      6,213
-``gsu_writeback``               1          600            1,500          623        1,602
-``gsu_csr``, ``gsu_counters``   1 each     600            2,000          584        3,021
-``gsu_lane_bank`` (tie cells)   16                                       0          544
+``gsu_op_queue``                1          6,300          11,000         8,364      13,633
+``gsu_addr_lane``               16         800            6,000          1,248      7,313
+``gsu_line_matrix``             1          240            7,000          136        3,839
+``gsu_issue``                   1          3,000          6,000          3,369      6,616
+``gsu_request``                 1          700            7,000          625        6,082
+``gsu_response``                1          600            7,000          2,468      9,921
+``gsu_tracker``                 1          1,800          4,000          3,613      6,185
+``gsu_writeback``               1          600            1,500          623        1,605
+``gsu_csr``, ``gsu_counters``   1 each     600            2,000          594        3,052
+``gsu_lane_bank`` (tie cells)   16                                       0          542
 ``gsu_reset_sync``              2                                        4          6
-Logic between the units                                                  0          4,543
-Total                                      14,640         51,500         21,034     63,436
+Logic between the units                                                  0          4,528
+Total                                      14,640         51,500         21,044     63,322
 =============================== ========== ============== ============== ========== ==========
 
 The totals include every instance. The measured count is 27% above the
