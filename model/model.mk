@@ -14,13 +14,15 @@ MODEL_CC      ?= cc
 # ----------------------------------------------------------------------------
 
 # Each run is a copy of its model with some constants replaced.
-MODEL_GOOD := l1_link_base l1_link_eco issue_pipe_base issue_pipe_eco
+MODEL_GOOD := l1_link_base l1_link_eco l1_link_window8 \
+              issue_pipe_base issue_pipe_eco issue_pipe_window8
 MODEL_BAD  := l1_link_fullreset l1_link_earlycredit l1_link_onecredit \
               issue_pipe_readyreset issue_pipe_edge2credit issue_pipe_emptyload \
               issue_pipe_onecredit
 
 SET_base        :=
 SET_eco         := ECO_A=true
+SET_window8     := HALVES=true
 SET_fullreset   := BUG=1
 SET_earlycredit := BUG=2
 SET_onecredit   := ECO_A=true CREDITS=1

@@ -17,6 +17,7 @@ const
   CMAX    : 2;       -- credit counter capacity
   RESET_MIN : 4;     -- minimum low time of rst_n in cycles
   ECO_A   : false;
+  HALVES  : false;   -- window of half the lanes, two passes
 
   -- Planted faults, set only in a copy by the make fragment:
   -- 1 sch_ready neither reset nor gated by reset, 2 L1 credits from edge 2,
@@ -559,7 +560,8 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
         leader := lowest(pending);
         line := cur.line[leader];
         for l : lane_t do
-          row[l] := pending[l] & cur.line[l] = line;
+          row[l] := pending[l] & cur.line[l] = line
+                    & (!HALVES | l * 2 / NLANE = leader * 2 / NLANE);
         end;
         if exists x : rid_t do !rid_table[x].valid endexists
            & (credit >= 2 | (credit = 1 & !(ECO_A & cur.scatter))) then

@@ -16,6 +16,7 @@ const
   CREDITS : 2;       -- credits the L1 grants after reset
   CMAX    : 2;       -- credit counter capacity
   ECO_A   : false;
+  HALVES  : false;   -- window of half the lanes, two passes
 
   -- Planted faults, set only in a copy by the make fragment:
   -- 1 counter resets full and the L1 ignores only the reset itself,
@@ -381,7 +382,8 @@ begin
   leader := lowest(cur.pending);
   line := cur.line[leader];
   for l : lane_t do
-    row[l] := cur.pending[l] & cur.line[l] = line;
+    row[l] := cur.pending[l] & cur.line[l] = line
+              & (!HALVES | l * 2 / NLANE = leader * 2 / NLANE);
   end;
   s := cur.slot;
 
