@@ -149,15 +149,21 @@ set_output_delay {*}$axil_outside -min 0              $scan_axil_out
 # ----------------------------------------------------------------------------
 
 # rst_n and rst_axil_n are asynchronous at the pins and enter two-flop
-# synchronizers, so they have no clocked budget. The wire to the first stage
-# is bounded to 40% of its domain's period instead, and hold is not checked.
-# The input delay of 0 only names the clock that the synchronizer samples on.
+# synchronizers, so they have no clocked budget. The input delay of 0 only
+# names the clock that the synchronizer samples on.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$axil_outside 0 [get_ports rst_axil_n]
+
+# The wire from rst_n to its first synchronizer stage is bounded to 40% of
+# the core period, since the pin is asynchronous and has no budget.
 set_max_delay [expr {0.4 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous at the pin, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
-set_input_delay {*}$axil_outside 0 [get_ports rst_axil_n]
+# The wire from rst_axil_n to its first synchronizer stage is bounded to 40%
+# of the AXI4-Lite period, since the pin is asynchronous and has no budget.
 set_max_delay [expr {0.4 * $axil_period}] -ignore_clock_latency -from [get_ports rst_axil_n]
+# rst_axil_n is asynchronous at the pin, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_axil_n]
 
 # ----------------------------------------------------------------------------
