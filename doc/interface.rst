@@ -210,8 +210,9 @@ Port                   Dir   Width   Description
 The L1 answers every request exactly once, gather and scatter lines alike,
 in any order, at the earliest in the cycle after the request is presented,
 and at most one response a cycle. The response channel has no ready: the
-unit sends a request only when a request ID and, for a gather, a result
-slot are free to receive it. A response whose request ID is not
+unit sends a request only when a request ID and the operation's result
+slot are held to receive it. Every operation that sends a request holds a
+slot, gathers and scatters alike. A response whose request ID is not
 outstanding is dropped and changes nothing.
 
 The L1 performs requests to one line in the order in which they were sent.

@@ -905,6 +905,30 @@ pipeline are model-checked in Murphi at the smallest size at which requests
 collide, and ``make model`` runs the models outside CI. Each counterexample
 becomes a testbench case.
 
+The model checking settled the rules in the following table, which the RTL
+follows. The models, their sizes and what they leave out are given in the
+model-checking report.
+
+=== ======================================================================
+No. Rule
+=== ======================================================================
+1   A slot is taken when a non-empty operation is loaded into the current
+    set. Until a slot is free the operation waits in the next set.
+2   An empty operation waits in the current set until it is granted the
+    ``rob_`` port. The next set is loaded in the cycle of that grant.
+3   A request ID is freed at the table lookup of its response. The slot's
+    outstanding count drops at the bank write, so a slot completes one
+    cycle later at the earliest and is never read in its write cycle.
+4   The ID-free and slot-free flags are computed after the edge's own
+    updates, so a freed ID or slot is used from the next cycle.
+5   A credit or response sampled while the core domain is in reset is
+    dropped. The L1 must therefore not pulse a credit before edge 3.
+6   With a window of 8, a request never serves lanes of both halves, and
+    each lane is written by exactly one response.
+7   The lowest faulting leader of a slot equals its lowest faulting active
+    lane, so the first faulting element needs no per-lane fault record.
+=== ======================================================================
+
 The self-checking testbench is written from the interface specification by
 an author other than the RTL's. Its runs are selected by the ``test``
 plusarg and are listed in the following table.
@@ -924,9 +948,10 @@ test=limits     Full queue, slots, request IDs and credits, and
                 back-pressure on the scheduler link
 test=axil       Registers, counters, the consistent LO and HI pair, and
                 STATUS clear against a new event
-test=resets     Each reset alone and together at its minimum length, in
-                mid-traffic, from a random state, and an access in the first
-                cycle after each reset ends
+test=reset_*    Each reset alone (reset_core, reset_axil) and together
+                (reset_both) at its minimum length, in mid-traffic, from a
+                random state, and an access in the first cycle after each
+                reset ends
 =============== ===========================================================
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage
