@@ -291,15 +291,15 @@ cycle of its own, so it can wait behind other completions.
 
 The unit holds the operations listed in the following table.
 
-================================== ======
-Resource                           Count
-================================== ======
-Input stage                        2
-Operation queue                    64
-Result slots (operations in flight) 32
-Request IDs (lines in flight)      32
-L1 credits                         16
-================================== ======
+==================================== ======
+Resource                             Count
+==================================== ======
+Input stage                          2
+Operation queue                      64
+Result slots (operations in flight)  32
+Request IDs (lines in flight)        32
+L1 credits                           16
+==================================== ======
 
 ``sch_ready`` is low while the input stage is full or the core domain is in
 reset. The L1 link needs no back-pressure. The writeback and reorder buffer
