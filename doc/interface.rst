@@ -417,7 +417,10 @@ Bit   Name              Access Meaning
 
 The counters are 48 bits wide, count on ``clk``, wrap at 2**48 and are
 listed in the following table. A counter increments by at most one a
-cycle. While ``count_disable`` is set no counter changes, and a write to
+cycle. Every counter takes an event into account two ``clk`` edges after
+the edge at which the event is seen at the ports (for ``l1_req_valid``, the
+edge at which the L1 samples it), so that a clear cuts every counter at the
+same port cycle. While ``count_disable`` is set no counter changes, and a write to
 COUNT_CLEAR has no effect. Clearing takes precedence over an event in the
 same cycle. A COUNT_CLEAR write acts in both ``clk`` cycles of its
 ``clk_axil`` cycle.
