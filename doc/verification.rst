@@ -49,7 +49,8 @@ operations ends the run after 8,000 cycles.
 ============================
 
 ``model/gsu_ref.py`` models the unit one operation at a time: element
-addresses, line grouping with a comparator window of 16 or 8, request order,
+addresses, line grouping with the comparator window of 8 (16 on request),
+request order,
 byte enables and scatter data with the highest element winning, memory with
 contents that are a function of the address, faults by 4 KiB page, the first
 faulting element, ``rob_pending``, ``wb_elem_en``, ``wb_data`` and the event
@@ -66,25 +67,26 @@ table.
 ============ =========== ========= ==================================================
 Case         Operations  Requests  Contents
 ============ =========== ========= ==================================================
-workload     120         545       20 scatters, 40 gathers of 1 to 16 lines, 60
+workload     120         663       20 scatters, 40 gathers of 1 to 16 lines, 60
                                    one-line gathers
-faults       117         283       faults on first, middle, several and all lines;
+faults       117         388       faults on first, middle, several and all lines;
                                    restart; random traffic over faulting pages;
                                    faults in every result slot
-elements     152         237       duplicates, layouts, every element to every
+elements     152         283       duplicates, layouts, every element to every
                                    word of a line, scales, misaligned and wrapped
                                    addresses, empty masks, collisions
-limits       192         449       queue full, request IDs, result slots, gapped
-                                   stream, responses to free IDs
-axil         76          410       traffic under each CTRL bit, fault sweep,
+limits       192         622       queue full, request IDs, result slots (one pass
+                                   each), gapped stream, responses to free IDs
+axil         76          521       traffic under each CTRL bit, fault sweep,
                                    counter traffic, idle latency
-resets       96          600       eight segments of 12 operations, each in its own
+resets       96          786       eight segments of 12 operations, each in its own
                                    address region
 ============ =========== ========= ==================================================
 
-The cases are generated for a window of 16. ``gen_cases.py --window 8``
-writes them for a window of 8, which the testbench reports when it reads
-them.
+The cases are generated for the window of 8, so a 32-bit operation issues
+as two passes and a line that both passes use is requested twice. The
+testbench fails a run whose case files were written for another window.
+``gen_cases.py --window 16`` is kept for the model's own comparisons.
 
 3. Runs
 =======
@@ -118,16 +120,24 @@ limits         ``+test=limits +seed=5``                   No credit granted: one
                                                           at the edge that launches the ID
 axil           ``+test=axil +seed=6``                     Every register, CTRL strobes and
                                                           reserved bits, ``merge_disable``,
-                                                          ``bypass_disable``, ``count_disable``,
-                                                          STATUS busy and W1C, COUNT_CLEAR idle and
-                                                          in traffic, LO and HI reads in traffic
+                                                          ``bypass_disable`` adding two cycles,
+                                                          ``count_disable`` holding the counters
+                                                          through traffic and a COUNT_CLEAR,
+                                                          STATUS busy and W1C, COUNT_CLEAR idle
+                                                          without strobes and in traffic at one
+                                                          ``clk_axil`` edge, LO and HI reads in
+                                                          traffic
 reset_core     ``+test=reset_core +seed=7``               Core reset alone in traffic at the
                                                           minimum length and at 7 cycles, operation
-                                                          and AXI4-Lite read held through it,
-                                                          credits from edge 3, CTRL kept
-reset_axil     ``+test=reset_axil +seed=8``               AXI4-Lite reset alone in traffic; each
-                                                          reset in each of 10 ``clk`` cycles of a
-                                                          write and a read; both across a write
+                                                          held through it and accepted at edge 2,
+                                                          AXI4-Lite read and write held through it
+                                                          and taken at ``clk`` edge 4 or 5, credits
+                                                          from edge 3, CTRL kept
+reset_axil     ``+test=reset_axil +seed=8``               AXI4-Lite reset alone in traffic, first
+                                                          read at ``clk_axil`` edge 2; each reset
+                                                          in each of 10 ``clk`` cycles of a write
+                                                          and a read, taken at ``clk`` edge 4 or 5
+                                                          after ``rst_n``; both across a write
 reset_both_1   ``+test=reset_both +seed=1``               Random start state, then both resets
                ``+verilator+rand+reset+2``                together, released together and
                ``+verilator+seed+11``                     staggered, each with first accesses
@@ -135,7 +145,7 @@ reset_both_2   ``+test=reset_both +seed=2``               The same from an all-o
                ``+verilator+rand+reset+1``                other phases
 ============== ========================================== ==========================================
 
-Every run takes between 0.03 and 0.25 s in Verilator, about 0.7 s for all
+Every run takes between 0.04 and 0.11 s in Verilator, about 0.6 s for all
 nine, and the build about 45 s. ``make -f tb/bench.mk bench-negative`` runs
 the workload with the L1 model granting a 17th credit, and passes only when
 the bench fails with that message.
@@ -162,17 +172,29 @@ Completions                       Each accepted tag reported once on ``rob_``, a
                                   never on ``wb_``; fields against the model
 Lost operations                   None reported after a core reset
 Readies in reset                  ``sch_ready`` low from the fourth edge that
-                                  samples ``rst_n`` low up to edge 2 after it rises;
-                                  the AXI4-Lite readies likewise for either reset
+                                  samples ``rst_n`` low up to edge 1 after it rises;
+                                  the AXI4-Lite readies likewise for
+                                  ``rst_axil_n``, and for ``rst_n`` up to ``clk``
+                                  edge 3
 Valids in reset                   ``l1_req_valid``, ``rob_valid`` and ``wb_valid``
-                                  low in the same window
+                                  low in the same window as ``sch_ready``
+First transfers                   An operation held through a core reset accepted
+                                  at edge 2; an AXI4-Lite transfer held through
+                                  ``rst_n`` alone taken at ``clk`` edge 4 or 5,
+                                  through ``rst_axil_n`` alone at ``clk_axil``
+                                  edge 2, through both between the earliest and
+                                  the latest edge of the two rules
 ``sch_ready``                     Unchanged when ``sch_valid`` changes in the cycle
 Unknown outputs                   No unknown ready, valid, request, ``rob_`` or
                                   ``wb_`` field out of reset (four-state only)
 AXI4-Lite                         ``bvalid`` and ``rvalid`` held until taken,
                                   ``rdata`` stable, responses ``OKAY``
 Counters                          All eight equal the bench's own counts when the
-                                  unit is quiet, and the bench counts equal the model
+                                  unit is quiet, SCH_STALLS counted from edge 2,
+                                  and the bench counts equal the model
+First request                     At most 6 cycles from an idle unit with
+                                  ``bypass_disable`` clear, exactly 2 more with it
+                                  set
 ================================= ==================================================
 
 5. Figures
@@ -257,61 +279,60 @@ edges before its read address is accepted and its ``rvalid``, with HI zero.
 7. Results against the RTL
 ==========================
 
-The results against the RTL at the time of writing are given in the
-following table.
+The results against the RTL at the time of writing, with the cases for
+the window of 8, are given in the following table. The last column gives
+the four-state simulator's result (``tools/sim.mk``).
 
-============== ======= =================================================
-Run            Result  Failures
-============== ======= =================================================
-workload       FAIL    Miss 1 only; line rate 100%, first request 5
-faults         FAIL    Miss 1 only
-elements       FAIL    Miss 1 only
-limits         FAIL    Misses 1 and 2; the last phase hangs
-axil           FAIL    Misses 1 and 3
-reset_core     FAIL    Miss 1 at every reset
-reset_axil     FAIL    Miss 1 at every core reset
-reset_both_1   FAIL    Miss 1 at every core reset
-reset_both_2   FAIL    Miss 1 at every core reset
-============== ======= =================================================
-
-In the four-state simulator (``tools/sim.mk``) the seven runs that start
-from unknown state also meet miss 4.
+============== ======= ================================================ ==========
+Run            Result  Failures                                         Four-state
+============== ======= ================================================ ==========
+workload       PASS    Line rate 100%, first request 5 cycles           PASS
+faults         PASS                                                     PASS
+elements       PASS                                                     PASS
+limits         PASS                                                     PASS
+axil           FAIL    Miss 3; first request 5 cycles, 7 with           FAIL
+                       ``bypass_disable``
+reset_core     PASS    Operations at edge 2, AXI4-Lite at edge 4 or 5   PASS
+reset_axil     PASS                                                     PASS
+reset_both_1   PASS                                                     PASS
+reset_both_2   PASS                                                     PASS
+============== ======= ================================================ ==========
 
 8. Open misses
 ==============
 
-The failures of the RTL against the specification are listed in the
-following table. Edges are counted from the start of the run.
+The failure of the RTL against the specification that remains is listed
+in the following table. Edges are counted from the start of the run.
 
 ===== ============ ======== ====================================== ======================================
 Miss  Run          Edge     Expected                               Seen
 ===== ============ ======== ====================================== ======================================
-1     every run    10       ``sch_ready`` low up to edge 2 after   ``sch_ready`` high at edge 2; an
-                            ``rst_n`` rises, first transfer at     operation held through a core reset
-                            edge 3 (1.1)                           is accepted at edge 2 (reset_core,
-                                                                   edges 159 and 647)
-2     limits       1207     A response to a free request ID is     A response to free ID 0, fault bit
-                            dropped and changes nothing (3.2)      set, at the edge that launches a
-                                                                   request with ID 0 is taken as that
-                                                                   request's response; operation 184
-                                                                   is never reported (the run ends at
-                                                                   edge 9200). An earlier RTL gave
-                                                                   wrong ``wb_data`` and a
-                                                                   ``rob_fault`` with no fault here
-3     axil         2720     EVENT_3_LO is the count at an edge     0, the count 13 to 200 edges before
-                            between the acceptance of its read     the read address was accepted; two
-                            address (2714) and ``rvalid`` (2718),  more reads give the count 7 and 11
-                            that is 8 (6.1)                        edges early (edges 2778 and 2850)
-4     workload,    39       Known request fields and valids once   ``l1_req_rid`` unknown on the second
-      others                out of reset                           request, then ``sch_ready``,
-      (four-state)                                                 ``l1_req_valid``, ``rob_valid``
-                                                                   unknown; no operation completes
+3     axil         2848     EVENT_3_LO is the count at an edge     26, the count from edge 2816 to 2834,
+                            between the acceptance of its read     8 to 26 edges before the read
+                            address (2842) and ``rvalid`` (2846),  address was accepted; reads of
+                            31 to 38 (6.1)                         EVENT_0_LO at edges 2882 and 2954
+                                                                   are 2 and 2 to 3 events early
 ===== ============ ======== ====================================== ======================================
 
-Miss 1 leaves the operation correct: the one accepted at edge 2 completes
-with the right data. Either the RTL raises ``sch_ready`` one edge later, or
-the specification's reset table moves the first transfer to edge 2, with
-the checker's window moved with it.
+The closed misses are listed in the following table with what closed
+them.
+
+===== ============ =================================================== ===========================
+Miss  Run          Failure                                             Closed by
+===== ============ =================================================== ===========================
+1     every run    ``sch_ready`` high and an operation accepted at     The reset table, which now
+                   edge 2 after ``rst_n``                              allows edge 2
+2     limits       A response to a free request ID taken at the edge   The RTL
+                   that launches that ID
+4     four-state   Unknown request ID and valids after reset           The RTL
+5     axil         After a COUNT_CLEAR in traffic, RESPONSES held the  The RTL
+                   events after edge 2 from the handshake and
+                   REQUESTS those after edge 4, so responses in the
+                   clear's second ``clk`` cycle were counted
+6     reset_axil   The first read after ``rst_axil_n`` alone taken at  The RTL
+                   ``clk_axil`` edge 3 in Verilator and at edge 2 in
+                   the four-state simulator
+===== ============ =================================================== ===========================
 
 9. Limits of the testbench
 ==========================
@@ -320,17 +341,24 @@ The testbench cannot tell a STATUS clear that wins from one that loses
 against a fault in the same cycle, because the cycle in which the clear
 acts is not visible at the ports. It checks that a fault before the write
 handshake is cleared, that one at or after the write response is kept, and
-that one threshold separates the two. COUNT_CLEAR in traffic is checked
-the same way, between bounds.
+that one threshold separates the two. COUNT_CLEAR in traffic is not
+bounded that way: every count that it leaves must equal the events after
+one ``clk_axil`` edge between its handshake and its response, so a clear
+that acts in only one of the two ``clk`` cycles is caught whenever the
+other cycle has an event.
 
-The first transfer after a reset that holds both domains is checked to be
-at edge 3 of ``clk_axil`` only when ``rst_n`` rises first; when
-``rst_axil_n`` rises first the edge is printed and only its lower bound is
-checked.
+The simulators model no metastability, so every first transfer is
+expected at the edge that the specification gives for a first
+synchronizer stage that resolves at once (edge 2), and the edge-3 case is
+not run. The specification gives no edge for an AXI4-Lite transfer after
+resets of both domains that overlap. The testbench accepts any edge from
+the later of the two single-reset earliest edges (``clk_axil`` edge 2,
+``clk`` edge 4) to the later of the two latest (``clk_axil`` edge 3,
+``clk`` edge 5).
 
-The model is run at a window of 16 only. A window of 8 needs the cases
-regenerated and is not run against the RTL, since the testbench cannot
-change the design's parameters.
+EVENT_n_HI holds zero in any short run, because no counter passes 2**32,
+so neither its capture nor its clearing by either reset is visible. The
+bench reads it as zero after every reset that it checks counters after.
 
 Responses to free request IDs at the edge that launches that ID are sent
 only in the last phase of the limits run, because the specification gives
@@ -340,26 +368,32 @@ unit cannot launch a request in the same cycle.
 A queue read meeting an arrival is provoked by random gaps and dropped
 valids and is not confirmed at the ports. The result-slot limit is reached
 only together with the request ID limit, since every gather in flight has
-at least one request outstanding.
+at least one request outstanding. The gathers of that phase keep their
+active elements in one half, because a 32-bit gather that spans both
+passes of the window holds two request IDs.
 
 10. Sign-off of the testbench
 =============================
 
-Sign-off's bench, coverage and mutant checks were run on a copy of the
-repository with a configuration that names the two SRAM models, and with
-the checks of misses 1 to 3 relaxed, because no run passes against the RTL
-as it stands. The results are given in the following table.
+Sign-off's lock, design, bench, coverage and mutant checks were run on the
+repository. Lock and design pass, and bench passes 12 of 13 items, the
+axil run failing on miss 3. Coverage and mutants need every run to pass,
+so they were run again on a copy of the repository whose axil run reports
+miss 3 without failing. The results are given in the following table.
 
 ========== ======================================================================
 Check      Result
 ========== ======================================================================
-bench      13 of 13 items; ``bench_line_rate_pct`` 100,
+bench      12 of 13 items (13 of 13 on the copy); ``bench_line_rate_pct`` 100,
            ``bench_first_request_cycles`` 5
-coverage   100% of 458 lines and of 128 branches
-mutants    Passed, with two survivors
+coverage   100% of 477 lines and of 132 branches (copy)
+mutants    29 of 30 caught over all modules, 18 of 20 in control logic (copy)
 ========== ======================================================================
 
-One survivor holds the EVENT_n_HI capture at its read, which needs a
-count above 2**32 to show. The other clears two of the sources of STATUS
-busy; the bench reads busy with one operation waiting for a credit and with
-the queue full, and busy stayed set both times from the other sources.
+Three mutants survive. One holds the EVENT_n_HI capture at its read, which
+needs a count above 2**32 to show. One clears the queue and issue-loop
+sources of STATUS busy. The bench reads busy with one scatter waiting for
+its first credit and with the queue full, and busy stayed set both times
+from other sources. One keeps ``axil_wready`` high while write data is held
+before its address arrives. No test sends the data of a second write
+before the address of the first, which is what would show it.
