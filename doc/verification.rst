@@ -72,9 +72,10 @@ workload     120         663       20 scatters, 40 gathers of 1 to 16 lines, 60
 faults       117         388       faults on first, middle, several and all lines;
                                    restart; random traffic over faulting pages;
                                    faults in every result slot
-elements     152         283       duplicates, layouts, every element to every
+elements     182         293       duplicates, layouts, every element to every
                                    word of a line, scales, misaligned and wrapped
-                                   addresses, empty masks, collisions
+                                   addresses, empty masks, collisions, two empty
+                                   operations behind a one-line gather
 limits       192         622       queue full, request IDs, result slots (one pass
                                    each), gapped stream, responses to free IDs
 axil         76          521       traffic under each CTRL bit, fault sweep,
@@ -112,7 +113,9 @@ elements       ``+test=elements +seed=4``                 Duplicates, 32- and 64
                                                           scales, misaligned and wrapped
                                                           addresses, zero and half-empty masks,
                                                           ``elem64`` with a zero low byte, empty
-                                                          operation against another completion
+                                                          operation against another completion,
+                                                          two empty operations behind a one-line
+                                                          gather
 limits         ``+test=limits +seed=5``                   No credit granted: one operation, then
                                                           70 held and STATUS busy; queue full, 32
                                                           request IDs, 32 result slots, queue read
@@ -264,11 +267,22 @@ Case   Description                                          Test
                                                             swept over 0 to 13 cycles;
                                                             both reported once, in
                                                             different cycles, 6 of 34
-                                                            pairs in successive cycles
+                                                            pairs in successive cycles.
+                                                            Fourth phase: a second empty
+                                                            operation right behind, gap
+                                                            swept over 0 to 9 cycles,
+                                                            all three reported once in
+                                                            different cycles
 5      A 48-bit counter read as LO then HI around a carry   axil: LO and HI read during
        out of bit 31                                        traffic at small values; the
                                                             carry is not reached
 ====== ==================================================== =============================
+
+The model check of the issue loop found no counterexample in the design.
+Of the counterexamples of its planted faults, the one that loads a second
+empty operation over a first one that waits for ``rob_`` is run as the
+fourth phase of elements. The others concern credits around a reset,
+which reset_core covers, and ECO A.
 
 A counter cannot be brought near 2**32 in a short run, because no register
 loads a counter and 2**32 events take over 5 s of simulated time. The carry

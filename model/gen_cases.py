@@ -455,6 +455,18 @@ def elements(window, rng):
                  barrier=True, latency=4)
         case.add(build(empty_scatter, empty64, region, target,
                        0xFF00 if empty64 else 0, 0, rng), gap=gap)
+
+    # Two empty operations behind a one-line gather, the first offer gap
+    # swept, so that the gather's slot can win rob_ while the second empty
+    # operation arrives behind the first (the model check's emptyload case).
+    case.phase()
+    for k, gap in enumerate(range(10)):
+        target = [(lines[k % 20] << 6) + 4 * e for e in range(16)]
+        case.add(build(False, False, region, target, 0x0001, 0, rng),
+                 barrier=True, latency=4)
+        case.add(build(False, False, region, target, 0, 0, rng), gap=gap)
+        case.add(build(False, k % 2 == 1, region, target,
+                       0xFF00 if k % 2 else 0, 0, rng))
     return case
 
 
