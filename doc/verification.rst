@@ -168,8 +168,8 @@ Request fields                    Each request equals the next one of the model'
 Credits                           No request without a credit; the L1 model never
                                   holds the unit above 16 (its own check)
 Request IDs                       None reused while outstanding
-Result slots                      At most 32 gathers between their first request
-                                  and their report
+Result slots                      At most 32 operations, scatters included,
+                                  between their first request and their report
 Completions                       Each accepted tag reported once on ``rob_``, a
                                   gather with ``wb_`` in the same cycle, a scatter
                                   never on ``wb_``; fields against the model
@@ -324,7 +324,7 @@ Miss  Run          Edge     Expected                               Seen
 3     axil         2848     EVENT_3_LO is the count at an edge     26, the count from edge 2816 to 2834,
                             between the acceptance of its read     8 to 26 edges before the read
                             address (2842) and ``rvalid`` (2846),  address was accepted; reads of
-                            31 to 38 (6.1)                         EVENT_0_LO at edges 2882 and 2954
+                            two edges late, 31 to 36 (6.1, 6.4)    EVENT_0_LO at edges 2882 and 2954
                                                                    are 2 and 2 to 3 events early
 ===== ============ ======== ====================================== ======================================
 
@@ -355,11 +355,13 @@ The testbench cannot tell a STATUS clear that wins from one that loses
 against a fault in the same cycle, because the cycle in which the clear
 acts is not visible at the ports. It checks that a fault before the write
 handshake is cleared, that one at or after the write response is kept, and
-that one threshold separates the two. COUNT_CLEAR in traffic is not
-bounded that way: every count that it leaves must equal the events after
-one ``clk_axil`` edge between its handshake and its response, so a clear
-that acts in only one of the two ``clk`` cycles is caught whenever the
-other cycle has an event.
+that one threshold separates the two. COUNT_CLEAR in traffic is checked
+exactly instead. The clear acts at a ``clk_axil`` edge between its
+handshake and its response, and the counters see port events two edges
+late, so every count that it leaves must equal the events after one
+``clk_axil`` edge lying two edges before such an edge. A clear that acts
+in only one of its two ``clk`` cycles is caught whenever the other cycle
+has an event.
 
 The simulators model no metastability, so every first transfer is
 expected at the edge that the specification gives for a first
