@@ -304,7 +304,7 @@ workload       PASS    Line rate 100%, first request 5 cycles           PASS
 faults         PASS                                                     PASS
 elements       PASS                                                     PASS
 limits         PASS                                                     PASS
-axil           FAIL    Miss 3; first request 5 cycles, 7 with           FAIL
+axil           PASS    First request 5 cycles, 7 with                   PASS
                        ``bypass_disable``
 reset_core     PASS    Operations at edge 2, AXI4-Lite at edge 4 or 5   PASS
 reset_axil     PASS                                                     PASS
@@ -315,18 +315,7 @@ reset_both_2   PASS                                                     PASS
 8. Open misses
 ==============
 
-The failure of the RTL against the specification that remains is listed
-in the following table. Edges are counted from the start of the run.
-
-===== ============ ======== ====================================== ======================================
-Miss  Run          Edge     Expected                               Seen
-===== ============ ======== ====================================== ======================================
-3     axil         2848     EVENT_3_LO is the count at an edge     26, the count from edge 2816 to 2834,
-                            between the acceptance of its read     8 to 26 edges before the read
-                            address (2842) and ``rvalid`` (2846),  address was accepted; reads of
-                            two edges late, 31 to 36 (6.1, 6.4)    EVENT_0_LO at edges 2882 and 2954
-                                                                   are 2 and 2 to 3 events early
-===== ============ ======== ====================================== ======================================
+No failure of the RTL against the specification remains open.
 
 The closed misses are listed in the following table with what closed
 them.
@@ -346,6 +335,10 @@ Miss  Run          Failure                                             Closed by
 6     reset_axil   The first read after ``rst_axil_n`` alone taken at  The RTL
                    ``clk_axil`` edge 3 in Verilator and at edge 2 in
                    the four-state simulator
+3     axil         EVENT_3_LO judged stale (26 against 31 to 36)       The testbench, which judged
+                                                                       the LO value against the
+                                                                       edges of the HI read that
+                                                                       followed it
 ===== ============ =================================================== ===========================
 
 9. Limits of the testbench
