@@ -556,6 +556,20 @@ def axil(window, rng):
         for _ in range(3):
             op, _ = random_op(rng, False, region, 1)
             case.add(op, barrier=True, gap=4)
+
+    # Empty gathers, back to back and then with offer gaps, for STATUS busy.
+    # They hold no credit, request ID or slot, only the front of the unit.
+    case.ctrl = 0
+    case.phase()
+    for k in range(48):
+        elem64 = k % 4 == 3
+        mask = 0xFF00 if elem64 else 0
+        case.add(build(False, elem64, region[0], dup[:8] if elem64 else dup,
+                       mask, 0, rng))
+    case.ctrl = 2
+    case.phase()
+    for k in range(48):
+        case.add(build(False, False, region[0], dup, 0, 0, rng), gap=1 + k % 6)
     return case
 
 
