@@ -1,34 +1,11 @@
 # ============================================================================
-# cts_pre.tcl: clock wires and SRAM clock pins before the tree
+# cts_pre.tcl: clock wires and tree settings
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # Clock wires are routed on M5 and above, not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers. Their clock pins come off now and join the
-# register tree afterwards.
-
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {clk rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-        $iterm disconnect
-    }
-}
-puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
 # Tree settings

@@ -8,3 +8,4 @@ r06_axil_balance,2026-12-23,7058129,final,34.5,0,0.5,315,0,14937.4,100429
 r07_full_current_rtl,2026-12-23,7600707,final,21.4,0,1.8,265,0,14556.2,97246
 r08_sram_clock_ungated,2026-12-23,f404143,grt,3.8,0,1.8,9663,,14431.4,94978
 r09_channel_blockage,2026-12-23,f404143,final,14.5,0,-2.7,211,0,14849.3,100700
+r10_sram_sinks,2026-12-23,547f9cd,final,14.4,0,3.1,299,0,14537.7,97768
