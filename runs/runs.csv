@@ -9,3 +9,7 @@ r07_full_current_rtl,2026-12-23,7600707,final,21.4,0,1.8,265,0,14556.2,97246
 r08_sram_clock_ungated,2026-12-23,f404143,grt,3.8,0,1.8,9663,,14431.4,94978
 r09_channel_blockage,2026-12-23,f404143,final,14.5,0,-2.7,211,0,14849.3,100700
 r10_sram_sinks,2026-12-23,547f9cd,final,14.4,0,3.1,299,0,14537.7,97768
+r11_pairs_outward,2026-12-23,345abdd,final,32.0,0,2.4,222,0,14248.1,93863
+r12_bank_lines_flush_pairs,2026-12-23,345abdd,final,35.1,0,-10.4,115,0,14327.6,94194
+r13_tree_without_bufx24,2026-12-23,345abdd,final,28.8,0,-5.2,117,0,14452.7,94948
+r14_r11_floorplan_final,2026-12-23,345abdd,final,32.0,0,2.4,222,0,14248.1,93863
