@@ -13,7 +13,7 @@ read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(DEF)
 
 # Cells, macros and pins without wiring or the power grid
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \
