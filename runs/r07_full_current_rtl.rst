@@ -9,11 +9,10 @@ r07: full run with the settings of r06
 The RTL had moved on since r06 (response, tracker and issue changes), so the
 whole flow ran again from synthesis with the settings of r06. The CI variant
 of the same RTL, through global placement, passed the placement check and was
-proved equivalent to the RTL with its scan chains stitched::
+proved equivalent to the RTL with its scan chains stitched, registers free
+and ``scan_en`` held at 0::
 
     check_placed: PASS 3_3_place_gp, 20 macros, constraints of 3 files
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-        assuming inputs held at constants: scan_en=0
 
 Results
 =======
