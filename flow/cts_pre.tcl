@@ -15,4 +15,4 @@ set_wire_rc -clock -layer M5
 # 392 to 421 ps). Skew is bounded, or the builder spends it on data paths.
 
 set ::env(CTS_ARGS) [list -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-    -max_skew 60 -repair_clock_nets]
+    -max_skew 60 -max_slew 55 -repair_clock_nets]
