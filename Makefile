@@ -19,6 +19,15 @@ RTL_FILES ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FLOW  := flow/constraints/gsu_flow.sdc
 SDC_ALL   := $(wildcard flow/constraints/*.sdc)
 
+# Each committed input has a checksum stamp that is rewritten only when the
+# sum changes, so a stage is redone for new content and never for a new date.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamps     = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 # Flip-flops with a Q output have no scan twin, so only the QN flops are used.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
@@ -41,7 +50,7 @@ all: finish picture
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC_ALL) $(PLAN_DIR)/outline.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamps,$(SDC_ALL)) $(PLAN_DIR)/outline.mk
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FLOW) $(RESULTS)/1_2_yosys.sdc
@@ -53,11 +62,11 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC_ALL) $(PLAN_DIR)/outline.mk
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl $(PLAN_DIR)/pins.tcl &: $(SYNTH_NETLIST) flow/floorplan.py
+$(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl $(PLAN_DIR)/pins.tcl &: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.py)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(PLAN_DIR)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl \
-                            $(PLAN_DIR)/pins.tcl flow/config.mk flow/pdn.tcl flow/scan_swap.tcl
+                            $(PLAN_DIR)/pins.tcl $(call stamps,flow/config.mk flow/pdn.tcl flow/scan_swap.tcl)
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	        do-2_floorplan do-2_floorplan.sdc
 	STAGE=2_floorplan $(SAVE)
@@ -68,7 +77,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN_DIR)/outline.mk $(PLAN
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call stamps,flow/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	STAGE=3_3_place_gp $(SAVE)
 
@@ -88,7 +97,7 @@ ci: $(RESULTS)/3_3_place_gp.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamps,flow/cts_pre.tcl flow/cts_post.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 	STAGE=4_cts $(SAVE)
 
