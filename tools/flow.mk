@@ -2,7 +2,7 @@
 # flow.mk: tool settings and rules of synthesis and equivalence
 # ============================================================================
 # Included by the top Makefile, which defines FLOW_DIR, RESULTS, NUM_CORES,
-# RTL_FILES and SDC_FLOW.
+# RTL_FILES, SDC_FLOW and the content stamps (stamps).
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -46,7 +46,7 @@ export SYNTH_DONT_USE   := $(DONT_USE_CELLS)
 export RTL_FILES
 export NUM_CORES
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_ALL)
+$(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(SDC_ALL))
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES)
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
