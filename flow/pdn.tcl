@@ -55,22 +55,46 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
 # The SRAM supply pins are M4 bars across the whole macro. Wide M5 straps
 # over each macro reach them, and the core grid's M6 straps cross those. With
 # narrow straps a register file's 0.8 mW dropped 10 mV on them alone.
 
-set macro_masters {}
+set queue_masters {}
+set bank_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $macro_masters} {
-        lappend macro_masters [$master getName]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[string match fakeregfile* [$master getName]]} {
+        set masters bank_masters
+    } else {
+        set masters queue_masters
+    }
+    if {[$master getName] ni [set $masters]} {
+        lappend $masters [$master getName]
     }
 }
 
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+# Queue SRAMs
+define_pdn_grid -name sram -macro -cells $queue_masters -voltage_domains CORE \
     -halo {1 1 1 1} -orient {R0 MY MX R180}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Lane banks
+# A bank draws about 5 mW at the workload's activity, all of it through the
+# two M6 straps over it. Fed sideways from the core's M7 straps 21.6 um apart,
+# those dropped 30 mV, so narrow M7 straps over each bank bring the M8 mesh
+# straight down to it (12 mV in all).
+define_pdn_grid -name bank -macro -cells $bank_masters -voltage_domains CORE \
+    -halo {1 1 1 1} -orient {R0 MY MX R180}
+add_pdn_stripe -grid bank -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid bank -layer M7 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
