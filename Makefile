@@ -41,7 +41,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Every stage leaves its database, a DEF and a netlist.
 SAVE = RESULTS_DIR_REPO=$(RESULTS) $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/save_views.tcl
 
-.PHONY: all synth floorplan place ci cts grt route finish gds picture equiv clean
+.PHONY: all synth floorplan place ci cts grt route finish gds picture views equiv clean
 all: finish picture
 
 # ----------------------------------------------------------------------------
@@ -128,6 +128,26 @@ picture: doc/gsu_layout.png
 doc/gsu_layout.png: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ \
 	    $(OPENROAD_VIEW) -exit -no_splash flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Abstract, netlist, parasitics, constraints and GDS in one session, then a
+# timing view per corner, each in a session of its own.
+
+VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
+       $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
+
+views: $(VIEWS_DIR)/gsu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib)
+
+$(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(VIEW)
+
+$(VIEWS_DIR)/gsu_%.lib: $(VIEWS_DIR)/gsu.lef
+	VIEW=$* $(VIEW)
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -2,7 +2,8 @@
 # gsu_common.sdc: clocks, port budgets and derates of gsu
 # ============================================================================
 # Units are ps and fF. The mode file sets gsu_mode (func or shift) before
-# sourcing this file, and the layout flow sets flow_scan_free.
+# sourcing this file, the layout flow sets flow_scan_free and the timing
+# views set gsu_views.
 
 source /opt/signoff/sdc.tcl
 
@@ -63,7 +64,9 @@ if {!$flow_scan_free} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists gsu_views] || !$gsu_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
