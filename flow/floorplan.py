@@ -20,7 +20,7 @@ SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.270
 CORE_MARGIN  = 2.16     # die edge to core, room for the pins
 QUEUE_GAP    = 19.0     # pin channel between a facing pair of queue SRAMs
-QUEUE_EDGE   = 8.0      # outer edge of the core to each pair
+QUEUE_EDGE   = (0.0, 8.0)  # outer edge of the core to the west and east pair
 NORTH_BAND   = 0.30     # share of the core height above the lane banks
 PIN_LENGTH   = 0.30
 MACRO_GRID   = 2.16     # rows (0.27) and M4 tracks (0.048) meet, so macro pins lie on tracks
@@ -127,11 +127,14 @@ def macro_places(cells, sizes, x0, y0, width, height):
     channels = []
 
     # queue SRAMs: one facing pair per half on the south edge, pins in the
-    # channel, towards the outer edges, since most wires cross the middle
+    # channel, towards the outer edges, since most wires cross the middle.
+    # The west pair is flush with the core, so that SRAM 1 ends west of the
+    # wiring between lanes 4 and 5; the east pair stays clear of the clock
+    # pins at the south end of the east edge.
     half = width / 2
     pair = 2 * queue_w + QUEUE_GAP
     for side in range(2):
-        left = x0 + QUEUE_EDGE if side == 0 else x0 + width - QUEUE_EDGE - pair
+        left = x0 + QUEUE_EDGE[0] if side == 0 else x0 + width - QUEUE_EDGE[1] - pair
         west = snap_down(left, SITE_WIDTH)
         east = snap(west + queue_w + QUEUE_GAP, SITE_WIDTH)
         places.append((QUEUE_MASTER, instance("u_queue_ram_%d" % (2 * side)), west, y0, "MY",
