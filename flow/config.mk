@@ -51,7 +51,7 @@ export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR_REPO)/scan_stitch.tcl
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
-export HOLD_SLACK_MARGIN               = 5
+export HOLD_SLACK_MARGIN               = 12
 export SETUP_SLACK_MARGIN              = 0
 
 # ----------------------------------------------------------------------------
