@@ -5,6 +5,47 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Gated clocks
+# ----------------------------------------------------------------------------
+# The builder can leave a gate of ten registers or fewer driving its
+# registers straight, which breaks the clock-pin slew limit. Such a net gets
+# one buffer at the middle of its registers.
+
+set unit [$block getDbUnitsPerMicron]
+set mended 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        set location [[$iterm getInst] getLocation]
+        set sum_x [expr {$sum_x + [lindex $location 0]}]
+        set sum_y [expr {$sum_y + [lindex $location 1]}]
+    }
+    set count [llength $sinks]
+    insert_buffer -net [$gclk getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+        -location [list [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}]] \
+        -buffer_name gated_clock_buffer -net_name gated_clock
+    incr mended
+}
+puts "clock: $mended gated clock nets given a buffer"
+
+# ----------------------------------------------------------------------------
 # axil_clk against core_clk
 # ----------------------------------------------------------------------------
 # The AXI4-Lite readies are gated by the core reset, a half-period path from
