@@ -594,7 +594,10 @@ The macros are not turned (R90), because their pins lie on M4 along one
 edge and a turned macro would put them on the wrong layer direction. Each
 queue SRAM pair faces its pin channel, the western macro of the pair placed
 MY and the eastern one R0, so both pin edges face the channel. The two pairs
-sit in the south band, one in each half, clear of the centre cut.
+sit in the south band, one in each half, clear of the centre cut. The west
+pair is flush with the core's west edge, so that its eastern SRAM ends short
+of the wiring between lanes 4 and 5, and the east pair stands 8 um from the
+east edge, clear of the clock pins.
 
 The lane banks form one row below the north band. The bank of an even lane
 is placed MY at the west end of its column and the bank of an odd lane R0
@@ -722,8 +725,11 @@ M8      horizontal   Pairs of 1.6 um                            43.2 um
 M9      vertical     Pairs of 1.6 um, the block's supply pins   43.2 um
 ======= ============ ========================================== ==========
 
-The macros' M4 supply bars are reached by M5 straps of 0.12 um at a 2.7 um
-pitch over each macro, which the core grid's M6 straps cross. Rows keep a
+The macros' M4 supply bars are reached by M5 straps of 0.312 um at a
+1.35 um pitch over each macro, which the core grid's M6 straps cross. A lane
+bank draws about 5 mW at the workload's activity through the two M6 straps
+over it, so each bank also has M7 straps of 0.288 um at a 1.35 um pitch,
+joined to M6 below and M8 above, which bring the mesh straight down to it. Rows keep a
 halo of 2 um from every macro edge, so that the grid does not block pin
 access.
 
