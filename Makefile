@@ -21,6 +21,8 @@ SDC_ALL   := $(wildcard flow/constraints/*.sdc)
 
 # Each committed input has a checksum stamp that is rewritten only when the
 # sum changes, so a stage is redone for new content and never for a new date.
+# A dry run (make -n) computes no sums, so it also lists the stages behind a
+# file that was only touched.
 STAMP_DIR := $(FLOW_DIR)/stamps
 stamps     = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
