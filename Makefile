@@ -153,3 +153,36 @@ $(VIEWS_DIR)/gsu_%.lib: $(VIEWS_DIR)/gsu.lef
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Testbench, models and own checks
+# ----------------------------------------------------------------------------
+
+include tb/bench.mk
+include model/model.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Test and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/gsu.toml
+
+.PHONY: test signoff
+
+# The checks of every landing: function, the flow through global placement
+# with its own checks and the equivalence proof, the early sign-off run on
+# the placed design, and the floorplan check.
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
+	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks; every step runs, and any failure fails the target.
+signoff: finish picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/gsu || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
