@@ -14,3 +14,5 @@ r12_bank_lines_flush_pairs,2026-12-23,345abdd,final,35.1,0,-10.4,115,0,14327.6,9
 r13_tree_without_bufx24,2026-12-23,345abdd,final,28.8,0,-5.2,117,0,14452.7,94948
 r14_r11_floorplan_final,2026-12-23,345abdd,final,32.0,0,2.4,222,0,14248.1,93863
 r15_tree_slew_55,2026-12-23,04180a9,final,28.4,0,3.1,221,0,14289.2,94593
+r16_bank_straps,2026-12-23,d36529c,final,19.2,0,4.4,221,0,14595,98499
+r17_west_pair_flush,2026-12-23,6b9972f,final,22.6,0,2.2,184,0,14618,98244
