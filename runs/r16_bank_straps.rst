@@ -46,15 +46,17 @@ M6 and M7 over banks    9.8 mV       5.6 mV
 M7 over banks (chosen)  12.0 mV      8.0 mV
 ======================= ============ ============
 
-Sign-off (``--only ir,power,grid``) on the routed r16 layout gave a drop of
+The full sign-off run on r15 confirmed the old grid's figures (6.26% on VDD
+at ``u_bank_0``, 5.02% on VSS at ``u_bank_15``). Sign-off
+(``--only ir,power,grid``) on the routed r16 layout gave a drop of
 1.88% (13.2 mV) on VDD at ``u_bank_4`` and 1.00% (7.0 mV) on VSS at
 ``u_bank_14``, with 114.5 mW in all; the grid check passed.
 
 ==================== ============ ============
 Figure               r15          r16
 ==================== ============ ============
-IR drop VDD          6.27% (r09)  1.88%
-IR drop VSS          5.02% (r09)  1.00%
+IR drop VDD          6.26%        1.88%
+IR drop VSS          5.02%        1.00%
 Setup WNS (final)    +28.4 ps     +19.2 ps
 Hold WNS (final)     +3.1 ps      +4.4 ps
 Overflow (global)    221          221
