@@ -902,6 +902,14 @@ ECO B  A sticky STATUS bit, set when a        STATUS bit 2 is reserved and reads
 Both changes land in the middle and east regions, which at 46% starting
 utilization keep far more free sites than the 14 um2 that 150 cells take.
 
+12.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 71be070, the last commit that changed
+``rtl/``. The first full sign-off runs on layouts of that RTL called for no
+RTL change. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message.
+
 13. Verification
 ================
 

@@ -12,10 +12,10 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(DEF)
 
-# Cells, macros and pins without wiring or the power grid
-save_image -resolution 0.5 \
+# Macros, pins and the clock trees, without signal wiring or the power grid
+save_image -resolution 0.4 \
     -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option {Nets/Clock true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE)
