@@ -181,7 +181,7 @@ test:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and any failure fails the target.
-signoff: finish picture
+signoff: finish views picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/gsu || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
