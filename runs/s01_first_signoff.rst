@@ -38,7 +38,7 @@ about 7 mV.
 r15
 ===
 
-On r15 the structure, electrical, slack, clocks-related slew and routing
+On r15 the structure, electrical (Liberty slew), slack and routing
 checks passed, and setup slack at SS was positive in both modes. The drop
 was unchanged, 6.26% on VDD and 5.02% on VSS at the banks, which showed that
 the cause lay in the grid over the banks and not in the placement. Run r16
