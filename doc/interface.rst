@@ -342,8 +342,10 @@ Port                 Dir   Width   Description
 The slave takes one write and one read at a time. The write address and
 write data are taken independently, each when its valid and ready are high;
 the write is performed once both are held, and ``axil_bvalid`` rises in a
-later cycle. ``axil_awready`` and ``axil_wready`` stay low from the write's
-completion until the response is taken. ``axil_arready`` is low from a
+later cycle. ``axil_wready`` is low from a write-data handshake, and
+``axil_awready`` from a write-address handshake, until that write's
+response is taken, so a second write's data is never taken while the first
+write waits for its address. ``axil_arready`` is low from a
 read's acceptance until its response is taken. Address bits 1 to 0 are
 ignored. Readies come from flops gated by both domains' resets.
 
@@ -407,7 +409,9 @@ the core domain. A write of 1 clears a sticky bit; an event in the same
 ===== ================= ====== ==========================================
 Bit   Name              Access Meaning
 ===== ================= ====== ==========================================
-0     busy              RO     An operation is held anywhere in the unit
+0     busy              RO     An operation is held anywhere in the unit,
+                               from its acceptance to its ``rob_`` report,
+                               as sampled within 3 ``clk`` edges of the read
 1     fault_seen        W1C    An operation completed with ``rob_fault``
 31:2  reserved          RO     Read as zero
 ===== ================= ====== ==========================================
