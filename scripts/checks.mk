@@ -21,6 +21,8 @@ CHECK_FINAL_V   ?= $(CHECK_RESULTS)/6_final.v
 CHECK_CHAINS    ?= build/flow/scan/chains.txt
 CHECK_CONFIG    ?= flow/config.mk
 CHECK_SDC       ?= flow/constraints/gsu_func.sdc
+CHECK_FLOW_SDC  ?= flow/constraints/gsu_flow.sdc
+CHECK_LOGS      ?= build/flow/logs/asap7/gsu/base
 CHECK_RTL       ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                    $(sort $(wildcard model/sram/*.sv))
 CHECK_PYTHON    ?= python3
@@ -51,7 +53,8 @@ CHECK_CORNERS := slow:SS typical:TT fast:FF
 # Every check writes its log, and its status is the script's own.
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
 
-.PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases
+.PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
+        placed_breakdown
 
 checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check
 
@@ -67,6 +70,11 @@ floorplan_check:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
 	    $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
 	    --flow-home $(FLOW_HOME),floorplan_check)
+
+# A measurement, kept out of checks. It fails on an instance of no known kind.
+placed_breakdown:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/placed_breakdown.py --def $(CHECK_FINAL_DEF) \
+	    $(CHECK_LEF_ARGS) --logs $(CHECK_LOGS) --config $(CHECK_CONFIG) --sdc $(CHECK_FLOW_SDC),placed_breakdown)
 
 clock_tree:
 	@mkdir -p $(CHECKS_DIR)
@@ -135,6 +143,8 @@ check_cases:
 	    CLOCK_LIBS="$(call check_libs,SS)" CLOCK_SDC=$(CASES)/clock_chain.sdc CLOCK_LIMITS_PS="core_clk 350" \
 	    $(CHECK_OPENROAD) $(CHECKS_HOME)/clock_tree.tcl,clock_chain)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/slvt_share.py $(CASES)/slvt_heavy.v,slvt_heavy)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/placed_breakdown.py --def $(CASES)/placed_unknown.def \
+	    $(CHECK_LEF_ARGS),placed_unknown)
 	@$(foreach case,small skip,\
 	    $(call expect_$(if $(filter small,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py \
 	        --netlist $(CASES)/scan_$(case).v --top scan_$(case) --chains $(CASES)/scan_small.chains \
