@@ -149,6 +149,12 @@ check_cases:
 	    $(call expect_$(if $(filter small,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py \
 	        --netlist $(CASES)/scan_$(case).v --top scan_$(case) --chains $(CASES)/scan_small.chains \
 	        $(CHECK_LEF_ARGS) --work $(CASES_DIR)/scan_$(case),scan_$(case));)
+	@$(CHECK_PYTHON) $(CASES)/eco_case.py $(CASES_DIR)/eco
+	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/eco_diff.py --start $(CASES_DIR)/eco/start.def \
+	    --final $(CASES_DIR)/eco/good.def,eco_good)
+	@$(foreach case,moved added,\
+	    $(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/eco_diff.py --start $(CASES_DIR)/eco/start.def \
+	        --final $(CASES_DIR)/eco/$(case).def,eco_$(case));)
 	@mkdir -p $(CASES_DIR)/x_unreset
 	@printf '%s\n' $(abspath $(CASES)/x_unreset_gsu.sv $(CHECKS_HOME)/x_check_tb.sv) > $(CASES_DIR)/x_unreset/files.f
 	@$(call expect_fail,cd $(CASES_DIR)/x_unreset && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) x_check_tb,x_unreset)

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_cones.py: fan-in cones of changed registers as ECO commands
+# ============================================================================
+# Reads the netlist synthesized from the changed RTL and writes, for each
+# named register, the gates between its D pin and the registers, macros and
+# ports that feed it, as eco_cell and eco_connect commands of
+# eco_common.tcl. Register names match between the netlists, so a cone's
+# inputs are found in the routed database by register and pin. Gate and net
+# names do not match, so every gate of a cone is a new instance.
+
+import argparse
+import gzip
+import re
+import sys
+from pathlib import Path
+
+BOUNDARY_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC", "fakeram", "fakeregfile")
+TIE_PREFIXES = ("TIEHI", "TIELO")
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($")
+CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
+
+
+class ConeError(Exception):
+    pass
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file for pin directions")
+    parser.add_argument("--register", action="append", required=True,
+                        help="register instance whose D cone is copied")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="NEW=OLD for a register whose name differs in the routed database")
+    parser.add_argument("--created", action="append", default=[],
+                        help="register that the stage creates, not used to place gates")
+    parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def unescape(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w.]+)"?\s*\)', line)
+                if match:
+                    cell = match.group(1)
+                    directions.setdefault(cell, {})
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*(\w+)", line)
+                if match and cell and pin:
+                    directions[cell][pin] = match.group(1)
+    if not directions:
+        raise ConeError("no cell in the Liberty files")
+    return directions
+
+
+def read_netlist(path):
+    instances = {}
+    inputs = set()
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            match = PORT.match(line)
+            if match:
+                direction, msb, lsb, name = match.groups()
+                if direction == "input":
+                    if msb is None:
+                        inputs.add(name)
+                    else:
+                        low, high = sorted((int(msb), int(lsb)))
+                        inputs.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+                continue
+            if current is None:
+                match = INSTANCE.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "wire"):
+                    current = unescape(match.group(2))
+                    instances[current] = {"master": match.group(1), "pins": {}}
+                continue
+            if line.strip() == ");":
+                current = None
+                continue
+            match = CONNECTION.match(line)
+            if not match:
+                raise ConeError(f"unparsed line in {current}: {line.strip()}")
+            net = unescape(match.group(2).strip())
+            if net:
+                instances[current]["pins"][match.group(1)] = net
+    if not instances:
+        raise ConeError(f"no instance in {path}")
+    return instances, inputs
+
+
+def is_boundary(master):
+    return master.startswith(BOUNDARY_PREFIXES)
+
+
+def main():
+    arguments = parse_arguments()
+    try:
+        directions = read_directions(arguments.lib)
+        instances, inputs = read_netlist(arguments.netlist)
+    except (OSError, ConeError) as error:
+        print(f"eco_cones: cannot run: {error}")
+        return 2
+
+    renamed = dict(pair.split("=", 1) for pair in arguments.rename)
+
+    def routed(name):
+        return renamed.get(name, name)
+
+    drivers = {}
+    for name, instance in instances.items():
+        pins = directions.get(instance["master"])
+        if pins is None:
+            print(f"eco_cones: cannot run: no Liberty cell {instance['master']}")
+            return 2
+        for pin, net in instance["pins"].items():
+            if pins.get(pin) == "output":
+                drivers[net] = (name, pin)
+
+    # Walk back from each D pin to registers, macros, ties and ports
+    cone = []
+    boundary = {}
+    targets = {}
+    seen = set()
+    for register in arguments.register:
+        if register not in instances:
+            print(f"eco_cones: FAIL: no register {register} in the netlist")
+            return 1
+        stack = [instances[register]["pins"]["D"]]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                name = drivers.get(net, (None, None))[0]
+                if name in targets:
+                    targets[name].add(register)
+                continue
+            seen.add(net)
+            if net in inputs:
+                boundary[net] = ("port", net, None)
+                continue
+            if net not in drivers:
+                print(f"eco_cones: FAIL: net {net} has no driver")
+                return 1
+            name, pin = drivers[net]
+            master = instances[name]["master"]
+            if is_boundary(master):
+                boundary[net] = ("register", name, pin)
+                continue
+            if master.startswith(TIE_PREFIXES):
+                boundary[net] = ("tie", name, master)
+                continue
+            cone.append(name)
+            targets[name] = {register}
+            for input_pin, input_net in instances[name]["pins"].items():
+                if directions[master].get(input_pin) == "input":
+                    stack.append(input_net)
+
+    # Registers that feed each gate, for its first place
+    sources = {}
+
+    def source_registers(name):
+        if name not in sources:
+            found = set()
+            sources[name] = found
+            master = instances[name]["master"]
+            for pin, net in instances[name]["pins"].items():
+                if directions[master].get(pin) != "input":
+                    continue
+                kind, driver, _ = boundary.get(net, (None, None, None))
+                if kind == "register":
+                    found.add(driver)
+                elif net in drivers and drivers[net][0] in targets:
+                    found |= source_registers(drivers[net][0])
+        return sources[name]
+
+    # Nets: existing ones by register pin or port, new ones for the rest
+    lines = [f"# {len(cone)} gates copied from {Path(arguments.netlist).name}", ""]
+    net_names = {}
+    for net, (kind, name, pin) in sorted(boundary.items()):
+        variable = f"net_{len(net_names)}"
+        net_names[net] = variable
+        if kind == "port":
+            lines.append(f"set {variable} [eco_port_net {{{name}}}]")
+        elif kind == "tie":
+            lines.append(f"set {variable} [eco_net {arguments.prefix}_tie_{len(net_names)}]")
+            tie_pin = "H" if pin.startswith("TIEHI") else "L"
+            lines.append(f"eco_cell {pin} {arguments.prefix}_tie_{len(net_names)} "
+                         f"[list {tie_pin} ${variable}] [list {{{routed(arguments.register[0])}}}]")
+        else:
+            lines.append(f"set {variable} [eco_pin_net {{{routed(name)}}} {pin}]")
+    lines.append("")
+    for number, name in enumerate(cone):
+        for pin, net in instances[name]["pins"].items():
+            if directions[instances[name]["master"]].get(pin) == "output" and net not in net_names:
+                variable = f"net_{len(net_names)}"
+                net_names[net] = variable
+                lines.append(f"set {variable} [eco_net {arguments.prefix}_net_{number}_{pin}]")
+    lines.append("")
+
+    # Gates, each put at the centre of the registers that it reads and feeds
+    for number, name in enumerate(cone):
+        instance = instances[name]
+        connections = " ".join(f"{pin} ${net_names[net]}" for pin, net in instance["pins"].items()
+                               if net in net_names)
+        unconnected = [pin for pin, net in instance["pins"].items() if net not in net_names]
+        if unconnected:
+            print(f"eco_cones: FAIL: {name} pins {unconnected} have no net")
+            return 1
+        anchors = sorted({routed(register) for register in source_registers(name) | targets[name]}
+                         - set(arguments.created))
+        if not anchors:
+            anchors = sorted({routed(register) for register in targets[name]})
+        anchor_list = " ".join(f"{{{anchor}}}" for anchor in anchors)
+        lines.append(f"eco_cell {instance['master']} {arguments.prefix}_cell_{number} "
+                     f"[list {connections}] [list {anchor_list}]")
+    lines.append("")
+
+    # D pins of the registers move to the new cones
+    for register in arguments.register:
+        net = instances[register]["pins"]["D"]
+        lines.append(f"eco_reconnect_d {{{routed(register)}}} ${net_names[net]}")
+
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"eco_cones: {len(cone)} gates, {len(boundary)} inputs, {len(arguments.register)} registers "
+          f"-> {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
