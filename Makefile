@@ -163,6 +163,84 @@ include model/model.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# Each change is a stage on the routed database of the one before: ECO A on
+# the base's final database, ECO B on ECO A's. A stage writes 6_1_fill.odb
+# of its own flow variant, and the flow's final report and GDS steps take it
+# from there, as they do for the base.
+ECO_A_RESULTS := $(FLOW_DIR)/results/asap7/gsu/eco_a
+ECO_B_RESULTS := $(FLOW_DIR)/results/asap7/gsu/eco_b
+ECO_VIEWS_DIR := $(FLOW_DIR)/views_eco
+
+eco_stage = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl \
+            ECO_START=$(CURDIR)/$(2)/6_final.odb ECO_SDC=$(CURDIR)/$(2)/6_final.sdc $(3) run
+eco_finish = $(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds && \
+             STAGE=6_final RESULTS_DIR_REPO=$(2) $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) \
+             flow/save_views.tcl
+
+.PHONY: eco eco-a eco-b eco-diff eco-views eco-checks
+eco: $(ECO_B_RESULTS)/6_final.gds
+eco-a: $(ECO_A_RESULTS)/6_final.gds
+eco-b: $(ECO_B_RESULTS)/6_final.gds
+
+$(ECO_A_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(call stamps,flow/eco_common.tcl flow/eco_a.tcl)
+	@mkdir -p $(ECO_A_RESULTS)
+	$(call eco_stage,eco_a,$(RESULTS))
+
+$(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb
+	$(call eco_finish,eco_a,$(ECO_A_RESULTS))
+
+# ECO B's cones come from the changed RTL's synthesis, gate for gate.
+ECO_B_REGISTERS := u_counters.sticky[0]$$_DFF_P_ u_counters.sticky[1]$$_DFF_P_ u_csr.status_fault_clear$$_DFF_P_
+
+$(ECO_B_RESULTS)/cones.tcl: $(ECO_SYNTH_NETLIST) $(call stamps,flow/eco_cones.py)
+	@mkdir -p $(ECO_B_RESULTS)
+	python3 flow/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) \
+	    $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+	    $(foreach register,$(ECO_B_REGISTERS),--register '$(register)') \
+	    --rename 'u_counters.sticky[0]$$_DFF_P_=u_counters.sticky$$_DFF_P_' \
+	    --created 'u_counters.sticky[1]$$_DFF_P_' --prefix eco_b --out $@
+
+$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_A_RESULTS)/6_final.gds $(ECO_B_RESULTS)/cones.tcl \
+                               $(call stamps,flow/eco_common.tcl flow/eco_b.tcl)
+	$(call eco_stage,eco_b,$(ECO_A_RESULTS),ECO_CONES=$(CURDIR)/$(ECO_B_RESULTS)/cones.tcl \
+	    ECO_CHAINS_IN=$(CURDIR)/$(CHECK_CHAINS))
+
+$(ECO_B_RESULTS)/6_final.gds: $(ECO_B_RESULTS)/6_1_fill.odb
+	$(call eco_finish,eco_b,$(ECO_B_RESULTS))
+
+# Added, removed, resized and moved instances of each stage against its start
+eco-diff: $(ECO_B_RESULTS)/6_final.gds
+	$(call check_run,python3 scripts/eco_diff.py --stage eco_a --start $(RESULTS)/6_final.def \
+	    --final $(ECO_A_RESULTS)/6_final.def,eco_diff_a)
+	$(call check_run,python3 scripts/eco_diff.py --stage eco_b --start $(ECO_A_RESULTS)/6_final.def \
+	    --final $(ECO_B_RESULTS)/6_final.def,eco_diff_b)
+
+ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+           $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
+
+eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib)
+
+$(ECO_VIEWS_DIR)/gsu.lef: $(ECO_B_RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
+	@mkdir -p $(ECO_VIEWS_DIR)
+	VIEW=abstract $(ECO_VIEW)
+
+$(ECO_VIEWS_DIR)/gsu_%.lib: $(ECO_VIEWS_DIR)/gsu.lef
+	VIEW=$* $(ECO_VIEW)
+
+# The project's checks on the ECO revision's database, chains and RTL
+ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
+             CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_B_RESULTS)/chains.txt \
+             CHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard model/sram/*.sv))"
+
+eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src
+	$(MAKE) --no-print-directory $(ECO_CHECKS) checks
+
+# ----------------------------------------------------------------------------
 # Test and sign-off
 # ----------------------------------------------------------------------------
 
