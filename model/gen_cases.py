@@ -511,6 +511,18 @@ def limits(window, rng):
     for _ in range(8):
         op, _ = random_op(rng, False, region, 1)
         case.add(op, barrier=True, gap=2)
+
+    # Pairs of one-line gathers from an idle unit, the second with an offer
+    # gap of 4 to 6 cycles, answered in the first cycle allowed.  The bench
+    # repeats the first answer once, 1 to 6 cycles after it.
+    case.phase()
+    for gap in (4, 5, 6):
+        for _ in range(6):
+            for second in (False, True):
+                op, _ = random_op(rng, False, region, 1, elem64=False)
+                op.mask &= 0x00FF
+                case.add(op, barrier=not second, gap=gap if second else 0,
+                         latency=1)
     return case
 
 
