@@ -244,23 +244,35 @@ eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src
 # Test and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/gsu.toml
+SIGNOFF_CONFIG     := signoff/gsu.toml
+SIGNOFF_ECO_CONFIG := signoff/gsu_eco.toml
+SIGNOFF_FLAGS      ?=
 
-.PHONY: test signoff
+.PHONY: test signoff signoff-base signoff-eco
 
 # The checks of every landing: function, the flow through global placement
 # with its own checks and the equivalence proof, the early sign-off run on
 # the placed design, and the floorplan check.
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory bench-carry
 	$(MAKE) --no-print-directory ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
 	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; every step runs, and any failure fails the target.
-signoff: finish views picture
+# Both revisions from a clean checkout to GDS and views, then the sign-off
+# command and the project's own checks on each; every step runs, and any
+# failure fails the target. SIGNOFF_FLAGS passes --record or --release.
+signoff: signoff-base signoff-eco
+
+signoff-base: finish views picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/gsu || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu || status=1; \
+	$(MAKE) --no-print-directory checks bench-carry placed_breakdown || status=1; \
+	exit $$status
+
+signoff-eco: eco eco-views eco-src
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco || status=1; \
+	$(MAKE) --no-print-directory eco-diff eco-checks || status=1; \
 	exit $$status
