@@ -142,7 +142,7 @@ VIEW_CORNERS := slow typical fast
 VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
        $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
-views: $(VIEWS_DIR)/gsu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib)
+views: $(VIEWS_DIR)/gsu.lef $(VIEWS_DIR)/gsu_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib)
 
 $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
 	@mkdir -p $(VIEWS_DIR)
@@ -150,6 +150,9 @@ $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_
 
 $(VIEWS_DIR)/gsu_%.lib: $(VIEWS_DIR)/gsu.lef
 	VIEW=$* $(VIEW)
+
+$(VIEWS_DIR)/gsu_shift.sdc: $(VIEWS_DIR)/gsu.lef
+	VIEW=shift $(VIEW)
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -223,7 +226,8 @@ eco-diff: $(ECO_B_RESULTS)/6_final.gds
 ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
-eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib)
+eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(ECO_VIEWS_DIR)/gsu_shift.sdc \
+           $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib)
 
 $(ECO_VIEWS_DIR)/gsu.lef: $(ECO_B_RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
 	@mkdir -p $(ECO_VIEWS_DIR)
@@ -231,6 +235,9 @@ $(ECO_VIEWS_DIR)/gsu.lef: $(ECO_B_RESULTS)/6_final.gds $(call stamps,flow/views.
 
 $(ECO_VIEWS_DIR)/gsu_%.lib: $(ECO_VIEWS_DIR)/gsu.lef
 	VIEW=$* $(ECO_VIEW)
+
+$(ECO_VIEWS_DIR)/gsu_shift.sdc: $(ECO_VIEWS_DIR)/gsu.lef
+	VIEW=shift $(ECO_VIEW)
 
 # The project's checks on the ECO revision's database, chains and RTL
 ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \

@@ -13,7 +13,7 @@ set view $::env(VIEW)
 # A timing view is written with one corner loaded, because with several the
 # fast view takes the slow corner's clock-to-output.
 
-set corner_code [dict get {abstract SS slow SS typical TT fast FF} $view]
+set corner_code [dict get {abstract SS shift SS slow SS typical TT fast FF} $view]
 source $platform/liberty_suppressions.tcl
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${corner_code}_nldm_2*.lib*]] {
     read_liberty $file
@@ -34,8 +34,16 @@ if {$view eq "abstract"} {
     write_spef $views/gsu.spef
     set ::clock_tree_built 1
     read_sdc flow/constraints/gsu_func.sdc
-    write_sdc $views/gsu.sdc
+    write_sdc $views/gsu_func.sdc
     file copy -force $results/6_final.gds $views/gsu.gds
+    exit
+}
+
+# Scan shift constraints, in a session of their own
+if {$view eq "shift"} {
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/gsu_shift.sdc
+    write_sdc $views/gsu_shift.sdc
     exit
 }
 
