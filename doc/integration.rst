@@ -8,10 +8,12 @@ Figurehead-GSU integration notes
 
 The block ``gsu`` is the vector gather/scatter unit of one core, hardened
 flat in ASAP7 with signal routing on M1 to M7. Its core is a 2:1 rectangle
-of about 268 x 134 um (estimate until the first synthesis), with the long
-edges north and south, and the die adds 2.16 um on every side. Its ports
+of 293.76 x 146.88 um, with the long edges north and south, and the die adds
+2.16 um on every side, which gives 298.08 x 151.20 um (45,070 um2). Its ports
 and registers are specified in the interface specification, and its
-structure in the design specification.
+structure in the design specification. The block is delivered in two
+revisions, the base and the ECO revision, with the same outline, pins and
+power pins (section 7).
 
 1. Clocks
 =========
@@ -81,22 +83,30 @@ supply to the block's M9 pins within 1%.
 5. Hand-off views
 =================
 
-The Makefile builds the hand-off views from a clean checkout. They are
-listed in the following table.
+The Makefile builds the hand-off views of both revisions from a clean
+checkout (``make views`` for the base, ``make eco-views`` for the ECO
+revision, each in a folder of its own). They are listed in the following
+table.
 
 ========== ===================================================================
 View       Contents
 ========== ===================================================================
 GDS        Full layout of the routed block, cells and macros merged
+           (``gsu.gds``)
 LEF        Abstract with outline, pins on their layers, the M9 supply
            straps, and obstructions over the block's own wiring
+           (``gsu.lef``)
 Liberty    Timing model of the routed block with its parasitics, one file
-           for each corner (SS 0.63 V 100 C and FF)
+           for each corner, each written with that corner alone loaded
+           (``gsu_slow.lib`` SS 0.63 V 100 C, ``gsu_typical.lib`` TT,
+           ``gsu_fast.lib`` FF)
 Netlist    Final Verilog netlist, with scan chains and without fill
-SPEF       Parasitics extracted from the routed block, one file for each
-           corner
+           (``gsu.v``)
+SPEF       Parasitics extracted from the routed block (``gsu.spef``); the
+           kit has one set of RC rules, so one file serves every corner
 SDC        Constraints of the ``func`` and ``shift`` modes, with the clocks,
-           port budgets, uncertainties and case analysis
+           port budgets, uncertainties and case analysis (``gsu_func.sdc``,
+           ``gsu_shift.sdc``)
 ========== ===================================================================
 
 The SRAMs are the kit's fakeram7_64x256 and fakeregfile_32x46, whose
@@ -126,3 +136,35 @@ West    none                                                  0
 
 The scan ports serve 16 chains on ``core_clk`` and one on ``axil_clk``.
 ``scan_en`` must be held at 0 in functional operation.
+
+7. ECO revision
+===============
+
+The ECO revision adds two late changes to the routed base. Its outline,
+pins, pin order, SRAMs, clock tree and power grid are those of the base, so
+its LEF has the same footprint and pins, and it takes the base's place with
+no change to the parent's floorplan or routing. Its differences are listed
+in the following table.
+
+=================== ==========================================================
+Item                ECO revision
+=================== ==========================================================
+L1 credits          The L1 must grant at least two credits after every core
+                    reset. A scatter's line request is held while fewer
+                    than two credits are counted, and a gather may take the
+                    last one, so with a single credit a scatter at the head
+                    of the issue loop would wait for good
+STATUS bit 2        ``fault_partial``, sticky, write 1 to clear. Set when a
+                    gather completes with ``rob_fault`` and a non-zero
+                    ``wb_elem_en``, that is with a first fault above its
+                    lowest active element
+ID register         0x4753_0101 (base 0x4753_0100)
+Scan                One more flop in one ``core_clk`` chain; still 16 + 1
+                    chains on the same ports
+Timing views        Rebuilt from the ECO database; port budgets unchanged
+=================== ==========================================================
+
+The exact rules are in the interface specification. The L1 obligation is the
+only change that the parent must act on: a data cache that grants a single
+credit after reset works with the base and hangs the ECO revision at its
+first scatter.

@@ -8,10 +8,12 @@ source $::env(FLOW_DIR_REPO)/eco_common.tcl
 # New sticky flop
 # ----------------------------------------------------------------------------
 # The flop takes the existing sticky bit's clock leaf and scan enable, and
-# joins its chain just ahead of it.
+# joins its chain just ahead of it. Its name keeps the escaped brackets of
+# the netlist's other register names, so that the netlist and parasitics
+# writers treat it as one name and not as a bus bit.
 
 set sticky_flop {u_counters.sticky$_DFF_P_}
-set partial_flop {u_counters.sticky[1]$_DFF_P_}
+set partial_flop {u_counters.sticky\[1\]$_DFF_P_}
 
 set sticky [eco_inst $sticky_flop]
 set partial_n [eco_net eco_b_fault_partial_n]
@@ -98,8 +100,8 @@ foreach line [split [read $chains_in] "\n"] {
     if {[string match "chain *" $line]} {
         lappend lines $line
         set header [expr {[llength $lines] - 1}]
-    } elseif {$line eq [string map {[ \\[ ] \\]} $sticky_flop]} {
-        lappend lines [string map {[ \\[ ] \\]} $partial_flop] $line
+    } elseif {$line eq $sticky_flop} {
+        lappend lines $partial_flop $line
         set flipped [lreplace [lindex $lines $header] end end [expr {1 - [lindex [lindex $lines $header] end]}]]
         lset lines $header [join $flipped]
     } elseif {$line ne ""} {
