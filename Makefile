@@ -240,8 +240,11 @@ $(ECO_VIEWS_DIR)/gsu_shift.sdc: $(ECO_VIEWS_DIR)/gsu.lef
 	VIEW=shift $(ECO_VIEW)
 
 # The project's checks on the ECO revision's database, chains and RTL
+# The outline and floorplan are the base's, so the starting utilization is
+# measured on the base's placed DEF and every other item on the ECO database.
 ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
-             CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_B_RESULTS)/chains.txt \
+             CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_START_DEF=$(RESULTS)/3_3_place_gp.def \
+             CHECK_CHAINS=$(ECO_B_RESULTS)/chains.txt \
              CHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard model/sram/*.sv))"
 
 eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src

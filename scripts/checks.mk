@@ -16,6 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR      ?= build/checks
 CHECK_RESULTS   ?= build/flow/results/asap7/gsu/base
 CHECK_PLACED    ?= $(CHECK_RESULTS)/3_3_place_gp.def
+CHECK_START_DEF ?= $(CHECK_PLACED)
 CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_FINAL_V   ?= $(CHECK_RESULTS)/6_final.v
 CHECK_CHAINS    ?= build/flow/scan/chains.txt
@@ -68,7 +69,7 @@ channel_density:
 
 floorplan_check:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
-	    $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
+	    --start-def $(CHECK_START_DEF) $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
 	    --flow-home $(FLOW_HOME),floorplan_check)
 
 # A measurement, kept out of checks. It fails on an instance of no known kind.

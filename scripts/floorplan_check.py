@@ -200,7 +200,7 @@ def buffer_step(master):
 # checks
 # ----------------------------------------------------------------------------
 
-def check_outline(report, design, lef, core, macros):
+def check_outline(report, design, lef, core, macros, start):
     width = design.um(core[2] - core[0])
     height = design.um(core[3] - core[1])
     aspect = width / height
@@ -209,7 +209,7 @@ def check_outline(report, design, lef, core, macros):
                 f"(target {ASPECT:.0f}:1 within {ASPECT_TOLERANCE:.0%})")
 
     logic = physical = 0.0
-    for component in design.components.values():
+    for component in start.components.values():
         master = lef.macros.get(component["master"])
         if master is None:
             raise lefdef.ParseError(f"no LEF for {component['master']}")
@@ -224,7 +224,8 @@ def check_outline(report, design, lef, core, macros):
     core_area = width * height
     utilization = 100.0 * (logic + macro_area) / core_area
     report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.1f}% of {core_area:.0f} um2 ({logic:.0f} um2 cells, {macro_area:.0f} um2 "
+                f"{utilization:.1f}% of {core_area:.0f} um2 in {Path(start.path).name} "
+                f"({logic:.0f} um2 cells, {macro_area:.0f} um2 "
                 f"macros, {physical:.0f} um2 taps and fill left out), target {UTILIZATION_PCT:.0f} "
                 f"+/- {UTILIZATION_TOLERANCE:.0f} points")
 
@@ -461,6 +462,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--chains", required=True, help="the flow's chain list")
     parser.add_argument("--flow-home", default="")
+    parser.add_argument("--start-def", default=None,
+                        help="placed DEF whose cells give the starting utilization (default: --def)")
     arguments = parser.parse_args()
 
     lef = lefdef.Lef()
@@ -483,7 +486,8 @@ def main():
     report = Report()
     print(f"{arguments.def_file}: design {design.design}, {len(design.components)} instances")
     print("settings: " + ", ".join(f"{key} = {value}" for key, value in settings.items() if value))
-    check_outline(report, design, lef, core, macros)
+    start = lefdef.Def(arguments.start_def) if arguments.start_def else design
+    check_outline(report, design, lef, core, macros, start)
     banks = check_macros(report, design, lef, core, macros)
     check_halos(report, design, lef, core, macros, banks, settings)
     pin_layers = check_pins(report, design)
