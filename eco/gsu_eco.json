@@ -19,15 +19,17 @@
             "data": ["build/eco/src/tests/cases/*.hex"],
             "timescale": "1ns/1ps",
             "seconds": 40,
-            "plusargs": ["+test=workload",
-                         "+test=faults +seed=3",
-                         "+test=elements +seed=4",
-                         "+test=limits +seed=5",
-                         "+test=axil +seed=6",
-                         "+test=reset_core +seed=7",
-                         "+test=reset_axil +seed=8",
-                         "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-                         "+test=reset_both +seed=2 +verilator+rand+reset+1"]},
+            "plusargs": ["+test=workload +cases=build/eco/src/tests/cases/",
+                         "+test=eco_credits +seed=9 +cases=build/eco/src/tests/cases/",
+                         "+test=faults +seed=3 +cases=build/eco/src/tests/cases/",
+                         "+test=elements +seed=4 +cases=build/eco/src/tests/cases/",
+                         "+test=limits +seed=5 +cases=build/eco/src/tests/cases/",
+                         "+test=axil +seed=6 +cases=build/eco/src/tests/cases/",
+                         "+test=eco_status +seed=10 +cases=build/eco/src/tests/cases/",
+                         "+test=reset_core +seed=7 +cases=build/eco/src/tests/cases/",
+                         "+test=reset_axil +seed=8 +cases=build/eco/src/tests/cases/",
+                         "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+11 +cases=build/eco/src/tests/cases/",
+                         "+test=reset_both +seed=2 +verilator+rand+reset+1 +cases=build/eco/src/tests/cases/"]},
   "spec": "doc/spec.rst",
   "model": "build/eco/src/model/gsu_ref.py",
   "macros": ["fakeram7_64x256", "fakeregfile_32x46"],
