@@ -14,21 +14,25 @@ MODEL_CC      ?= cc
 # ----------------------------------------------------------------------------
 
 # Each run is a copy of its model with some constants replaced.
-MODEL_GOOD := l1_link_base l1_link_eco l1_link_window8 \
-              issue_pipe_base issue_pipe_eco issue_pipe_window8
+MODEL_GOOD := l1_link_base l1_link_eco l1_link_eco3 l1_link_window8 l1_link_eco_window8 \
+              issue_pipe_base issue_pipe_eco issue_pipe_eco3 issue_pipe_window8 \
+              issue_pipe_eco_window8
 MODEL_BAD  := l1_link_fullreset l1_link_earlycredit l1_link_onecredit \
               issue_pipe_readyreset issue_pipe_edge2credit issue_pipe_emptyload \
-              issue_pipe_onecredit
+              issue_pipe_slotbusy issue_pipe_onecredit
 
 SET_base        :=
 SET_eco         := ECO_A=true
+SET_eco3        := ECO_A=true CREDITS=3 CMAX=3
 SET_window8     := HALVES=true
+SET_eco_window8 := ECO_A=true HALVES=true
 SET_fullreset   := BUG=1
 SET_earlycredit := BUG=2
 SET_onecredit   := ECO_A=true CREDITS=1
 SET_readyreset  := BUG=1
 SET_edge2credit := BUG=2
 SET_emptyload   := BUG=3
+SET_slotbusy    := BUG=4
 
 .PHONY: model model-bad
 .PRECIOUS: $(MODEL_OUT)/l1_link_%.m $(MODEL_OUT)/issue_pipe_%.m $(MODEL_OUT)/%.c $(MODEL_OUT)/%.bin

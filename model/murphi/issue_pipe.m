@@ -21,7 +21,9 @@ const
 
   -- Planted faults, set only in a copy by the make fragment:
   -- 1 sch_ready neither reset nor gated by reset, 2 L1 credits from edge 2,
-  -- 3 next set loaded over an empty operation still waiting for rob_
+  -- 3 a finished slot granted first and the next set moved over the empty
+  -- operation left waiting for rob_, 4 the free slot chosen without
+  -- regard to the busy slots
   BUG     : 0;
 
 -- ----------------------------------------------------------------------------
@@ -45,13 +47,14 @@ type
     tag  : tag_t;
   end;
 
-  -- front end, next set and current set
+  -- front end, and next set with the slot that it holds
   op_t : record
     valid   : boolean;
     tag     : tag_t;
     scatter : boolean;
     active  : mask_t;
     line    : lines_t;
+    slot    : slot_t;
   end;
 
   cur_t : record
@@ -146,6 +149,11 @@ var
   rsp2       : hit_t;
   slots      : array [slot_t] of slot_entry_t;
 
+  -- lowest free slot, registered a cycle ahead, and the arbiter's turn
+  slot_ok    : boolean;
+  slot_next  : slot_t;
+  slot_turn  : boolean;
+
   -- L1
   l1         : array [rid_t] of l1_entry_t;
   l1_older   : array [rid_t] of array [rid_t] of boolean;
@@ -176,6 +184,11 @@ end;
 function none(m : mask_t) : boolean;
 begin
   return forall l : lane_t do !m[l] endforall;
+end;
+
+function finished(s : slot_t) : boolean;
+begin
+  return slots[s].busy & slots[s].issued & slots[s].outstanding = 0;
 end;
 
 function lowest(m : mask_t) : lane_t;
@@ -301,6 +314,9 @@ begin
   for s : slot_t do
     clear_slot(s);
   end;
+  slot_ok := false;
+  undefine slot_next;
+  slot_turn := false;
   credit := 0;
   ready := BUG = 1;
 end;
@@ -489,9 +505,11 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
     accept   : boolean;
     t        : tag_t;
     rsp      : rsp_t;
-    done     : boolean;
+    any_done : boolean;
+    found    : boolean;
     gs       : slot_t;
     grant_e  : boolean;
+    grant_s  : boolean;
     issue    : boolean;
     leader   : lane_t;
     line     : line_t;
@@ -500,8 +518,11 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
     pending  : mask_t;
     vacate   : boolean;
     load     : boolean;
-    ns       : slot_t;
     advance  : boolean;
+    take     : boolean;
+    ns       : slot_t;
+    free_ok  : boolean;
+    free_s   : slot_t;
   begin
     active := sync2;
 
@@ -543,15 +564,23 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
       clear_unit();
     else
 
-      -- completion arbiter: finished slots first, then an empty operation
-      done := false;
-      for s : slot_t do
-        if !done & slots[s].busy & slots[s].issued & slots[s].outstanding = 0 then
-          done := true;
-          gs := s;
+      -- Completion arbiter as in the RTL. A waiting empty operation wins,
+      -- except right after a win of its own while a slot was done, which
+      -- slot_turn records. The rotating pointer among done slots is left
+      -- out, because no two slots are done in one cycle at this size.
+      any_done := exists s : slot_t do finished(s) endexists;
+      assert !exists x : slot_t do exists y : slot_t do
+                x != y & finished(x) & finished(y) endexists endexists
+        "two slots done in one cycle";
+      grant_e := cur.valid & cur.empty & !slot_turn & !(BUG = 3 & any_done);
+      grant_s := any_done & !grant_e;
+      if grant_s then
+        for s : slot_t do
+          if finished(s) then
+            gs := s;
+          end;
         end;
       end;
-      grant_e := !done & cur.valid & cur.empty;
 
       -- issue loop
       issue := false;
@@ -568,8 +597,10 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
           issue := true;
           cover "scatter sent on two credits" cur.scatter & credit = 2;
           cover "gather sent on the last credit" credit = 1 & !cur.scatter;
+          found := false;
           for x : rid_t do
-            if !rid_table[x].valid then
+            if !found & !rid_table[x].valid then
+              found := true;
               r := x;
             end;
           end;
@@ -581,20 +612,37 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
         end;
       end;
 
+      -- The next set moves on whenever the current set is left. The slot is
+      -- taken one stage earlier, when the front end loads the next set.
       vacate := !cur.valid
                 | (cur.empty & (grant_e | BUG = 3))
                 | (!cur.empty & issue & none(pending));
-      load := vacate & next.valid
-              & (none(next.active) | exists s : slot_t do !slots[s].busy endexists);
-      advance := front.valid & (!next.valid | load);
+      load := vacate & next.valid;
+      advance := front.valid & (!next.valid | load)
+                 & (none(front.active) | slot_ok);
+      take := advance & !none(front.active);
+      if take then
+        ns := slot_next;
+      end;
+
+      -- Lowest free slot for the next cycle. A slot granted at this edge is
+      -- still busy here, so it is offered from the cycle after next.
+      free_ok := false;
+      for s : slot_t do
+        if !free_ok & (!slots[s].busy | BUG = 4) & !(take & ns = s) then
+          free_ok := true;
+          free_s := s;
+        end;
+      end;
 
       -- With no input and nothing left in the L1, a cycle that changes
       -- nothing repeats for ever, because the edge is deterministic.
       if p = NPAT & !credit_pulse & !rv & l1_owed = 0
          & (forall x : rid_t do l1[x].state = L1_FREE endforall)
          & (exists x : tag_t do tag_busy[x] endexists) then
-        assert issue | load | advance | done | grant_e | rsp0.valid | rsp1.valid
+        assert issue | load | advance | grant_s | grant_e | rsp0.valid | rsp1.valid
                | rsp2.valid | req_loop.valid | req_out.valid
+               | free_ok != slot_ok
           "accepted operation stuck";
       end;
 
@@ -620,13 +668,14 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
       rsp0 := rsp;
 
       -- completion
-      if done then
+      if grant_s then
         check_completion(gs);
         report(slots[gs].tag);
         clear_slot(gs);
       elsif grant_e then
         report(cur.tag);
       end;
+      slot_turn := grant_e & any_done;
 
       -- credits
       if credit_pulse then
@@ -661,47 +710,50 @@ ruleset p : 0..NPAT; scatter : boolean; credit_pulse : boolean;
       -- current set
       if load then
         cover "next set loaded behind the last line" cur.valid & !cur.empty;
+        undefine cur;
+        cur.valid := true;
+        cur.tag := next.tag;
+        cur.scatter := next.scatter;
         if none(next.active) then
-          undefine cur;
-          cur.valid := true;
           cur.empty := true;
-          cur.tag := next.tag;
-          cur.scatter := next.scatter;
         else
-          for s : slot_t do
-            if !slots[s].busy then
-              ns := s;
-            end;
-          end;
-          slots[ns].busy := true;
-          slots[ns].tag := next.tag;
-          slots[ns].scatter := next.scatter;
-          slots[ns].active := next.active;
-          slots[ns].line := next.line;
-          slots[ns].outstanding := 0;
-          slots[ns].issued := false;
-          slots[ns].fault := false;
-          for l : lane_t do
-            slots[ns].answered[l] := false;
-            slots[ns].faulted[l] := false;
-          end;
-          undefine cur;
-          cur.valid := true;
           cur.empty := false;
-          cur.tag := next.tag;
-          cur.scatter := next.scatter;
           cur.line := next.line;
           cur.pending := next.active;
-          cur.slot := ns;
+          cur.slot := next.slot;
         end;
       elsif vacate then
         undefine cur;
         cur.valid := false;
       end;
 
-      -- next set and front end
+      -- next set, with its slot taken from the free slot flops
+      if take then
+        assert !slots[ns].busy "slot taken twice";
+        slots[ns].busy := true;
+        slots[ns].tag := front.tag;
+        slots[ns].scatter := front.scatter;
+        slots[ns].active := front.active;
+        slots[ns].line := front.line;
+        slots[ns].outstanding := 0;
+        slots[ns].issued := false;
+        slots[ns].fault := false;
+        for l : lane_t do
+          slots[ns].answered[l] := false;
+          slots[ns].faulted[l] := false;
+        end;
+      end;
+      slot_ok := free_ok;
+      if free_ok then
+        slot_next := free_s;
+      else
+        undefine slot_next;
+      end;
       if advance then
         next := front;
+        if take then
+          next.slot := ns;
+        end;
         undefine front;
         front.valid := false;
       elsif load then
@@ -780,6 +832,6 @@ cover "responses out of order"
     l1_older[a][b] & l1[a].state = L1_QUEUED & l1[b].state = L1_DONE
   endexists endexists;
 
-cover "empty operation waits behind a finished slot"
+cover "empty operation and a finished slot in one cycle"
   cur.valid & cur.empty
   & exists s : slot_t do slots[s].busy & slots[s].issued & slots[s].outstanding = 0 endexists;
