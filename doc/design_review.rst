@@ -96,3 +96,49 @@ SR-5  A 48-bit counter read as two      moderate  A read of EVENT_n_LO captures 
       words is wrong by 2**32 when bit             bits 47 to 32 for EVENT_n_HI
       31 carries between the reads
 ===== ================================= ========= ================================== ==========================
+
+3. Late changes
+===============
+
+A review of the two late changes, worked through the design and interface
+specifications, found the cases in the following table. Each held and is
+settled in the ECO revision.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+ER-1  With ECO A and one credit         serious   The ECO revision's L1 grants at    test=eco_credits and
+      granted, a one-line scatter at               least two credits after each core  test=workload on the ECO
+      the head of the issue loop is                reset, pulsed from edge 3, and a   revision; model runs
+      held for good, no credit returns             scatter line is sent on two        l1_link_onecredit and
+      and every operation behind it                counted credits                    issue_pipe_onecredit
+      stops                                                                           (deadlock shown), and
+                                                                                      l1_link_eco,
+                                                                                      l1_link_eco3,
+                                                                                      l1_link_eco_window8,
+                                                                                      issue_pipe_eco,
+                                                                                      issue_pipe_eco3 and
+                                                                                      issue_pipe_eco_window8
+                                                                                      (none)
+ER-2  A gather that sets the new bit    serious   The clear is qualified per bit in  test=eco_status, with a
+      in the first ``clk`` cycle of a              the core domain and acts once per  report in each ``clk``
+      STATUS clear pulse has it                    write, so a set wins in either     cycle of the clear and
+      cleared in the second, and the               cycle. One ``core_clk`` flop is    each reset alone
+      event is lost                                added
+ER-3  The issue-pipeline model took     moderate  The model takes the slot and       every issue_pipe run of
+      the result slot when the current             grants the arbiter as the RTL      make model and make
+      set loads and granted done slots             does, and its runs are repeated    model-bad
+      ahead of an empty operation, so
+      its deadlock proof with ECO A
+      covered another design than the
+      RTL
+ER-4  "A fault on other than the first  moderate  The bit is set by a gather         test=eco_status, with
+      active element" cannot be built,             reported with ``rob_fault`` and a  faults on the first
+      because the tracker keeps only               non-zero ``wb_elem_en``, whose     active element, a later
+      the lowest faulting element                  first faulting element is above    one, the second pass and
+                                                   its lowest active one. Scatters    a scatter; test=faults
+                                                   never set it                       on the ECO revision
+ER-5  ID reads the same in both         minor     The ECO revision's ID reads        test=eco_status and
+      revisions, so a clear STATUS bit             0x4753_0101                        test=axil on the ECO
+      2 may mean a base part                                                          revision
+===== ================================= ========= ================================== ==========================

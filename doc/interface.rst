@@ -9,7 +9,8 @@ Figurehead-GSU interface specification
 The top module ``gsu`` is the vector gather/scatter unit of one core. This
 document gives everything that is visible at its ports and registers, in
 enough detail to verify the unit from the outside. Internal structure is in
-the design specification.
+the design specification. The ECO revision differs from the base revision
+only in the points given in section 9.
 
 1. Clocks and resets
 ====================
@@ -94,7 +95,7 @@ After a core reset the unit holds no credit. The L1 grants up to 16 credits
 by pulsing ``l1_req_credit``. The L1 must not pulse ``l1_req_credit``
 before edge 3 of ``clk``, because the unit may still be in reset at edge 2
 and a credit lost there is never recovered. From edge 3 on every pulse is
-counted.
+counted. In the ECO revision the L1 must grant at least two (9.1).
 
 2. Scheduler link (south edge, ``clk``)
 =======================================
@@ -182,7 +183,8 @@ each one spends a credit. The other request fields are don't-care while
 ``l1_req_valid`` is low. The unit holds at most 16 credits and starts with
 none after reset (1.3). The L1 returns a credit after it has taken a
 request into its own buffer, at the earliest in the cycle after the
-request; a 17th credit is a protocol error of the L1.
+request; a 17th credit is a protocol error of the L1. In the ECO revision
+a scatter line needs two credits (9.1).
 
 ``l1_req_byte_en`` has a bit set for each byte of each active element that
 the request serves: four bits for a 32-bit element at byte offset
@@ -371,6 +373,8 @@ Offset     Name             Access Reset       Description
                                                read of EVENT_n_LO
 ========== ================ ====== =========== ===================================
 
+In the ECO revision ID reads 0x4753_0101 (9.3).
+
 Byte strobes apply to CTRL and STATUS; COUNT_CLEAR ignores them. The event
 counters live in the core domain and are reset by ``rst_n``. CTRL lives in
 the AXI4-Lite domain and is reset by ``rst_axil_n``. The captured EVENT_n_HI
@@ -415,6 +419,8 @@ Bit   Name              Access Meaning
 1     fault_seen        W1C    An operation completed with ``rob_fault``
 31:2  reserved          RO     Read as zero
 ===== ================= ====== ==========================================
+
+In the ECO revision bit 2 is the sticky bit ``fault_partial`` (9.2).
 
 6.4 Event counters
 ------------------
@@ -477,6 +483,9 @@ An empty operation and another completion    Reported in different cycles, in ei
 in one cycle
 Response to a request ID that is not         Dropped; no state changes
 outstanding
+Response to an answered request ID in any    Dropped, because the ID is outstanding again
+cycle up to the one that presents a new      only from the cycle after the new request is
+request with that ID                         presented
 Counter read while the counter counts        A value that the counter held at one ``clk``
                                              edge during the read
 LO and HI reads of a counter around a carry  Consistent pair (6.1)
@@ -484,4 +493,117 @@ CTRL written while operations are in flight  Operations keep the bits captured a
 STATUS clear and a new fault in one cycle    The bit stays set
 COUNT_CLEAR and an event in one cycle        The counter is cleared
 Credit pulse before edge 3 after reset       May be lost; the L1 must not send one
+ECO revision: one credit counted and a       The scatter is held until a second credit is
+scatter at the head of the issue loop        counted, and every operation behind it waits
+ECO revision: one credit counted and a       The gather takes the last credit
+gather at the head of the issue loop
+ECO revision: an empty scatter with fewer    It completes without a credit and is not held
+than two credits counted
+ECO revision: one credit granted after a     Not allowed; the first scatter line is held for
+core reset                                   good (9.1)
+ECO revision: STATUS clear of bit 1 alone    Bit 1 is cleared and bit 2 stays set
+while bit 2 is set
+ECO revision: STATUS clear of bit 2 and a    Bit 2 stays set (9.2)
+gather that sets it, reported in either
+``clk`` cycle of the clear
+ECO revision: STATUS clear of bits 1 and 2   Bit 1 stays set and bit 2 is cleared
+and a faulting scatter reported in one
+cycle
 ============================================ ================================================
+
+9. ECO revision
+===============
+
+The ECO revision adds two late changes to the base revision. The L1 keeps
+the last place of its request buffer for gathers, so the unit holds a
+scatter line until it counts two credits (ECO A). STATUS gains a sticky bit
+that records a gather whose fault left some of its elements written back
+(ECO B). The ports and every rule not given in this section are those of
+the base revision. The differences are listed in the following table.
+
+================================== ===================== ========================
+Item                               Base revision         ECO revision
+================================== ===================== ========================
+ID register                        0x4753_0100           0x4753_0101
+Credits the L1 grants after each   1 to 16               2 to 16
+core reset
+Credits counted before a gather    1                     1
+line is sent
+Credits counted before a scatter   1                     2
+line is sent
+STATUS bit 2                       Reserved, reads zero  ``fault_partial``, W1C
+================================== ===================== ========================
+
+9.1 L1 credits
+--------------
+
+A gather line is sent when the unit counts at least one credit, and a
+scatter line only when it counts at least two, so a gather may take the
+last credit and a scatter never does. The rule holds for every line of a
+scatter. Seen at the L1, every scatter line arrives while the unit holds at
+least two credits, its own included (the credits granted less the lines
+received before this one), because the unit counts a credit only after its
+pulse.
+An empty scatter sends no line and is never held.
+
+Operations issue in the order of acceptance (3.3), so a gather behind a held
+scatter waits, although a credit is counted. When a scatter is held at the
+head of the issue loop with one credit counted and a request ID free, its
+line is in the ``l1_req_`` output flops at the third edge after the edge
+that samples the next credit pulse. The first-request limit and the line
+rate of section 5 hold for scatters while the unit counts two or more
+credits.
+
+After each core reset the L1 must grant at least two credits, all of them
+pulsed at edge 3 or later (1.3), so that the unit counts at least two. With
+one credit, or with two of which one was pulsed early and lost, the first
+scatter line is held for good. No further request is sent, so no credit
+returns, every operation behind the scatter waits, and ``sch_ready`` falls
+once the input stage and the queue are full.
+
+9.2 STATUS fault_partial
+------------------------
+
+The status bits of the ECO revision are listed in the following table.
+
+===== ================= ====== ==========================================
+Bit   Name              Access Meaning
+===== ================= ====== ==========================================
+0     busy              RO     As in the base revision (6.3)
+1     fault_seen        W1C    An operation completed with ``rob_fault``
+2     fault_partial     W1C    A gather completed with ``rob_fault`` and
+                               with its first faulting element above its
+                               lowest active element
+31:3  reserved          RO     Read as zero
+===== ================= ====== ==========================================
+
+``fault_partial`` is set by a gather that is reported with ``rob_fault``
+high and ``wb_elem_en`` not zero, that is whose first faulting element F
+(section 4) lies above its lowest active element. It is set from the same
+report as ``fault_seen``. A gather that faults on its lowest active element,
+a scatter and an empty operation never set it. Elements are counted over
+the whole operation in element numbering, so a 32-bit gather whose elements
+0 to 7 are written back and whose element 12 faults in the second pass sets
+the bit, while one with mask 0xFF00 whose element 8 faults does not.
+
+A write to STATUS with byte strobe 0 set clears ``fault_seen`` when data
+bit 1 is set and ``fault_partial`` when data bit 2 is set. A bit whose data
+bit is zero is left as it is. The clear acts once for each write, at the
+first ``clk`` edge after the ``clk_axil`` edge at which the write's
+``axil_bvalid`` rises, and clears both bits at that edge when both data
+bits are set. A write whose ``axil_bvalid`` never rises, because
+``rst_axil_n`` ends it, clears nothing. A report that sets a bit wins over
+the clear. An operation that sets a bit and is reported on ``rob_`` in
+either ``clk`` cycle of the ``clk_axil`` cycle in which ``axil_bvalid``
+rises, or later, leaves the bit set, and one reported earlier has it
+cleared. These rules hold for both sticky bits.
+
+Both sticky bits are cleared by ``rst_n``. A reset of the AXI4-Lite domain
+alone leaves them as they are.
+
+9.3 Identification
+------------------
+
+ID reads 0x4753_0101 in the ECO revision and 0x4753_0100 in the base
+revision, so software can tell whether a clear STATUS bit 2 means a base
+part or an ECO part that has seen no partial fault.

@@ -28,7 +28,8 @@ Line addresses      2            2              2**42
 Lines per operation 0 to 2       0 to 2         0 to 16
 Request IDs         2            2              32
 Result slots        2            2              32
-L1 credits          2            2              16
+L1 credits          2 (1 to 3    2 (1 to 3      16 (2 to 16 granted in the
+                    with ECO A)  with ECO A)    ECO revision)
 Tags in flight      3            2              256 values
 Resets in a run     power-on + 1 power-on + 1   any
 =================== ============ ============== ==============================
@@ -41,9 +42,11 @@ free one may be chosen and symmetric states are stored once.
 ``issue_pipe`` takes the lowest free entry, as the RTL does. Every field of
 a freed entry is undefined, so idle entries add no states.
 
-Each model also builds with ECO A (``ECO_A``) and with a comparator window
-of half the lanes (``HALVES``), in which no request serves lanes of both
-halves and a line shared by the halves is requested twice.
+Each model also builds with ECO A (``ECO_A``), with another number of
+credits granted after each reset (``CREDITS``, with the counter's capacity
+``CMAX``), and with a comparator window of half the lanes (``HALVES``), in
+which no request serves lanes of both halves and a line shared by the
+halves is requested twice.
 
 2. Message model
 ================
@@ -69,7 +72,8 @@ a credit beyond its counter as an error, and drops a response that arrives
 in reset or on a free request ID.
 
 The model leaves out timing, the operation queue, merge_disable, element
-data and 64-bit operations. The message model of 3 lanes was cut to 2
+data and 64-bit operations. Its issue loop is one register set, which takes
+the slot as the operation enters it and stands for both sets of the RTL. The message model of 3 lanes was cut to 2
 because it passed 24 million states without converging in five minutes.
 With 2 lanes a row never skips a lane, so a line whose lanes are separated
 by a lane on another line is not checked.
@@ -84,29 +88,52 @@ in the plan, cycle by cycle:
   metastable) and the ``sch_ready`` flop, gated by the synchronized reset,
 * a front register that stands for the input stage, queue, address lanes
   and matrix, accepting only when empty,
-* the next and current register sets, with the pending mask,
+* the next register set, which takes the result slot as it loads, as the
+  RTL's ``slot_take`` does, and the current set with the pending mask,
+* the lowest free slot and its flag, registered a cycle ahead from the
+  slots before the edge's grant, as in the tracker,
 * the request register of the loop and the ``l1_req_`` flops, so a request
   reaches the L1 two edges after the loop chose it,
 * the credit counter, the request ID table and the slots,
 * the response registers R0 (pins), R1 (table lookup) and R2 (crossbar),
   with the bank write at the edge that ends R2,
 * the completion arbiter over finished slots and a waiting empty
-  operation.
+  operation, with the RTL's priority: the empty operation first, except in
+  the cycle after a win of its own while a slot was done.
 
 The only stalls are those of the plan: no issue without a credit (two for
 a scatter with ECO A) and a free request ID, no load of a non-empty
-operation without a free slot, an empty operation holding the current set
-until it is granted the ``rob_`` port, and the front end holding while the
-next set is full. The only bypass is the load of the next set in the cycle
-in which the pending mask left after the clear is zero.
+operation into the next set without the free-slot flag, an empty operation
+holding the current set until it is granted the ``rob_`` port, and the
+front end holding while the next set is full. The only bypass is the move
+of the next set into the current set in the cycle in which the pending mask
+left after the clear is zero.
+
+The RTL keeps the arbiter's exception in two flags (the empty operation won
+last, and a slot was done in the previous cycle). Their product is the only
+use of either, and it equals a grant of the empty operation while a slot
+was done in the previous cycle, so the model keeps that one bit. Taking the
+exception needs three operations in flight, a finished slot and two empty
+operations one behind the other, so with two tags the model never takes
+it, and an empty operation is granted in the cycle in which it reaches the
+current set. The rotating pointer among done slots is left out. It chooses
+only between two slots done in one cycle, and the model asserts that this
+never happens.
 
 The model leaves out the queue SRAMs, the input stage of two entries, the
-address and matrix stages as separate cycles, the writeback read, element
-data, merge_disable and the AXI4-Lite domain. It is limited to two tags,
-because three tags passed 53 million states without converging in five
-minutes. A third operation waiting for a slot is therefore checked only in
-the message model. Rumur's liveness check of this model did not finish in
-five minutes, so deadlock is checked by the rule in section 4.
+address and matrix stages as separate cycles, the register that each credit
+pulse passes before it is counted (so a credit is counted one edge earlier
+than in the RTL), the writeback read, element data, merge_disable and the
+AXI4-Lite domain. The front register accepts only when it is empty, so it
+delivers an operation every second cycle at most and the next set never
+loads at two edges in a row. The exclusion of the slot taken at an edge
+from the slot offered for the next cycle is therefore not checked here.
+The testbench's back-to-back one-line operations cover it. The model is
+limited to two tags, because three tags passed 53 million states without
+converging in five minutes. A third operation waiting for a slot is
+therefore checked only in the message model. Rumur's liveness check of
+this model did not finish in five minutes, so deadlock is checked by the
+rule in section 4.
 
 4. Properties
 =============
@@ -143,13 +170,16 @@ Deadlock        Message model: from every state, a state with no operation in
 ECO A           The L1 rejects a scatter on the last credit. A gather sent on
                 the last credit and a scatter sent on two credits must be
                 reached (``cover``).
+Slots           Pipeline: the next set takes only a free slot, and no two
+                slots are done in one cycle, so the arbiter's rotation never
+                has a choice to make.
 =============== =================================================================
 
 Covers also require that two requests to one line are outstanding and
 that a younger request is answered before an older one. The message model
 must reach a fault on other than the first active lane, and the pipeline
-must load the next set behind the last line and hold an empty operation
-behind a finished slot. A cover that is never reached fails the run.
+must load the next set behind the last line and meet an empty operation and
+a finished slot in one cycle. A cover that is never reached fails the run.
 
 5. Runs
 =======
@@ -229,20 +259,24 @@ and design specifications must state.
 No.  Decision
 ==== ========================================================================
 M1   A slot is allocated when a non-empty operation is loaded into the
-     current set. The operation waits in the next set while no slot is free.
+     next set, from the free slot registered a cycle ahead. The operation
+     waits in the stage before while no slot is offered.
 M2   An empty operation waits in the current set until it is granted the
-     ``rob_`` port. The next set is loaded in the cycle of that grant and
-     never over a waiting empty operation.
-M3   The completion arbiter grants the lowest finished slot ahead of a
-     waiting empty operation. The empty operation cannot starve, because no
-     slot is allocated while it holds the current set.
+     ``rob_`` port. The next set moves into the current set in the cycle of
+     that grant and never over a waiting empty operation.
+M3   The completion arbiter grants a waiting empty operation ahead of a
+     finished slot, except in the cycle after its own win while a slot was
+     done. A finished slot cannot starve, because it keeps its claim until
+     it is granted and the exception gives it the next turn.
 M4   A request ID is freed at the edge that registers its table lookup
      (R1). The slot's outstanding count drops at the edge of its bank write,
      so completion is granted at the earliest in the next cycle and a slot
      is never read in the cycle in which it is written.
-M5   The "request ID free" and "slot free" flops are computed from the
-     tables after the edge's own updates. An ID freed by a lookup or a slot
-     freed by a grant is usable from the next cycle.
+M5   The "request ID free" flop is computed from the table after the
+     edge's own updates, so an ID freed by a lookup is usable from the next
+     cycle. The "slot free" flop is computed from the slots before the
+     edge's grant, so a granted slot is offered from the second cycle after
+     its grant.
 M6   A credit pulse or a response sampled at an edge at which the core logic
      is in reset is dropped. The first edge that counts a credit is edge 2
      without and edge 3 with metastability, so the L1 must not pulse before
@@ -250,9 +284,9 @@ M6   A credit pulse or a response sampled at an edge at which the core logic
 M7   ``sch_ready`` is a reset flop ANDed with the synchronized reset. It is
      first computed at the first edge out of reset, so the first transfer is
      at edge 3 at the earliest.
-M8   With ECO A the L1 must grant at least two credits in all. Otherwise a
-     scatter is held for ever, and because operations issue in order, every
-     operation behind it waits too.
+M8   With ECO A the L1 must grant at least two credits after each core
+     reset. Otherwise a scatter is held for ever, and because operations
+     issue in order, every operation behind it waits too.
 M9   With ECO A a gather may take the last credit, but a gather behind a
      held scatter waits for it. Gathers do not overtake a held scatter.
 M10  With a window of half the lanes, each request serves lanes of one half

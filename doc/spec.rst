@@ -74,9 +74,11 @@ First request             5 cycles after an idle unit accepts (limit 6)
 Operations held           2 in the input stage, 64 queued, 32 in flight
 Lines in flight           32 request IDs, 16 L1 credits
 Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
-Size                      about 50,000 placed cells, 14,600 flops (estimate)
-Core outline              about 267.8 x 133.9 um at 46% utilization
-                          (estimate, section 7.1)
+Size                      63,322 synthesized cells and 21,044 flops (the
+                          frozen netlist, section 11); 93,024 placed
+                          standard cells without taps
+Core outline              293.76 x 146.88 um at 46% starting utilization,
+                          die 45,070 um2 (section 7.1)
 Routing                   signals on M1 to M7
 Static IR drop            3% per rail in total, 2% of it inside the block
 ========================= ===================================================
@@ -562,6 +564,24 @@ Core width                          twice the height, 4,960 sites   267.84 um
                                     of 0.054 um
 =================================== =============================== ============
 
+The floorplan script recomputes the outline from the frozen netlist, with
+every flop counted at the size of its scan twin, as given in the following
+table. The die adds 2.16 um on every side.
+
+=================================== =============================== ============
+Item                                Derivation                      Value
+=================================== =============================== ============
+Standard cells, scan twins          frozen netlist, 63,322 cells    12,008.5 um2
+Macros                              as above                        7,858.7 um2
+Core height on the rows             544 rows of 0.27 um             146.88 um
+Core width                          5,440 sites of 0.054 um         293.76 um
+Core area                           293.76 x 146.88 um              43,147.5 um2
+Starting utilization                19,867.2 / 43,147.5 um2         46.04%
+Die                                 298.08 x 151.20 um              45,069.7 um2
+Placed utilization, final base      22,476.7 / 43,147.5 um2 with    52.09%
+                                    taps (run r17)
+=================================== =============================== ============
+
 7.2 Regions
 -----------
 
@@ -873,7 +893,57 @@ The totals include every instance. The measured count is 27% above the
 plan, and the flops 44% above it, most of them in the operation queue, the
 response path (the request ID table and three 512-bit line registers) and
 the tracker. The locked cell limit is twice the estimate, because synthesis
-settings alone move the count by about half.
+settings alone move the count by about half. The window is already at its
+lowest allowed setting, so the planned size of the block is corrected to the
+frozen netlist's 63,322 synthesized cells, and the design is not changed to
+meet the first estimate.
+
+The final base database holds 98,264 placed instances, counted by kind in
+the following table. The counts come from ``make placed_breakdown`` on the
+database of run r17, which the clean-checkout sign-off run s03 rebuilt bit
+for bit. Filler and decap cells are left out.
+
+========================================= ======== ===========
+Kind                                      Count    Area (um2)
+========================================= ======== ===========
+Logic from synthesis                      41,323   4,276.5
+Logic rebuilt by timing repair            752      83.1
+Scan flops                                21,040   7,670.4
+Other flops (reset synchronizer stages)   4        1.2
+Clock-tree buffers                        1,123    186.3
+Clock gates                               160      42.0
+Hold buffers                              18,220   1,466.0
+Input and output port buffers             2,911    215.2
+Other repair buffers                      6,527    483.0
+Tie cells                                 964      42.2
+Tap cells                                 5,220    152.2
+Macros                                    20       7,858.7
+Total                                     98,264   22,476.7
+========================================= ======== ===========
+
+The hold buffers were inserted against a hold margin of 12 ps on top of the
+8 ps hold uncertainty (28 ps between ``core_clk`` and ``axil_clk``), with
+input delays of zero at the mean clock arrival. Each is traced through
+buffers and logic to the endpoints that it serves, and one that serves
+several classes is counted once, in the first that applies in the order of
+the following table.
+
+========================================= ======== ======
+Endpoint class                            Count    Share
+========================================= ======== ======
+SRAM and register-file input pins         2,561    14.1%
+Scan-in pins                              9,197    50.5%
+Input-port paths                          6,204    34.1%
+Register to register                      258      1.4%
+========================================= ======== ======
+
+Half of the hold buffers serve scan-in pins, because the flow's constraints
+leave ``scan_en`` free so that shift paths get hold repair, and a third
+serve the zero-delay input paths of the wide data buses. Of the scan-in
+class, buffers whose sinks include a D pin as well may belong to register
+to register instead, about 60 of them by a sample of worst paths. These
+figures are a measurement only and the starting point of an area recovery
+after the release.
 
 12. Late changes
 ================
@@ -910,6 +980,110 @@ The RTL is frozen at commit 71be070, the last commit that changed
 RTL change. A later RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message.
 
+12.2 ECO A
+----------
+
+ECO A holds a scatter line while fewer than two credits are counted, which
+the interface specification states for the ECO revision (section 9.1, L1
+credits). The issue condition in ``gsu_issue`` gains one term::
+
+    issue_fire = cur_valid_q & ~cur_empty_q & credit_q[0] & rid_available_q
+                 & (credit_q[1] | ~cur_scatter_q)
+
+Both new inputs are flops, bit 1 of the thermometer credit counter and the
+current set's direction, so the loop still starts from flops alone and no
+flop is added. A held scatter keeps the current set, and the next set and
+the stages before it wait as they do for a missing credit. The request
+stream and the completions are those of the base revision, and only their
+timing changes. Because operations issue in order, the L1 must grant at
+least two credits after each core reset. With one, the first scatter is
+held for good and the unit stops.
+
+12.3 ECO B
+----------
+
+ECO B adds the sticky bit ``fault_partial`` as STATUS bit 2 (interface
+specification, section 9.2, STATUS fault_partial). The changes are listed
+by module in the following table.
+
+================== ==========================================================
+Module             Change
+================== ==========================================================
+``gsu``            The set event is a gather's report with ``rob_fault`` and
+                   a non-zero ``wb_elem_en``, taken from the output flops in
+                   the cycle in which ``rob_valid`` is presented. It is
+                   qualified with the gather, because the output flops also
+                   load a scatter's written elements into ``wb_elem_en``.
+``gsu_counters``   The sticky vector widens to two bits, with the clear
+                   qualified per bit: ``sticky_clear = {2{pulse &
+                   ~clear_seen}} & status_clear_bits`` and ``sticky <=
+                   (sticky & ~sticky_clear) | sticky_set``, so a set wins.
+                   The one ``clear_seen`` flop is shared by both bits.
+``gsu_csr``        The STATUS clear flop becomes the pulse of every STATUS
+                   write-1-to-clear, ``write_status & (write_data[1] |
+                   write_data[2])``. The held write data bits 2 and 1 go to
+                   the core domain as ``status_clear_bits``. Bit 2 of the
+                   read mux is driven from the new flop, and ID reads
+                   0x4753_0101.
+================== ==========================================================
+
+The clear pulse is a ``clk_axil`` flop, so it is high for two ``clk``
+cycles. It acts in the first of them only, because ``clear_seen`` is set at
+the first edge, and a set in either cycle therefore survives. A plain
+widening of the vector would have needed a second clear flop and a second
+clear-seen flop, and would have let the second cycle clear a bit set in the
+first.
+
+``status_clear_bits`` comes from the write data register, which holds
+through the pulse because ``axil_wready`` stays low until the write
+response is taken. The pulse and the bits are paths from ``axil_clk`` to
+``core_clk``, and the read of bit 2 is a path from ``core_clk`` to
+``axil_clk``. All are timed like those of bit 1, with the uncertainty of
+section 5.2. The one new flop, ``sticky[1]``, is reset by the core reset
+like bit 1.
+
+12.4 Layout of the changes
+--------------------------
+
+Each change is a patch of the RTL, testbench and reference model, which is
+applied to a copy of the tree, and a scripted stage on the routed database
+of the base revision. The base RTL and scripts stay as they are, so that
+the base database can still be rebuilt. ECO B's patch and stage apply with
+or without ECO A. The ECO revision has a sign-off configuration of its own
+with the base's limits, a table of what stays frozen (ports, pins and their
+order, outline, clock tree) and its own targets, and its database is
+proved equivalent to the patched RTL.
+
+The place of each change in the floorplan, clock and scan is given in the
+following table.
+
+====== ================================== ====================================
+Change Cells and place                    Clock and scan
+====== ================================== ====================================
+ECO A  A gate on the request ID flag,     None, because no flop is added
+       whose every functional load lies
+       in the issue condition, at the
+       issue loop in the middle region
+ECO B  The new flop, its set and clear    The clock leaf of the existing
+       gates and the read mux terms, in   sticky flop (STATUS bit 1), and that
+       the east edge strip beside         flop's ``core_clk`` scan chain, just
+       ``gsu_counters`` and ``gsu_csr``   ahead of it
+====== ================================== ====================================
+
+The figures of each stage are given in the following table. They come from
+the runs of the ECO stages and are filled in from those runs.
+
+================================== ============= =============
+Figure                             ECO A         ECO B
+================================== ============= =============
+Cells added (limit 150)            see runs      see runs
+Placed instances moved (limit 1%)  see runs      see runs
+Flops added                        0             1
+Worst setup slack after the stage  see runs      see runs
+Worst hold slack after the stage   see runs      see runs
+Scan chain and its new length      unchanged     see runs
+================================== ============= =============
+
 13. Verification
 ================
 
@@ -926,15 +1100,19 @@ model-checking report.
 === ======================================================================
 No. Rule
 === ======================================================================
-1   A slot is taken when a non-empty operation is loaded into the current
-    set. Until a slot is free the operation waits in the next set.
+1   A slot is taken when a non-empty operation is loaded into the next
+    set. Until a slot is free the operation waits in the matrix stage.
 2   An empty operation waits in the current set until it is granted the
-    ``rob_`` port. The next set is loaded in the cycle of that grant.
+    ``rob_`` port. The next set moves into the current set in the cycle of
+    that grant. The empty operation wins the arbiter, except in the cycle
+    after a win of its own while a slot was done.
 3   A request ID is freed at the table lookup of its response. The slot's
     outstanding count drops at the bank write, so a slot completes one
     cycle later at the earliest and is never read in its write cycle.
-4   The ID-free and slot-free flags are computed after the edge's own
-    updates, so a freed ID or slot is used from the next cycle.
+4   The ID-free flag is computed after the edge's own updates, so an ID
+    freed by a lookup is used from the next cycle. The slot-free flag is
+    computed before the edge's grant, so a slot is offered again from the
+    second cycle after its grant.
 5   A credit or response sampled while the core domain is in reset is
     dropped. The L1 must therefore not pulse a credit before edge 3.
 6   With a window of 8, a request never serves lanes of both halves, and
@@ -967,6 +1145,10 @@ test=reset_*    Each reset alone (reset_core, reset_axil) and together
                 random state, and an access in the first cycle after each
                 reset ends
 =============== ===========================================================
+
+The ECO revision's testbench adds the runs ``test=eco_credits`` and
+``test=eco_status``, which the verification plan describes (section 11, ECO
+revision).
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage
 and mutants, and checks equivalence, clock-domain crossings, timing in both

@@ -12,7 +12,9 @@ model turns each case into the exact stream of line requests that the unit
 must send and the completion that each operation must report, and the
 testbench checks every request, response, completion and register read of
 the design against them while models of the scheduler, the L1 data cache and
-an AXI4-Lite master drive it.
+an AXI4-Lite master drive it. A second, small testbench presets the event
+counters through the RTL hierarchy to test their carry past 2**32
+(section 3.1).
 
 1. Testbench
 ============
@@ -30,12 +32,15 @@ Module                Function
                       older gather is unreported; barriers, gaps, dropped valids
 ``gsu_l1_model``      Credits from edge 3, one response a cycle in random order
                       and latency, memory performed in request order, faults
-                      from the model, responses to free request IDs
+                      from the model, responses to free request IDs, one
+                      answer repeated a set number of cycles later
 ``gsu_rob_checker``   Each tag reported once; ``rob_`` and ``wb_`` against the
                       model, in the same cycle for a gather
 ``gsu_axil_master``   AXI4-Lite writes and reads with random handshake delays
 ``gsu_port_checker``  Readies and valids in reset, unknown control outputs,
                       AXI4-Lite response stability and ``OKAY``
+``gsu_carry_tb``      Top of the carry bench: a full unit with no credit, counter
+                      presets, LO and HI reads around 2**32
 ===================== ===========================================================
 
 ``clk`` runs at ``+period_ns`` (1.25 ns by default) and ``clk_axil`` at twice
@@ -76,8 +81,11 @@ elements     182         293       duplicates, layouts, every element to every
                                    word of a line, scales, misaligned and wrapped
                                    addresses, empty masks, collisions, two empty
                                    operations behind a one-line gather
-limits       192         622       queue full, request IDs, result slots (one pass
-                                   each), gapped stream, responses to free IDs
+limits       228         658       queue full, request IDs, result slots (one pass
+                                   each), gapped stream, responses to free IDs,
+                                   18 pairs of one-line gathers answered in the
+                                   first cycle allowed, the second with an offer
+                                   gap of 4 to 6 cycles
 axil         172         521       traffic under each CTRL bit, fault sweep,
                                    counter traffic, idle latency, 96 empty
                                    gathers back to back and gapped
@@ -121,7 +129,9 @@ limits         ``+test=limits +seed=5``                   No credit granted: one
                                                           70 held and STATUS busy; queue full, 32
                                                           request IDs, 32 result slots, queue read
                                                           against an arrival, responses to free IDs
-                                                          at the edge that launches the ID
+                                                          at the edge that launches the ID, an
+                                                          answer repeated at each edge up to the
+                                                          one that presents its ID again
 axil           ``+test=axil +seed=6``                     Every register, CTRL strobes and
                                                           reserved bits, write data ahead of its
                                                           address with the next word valid,
@@ -152,10 +162,87 @@ reset_both_2   ``+test=reset_both +seed=2``               The same from an all-o
                ``+verilator+rand+reset+1``                other phases
 ============== ========================================== ==========================================
 
-Every run takes between 0.04 and 0.14 s in Verilator, about 0.6 s for all
-nine, and the build about 45 s. ``make -f tb/bench.mk bench-negative`` runs
-the workload with the L1 model granting a 17th credit, and passes only when
-the bench fails with that message.
+Every run takes under 0.2 s in Verilator, and sign-off's bench check gave
+0.21 s of simulation for all nine (section 10). The build takes about 40 s.
+``make -f tb/bench.mk bench-negative`` runs the workload with the L1 model
+granting a 17th credit, and passes only when the bench fails with that
+message.
+
+The last phase of limits covers a request ID that is answered and taken
+again by the next request. Each of its 18 pairs starts from an idle unit,
+and the L1 model answers in the first cycle allowed and repeats the first
+answer once, 1 to 6 edges after it, with the other fault flag and other
+data. The model sends the repeat only while its ID is not outstanding,
+which includes the cycle in which a new request with that ID is on the
+pins. After every pair the bench asserts that RESPONSES and FAULT_LINES
+equal its own counts of real answers, so every repeat must have been
+dropped. It also asserts that some pair took the ID again and that, for
+the shortest reuse seen, repeats reached the unit at every edge from the
+one after the answer to the one that presents the ID again. The run gave
+the offsets and reuse distances in the following table.
+
+=================== ========================= ===============================
+Offer gap of the    ID taken again            Repeats sent
+second gather
+=================== ========================= ===============================
+4 cycles            no (another ID)           1 to 6 edges after the answer
+5 cycles            5 edges after the answer  1 to 5, the fifth with the new
+                                              request on the pins
+6 cycles            6 edges after the answer  1 to 6, the sixth with the new
+                                              request on the pins
+=================== ========================= ===============================
+
+With the assertion's expected RESPONSES count raised by one for every
+repeat, in a scratch copy of the testbench, limits ended in ``BENCH FAIL``
+with 17 errors. With the term that excludes the ID on the request pins
+removed from a copy of the RTL, the pair with the repeat 5 edges after the answer failed
+(FAULT_LINES 1 against 0 and the second gather reported as faulting),
+which no earlier phase caught. Copies without the terms for the launching
+ID, the ID in the lookup and the ID being released failed in the phase of
+responses to free IDs already.
+
+3.1 Counter carry bench
+-----------------------
+
+A counter cannot reach 2**32 through the ports in a short run, because it
+counts at most once a cycle and no register loads it. The carry bench
+``gsu_carry_tb`` therefore writes the counter register of the RTL
+(``dut.u_counters.count``) and lets port events carry it. Its scheduler
+offers one-element gathers in every cycle and the L1 grants no credit, so
+the unit fills and SCH_STALLS counts at every edge.
+``make -f tb/bench.mk bench-carry`` builds it on the RTL in Verilator, prints
+``carry: PASS`` or ``carry: FAIL`` and exits non-zero on a failure, and
+``make -f tb/bench.mk bench`` runs it after the nine runs. It cannot run on a
+netlist, and sign-off does not run it (section 10).
+
+Every LO and HI pair must equal the counter after one edge from the edge
+before the LO read's address handshake to its data handshake. The bench
+computes that value from the preset and the stalls seen at the pins two
+edges earlier. The cases are listed in the following table.
+
+================== ==========================================================
+Case               Check
+================== ==========================================================
+Static presets     OPS at 0x0123_4567_89AB and REQUESTS at 0xFEDC_0000_0005:
+                   HI zero before any LO read, both pairs exact, OPS HI kept
+                   through a LO read of REQUESTS
+Carry sweep        SCH_STALLS preset to 2**32 - 24, forty times, with the LO
+                   read started one edge later each time: 16 pairs before the
+                   carry, 6 with the LO read before it and the HI read after
+                   it (HI must read 0 while the live bits are 1), 18 after it
+                   (HI 1). A side with no pair fails the run.
+Captured bits      HI read 40 edges after its LO read; a LO read 8 counts
+                   before the carry, reads of OPS, then HI of SCH_STALLS after
+                   the carry must still read 0
+``rst_axil_n``     The captured HI cleared, the counter counting on past
+                   0x3_0000_0000
+``rst_n``          The captured HI and the counter cleared
+================== ==========================================================
+
+The bench was seen to fail on two copies of ``gsu_csr.sv`` in a build
+folder, run through the same make target: with the capture of bits 47 to 32
+removed, which is the mutant of section 10, it gave 27 errors, and with HI
+reading the live bits it gave 14.
 
 4. Checks
 =========
@@ -279,9 +366,12 @@ Case   Description                                          Test
                                                             swept over 0 to 9 cycles,
                                                             all three reported once in
                                                             different cycles
-5      A 48-bit counter read as LO then HI around a carry   axil: LO and HI read during
-       out of bit 31                                        traffic at small values; the
-                                                            carry is not reached
+5      A 48-bit counter read as LO then HI around a carry   carry bench: SCH_STALLS
+       out of bit 31                                        preset below 2**32, LO and HI
+                                                            pairs on both sides of the
+                                                            carry and across it. axil:
+                                                            LO and HI in traffic at small
+                                                            values
 ====== ==================================================== =============================
 
 The model check of the issue loop found no counterexample in the design.
@@ -290,18 +380,19 @@ empty operation over a first one that waits for ``rob_`` is run as the
 fourth phase of elements. The others concern credits around a reset,
 which reset_core covers, and ECO A.
 
-A counter cannot be brought near 2**32 in a short run, because no register
-loads a counter and 2**32 events take over 5 s of simulated time. The carry
-case is therefore not reached. What is tested is the snapshot rule at small
-values: each LO value must equal the bench count at an edge between three
-edges before its read address is accepted and its ``rvalid``, with HI zero.
+The axil run tests the snapshot rule at small values: each LO value must
+equal the bench count at an edge between three edges before its read
+address is accepted and its ``rvalid``, with HI zero. The carry itself is
+tested by the carry bench on the RTL alone (section 3.1).
 
 7. Results against the RTL
 ==========================
 
 The results against the RTL at the time of writing, with the cases for
 the window of 8, are given in the following table. The last column gives
-the four-state simulator's result (``tools/sim.mk``).
+the four-state simulator's result (``tools/sim.mk``). Of the four-state
+runs, only limits was repeated after its last phase was added, and the
+carry bench was not run there.
 
 ============== ======= ================================================ ==========
 Run            Result  Failures                                         Four-state
@@ -309,13 +400,14 @@ Run            Result  Failures                                         Four-sta
 workload       PASS    Line rate 100%, first request 5 cycles           PASS
 faults         PASS                                                     PASS
 elements       PASS                                                     PASS
-limits         PASS                                                     PASS
+limits         PASS    Request ID taken again 5 edges after its answer  PASS
 axil           PASS    First request 5 cycles, 7 with                   PASS
                        ``bypass_disable``
 reset_core     PASS    Operations at edge 2, AXI4-Lite at edge 4 or 5   PASS
 reset_axil     PASS                                                     PASS
 reset_both_1   PASS                                                     PASS
 reset_both_2   PASS                                                     PASS
+carry          PASS    40 pairs around 2**32, 6 across the carry        not run
 ============== ======= ================================================ ==========
 
 8. Open misses
@@ -371,14 +463,21 @@ the later of the two single-reset earliest edges (``clk_axil`` edge 2,
 ``clk`` edge 4) to the later of the two latest (``clk_axil`` edge 3,
 ``clk`` edge 5).
 
-EVENT_n_HI holds zero in any short run, because no counter passes 2**32,
-so neither its capture nor its clearing by either reset is visible. The
-bench reads it as zero after every reset that it checks counters after.
+In ``gsu_tb`` EVENT_n_HI holds zero, because no counter passes 2**32, and
+the bench reads it as zero after every reset that it checks counters
+after. Its capture and its clearing by either reset are tested by the
+carry bench, on the RTL alone.
 
 Responses to free request IDs at the edge that launches that ID are sent
-only in the last phase of the limits run, because the specification gives
-a compliant L1 no reason to send them. In the other runs they go where the
-unit cannot launch a request in the same cycle.
+only in the last two phases of the limits run, because the specification
+gives a compliant L1 no reason to send them. In the other runs they go
+where the unit cannot launch a request in the same cycle.
+
+The interface specification does not say which free request ID the unit
+takes. The repeated answers reach the cycle that presents a reused ID only
+because the unit takes the answered ID again, and the bench asserts that
+some pair did. A unit that chose another ID would fail that assertion
+without any wrong outcome.
 
 A queue read meeting an arrival is provoked by random gaps and dropped
 valids and is not confirmed at the ports. The result-slot limit is reached
@@ -391,8 +490,11 @@ passes of the window holds two request IDs.
 =============================
 
 Sign-off's lock, design, bench, coverage and mutant checks were run on the
-repository with six jobs, the output in ``build/signoff/mut``. Every check
-passed, with the results given in the following table.
+repository with four jobs after the repeated answers and the carry bench
+were added, the output in ``build/signoff/h7lock`` (lock),
+``build/signoff/h7tb`` (design, bench and coverage) and
+``build/signoff/h7mut`` (mutants). Every check passed, with the results
+given in the following table.
 
 ========== ======================================================================
 Check      Result
@@ -400,7 +502,7 @@ Check      Result
 lock       2 of 2 items
 design     14 of 14 items
 bench      13 of 13 items; ``bench_line_rate_pct`` 100,
-           ``bench_first_request_cycles`` 5, 0.34 s of simulation for all runs
+           ``bench_first_request_cycles`` 5, 0.21 s of simulation for all runs
 coverage   100% of 477 lines and of 132 branches
 mutants    30 of 30 caught over all modules (3 proved equivalent, 1 set aside),
            19 of 20 in control logic
@@ -428,10 +530,174 @@ ID or result slot and are therefore held only in the input stage, the
 operation queue and the issue loop. Earlier reads with a scatter waiting for a
 credit and with the queue full found busy set by other sources.
 
-One mutant survives. It stops the capture of counter bits 47 to 32 into
-EVENT_n_HI at a read of EVENT_n_LO, and it shows only once a counter has
+One mutant of sign-off's draw survives: ``rtl/gsu_csr.sv`` line 250,
+``!read_high`` stuck at 0, which stops the capture of counter bits 47 to 32
+into EVENT_n_HI at a read of EVENT_n_LO. It shows only once a counter has
 passed 2**32. The interface specification gives no register that loads a
-counter, no preset and no scan access (``scan_in`` is unread until the
-chains are stitched), and a counter increments at most once a cycle, so
-2**32 cycles (over 5 s of simulated time, many hours in the simulator)
-are needed. The mutant is left as a survivor, within the bar of 14 of 20.
+counter and no preset, ``scan_in`` is unread until the chains are stitched,
+and a counter increments at most once a cycle, so ``gsu_tb`` would need
+2**32 cycles (over 5 s of simulated time, many hours in the simulator).
+The carry bench catches the same change (section 3.1), but sign-off does
+not run it, so the mutant stays a survivor of sign-off's check, within
+its bar of 14 of 20.
+
+The carry bench was first declared to sign-off as an extra bench of the
+same top. The bench check does not run extra benches. The coverage check
+built and ran it on the RTL, where it passed. The mutant check builds
+every bench against a flattened netlist of the RTL, in which
+``u_counters`` is no instance, so the carry bench did not build and the
+check ended in an error (``Can't find definition of 'u_counters'``). The
+gate-level check ran only the nine runs of ``gsu_tb`` (18 of 18 items,
+``build/signoff/h7gate``). The extra bench was therefore taken out of the
+sign-off configuration, and the carry bench runs as
+``make -f tb/bench.mk bench-carry`` instead.
+
+The netlist runs of sign-off run the nine runs of ``gsu_tb`` on the
+synthesized and on the final netlist, from three random starts and from
+all ones. They run no carry bench, because its preset names the RTL
+hierarchy. On the netlists the high halves of the counters and their
+capture are therefore simulated only at zero, and rest on sign-off's
+proof that the final netlist matches the RTL.
+
+11. ECO revision
+================
+
+The ECO revision is verified by the same testbench with the ECO patches of
+the testbench and the reference model applied to a copy of the tree, on the
+patched RTL. It keeps the nine runs of section 3 and adds two, one for each
+change. The rules of the ECO revision are those of the interface
+specification (section 9, ECO revision).
+
+11.1 Reference model and cases
+------------------------------
+
+The reference model has no timing, and ECO A changes no request and no
+completion, only when a scatter line leaves. Its patch adds the credit
+rule (two counted credits for a scatter line, at least two granted after
+each core reset) and the generator of the case ``eco_credits``, which
+refuses a grant below two. ECO B's patch adds ``fault_partial`` to the
+model, set by a gather that completes with a fault above its lowest active
+element, and the generator of the case ``eco_status``. The model's new
+outputs are listed in the following table.
+
+========================= ===================================================
+Field                     Contents
+========================= ===================================================
+Completion record bit 547 The completion sets ``fault_partial`` (ECO B, every
+                          case)
+Header word 13            ``fault_partial`` after the whole case, with no
+                          clear and no reset (ECO B, every case)
+Header word 14            Credits that the L1 model grants after each core
+                          reset (ECO A, ``eco_credits``)
+Header word 15            Credits that a scatter line needs (ECO A,
+                          ``eco_credits``)
+========================= ===================================================
+
+Among the base cases only faults changes, with 14 of its 75 faulting
+operations setting ``fault_partial``. The new cases are listed in the
+following table, phase by phase.
+
+============ =========== ========= ==================================================
+Case         Operations  Requests  Phases
+============ =========== ========= ==================================================
+eco_credits  130         573       10 one-line scatters straight after reset; 8
+                                   triples of scatter, scatter and gather; scatters
+                                   of 2 to 16 lines; gathers of 2 to 16 lines; 6
+                                   scatters each followed by an empty scatter; 6
+                                   pairs of a gather and a scatter from an idle
+                                   unit; 60 mixed operations of 1 to 8 lines
+eco_status   45          119       7 gathers faulting on their first active element
+                                   (clear), among them mask 0xFF00 with element 8
+                                   and a fault on every line; 4 scatters faulting
+                                   above it (clear); 7 gathers faulting above it
+                                   (set), among them faults in the second pass
+                                   behind a clean first pass and 64-bit gathers;
+                                   24 two-line gathers faulting on element 1 with a
+                                   fixed L1 latency, for the clear sweep; 3 phases
+                                   of one gather that sets the bit, one before each
+                                   reset
+============ =========== ========= ==================================================
+
+11.2 Runs
+---------
+
+The runs added by the ECO revision are listed in the following table. With
+the nine runs of section 3 the ECO revision has eleven.
+
+============== ========================== =================================================
+Run            Plusargs                   Covers
+============== ========================== =================================================
+eco_credits    ``+test=eco_credits``      Exactly two credits granted after reset; a
+                                          scatter held on one credit until the second
+                                          is counted, with the gather behind it
+                                          waiting; gathers taking the last credit;
+                                          empty scatters passing on fewer than two
+eco_status     ``+test=eco_status``       ``fault_partial`` set and left clear as the
+                                          model gives; a report in each ``clk`` cycle
+                                          of the clear; clear of bit 1 alone and of bit
+                                          2 alone; ``rst_axil_n`` alone keeping both
+                                          sticky bits and ``rst_n`` clearing them; ID
+============== ========================== =================================================
+
+The workload run on the ECO revision measures ``line_rate_pct`` and
+``first_request_cycles`` as on the base, with 16 credits. Their goals are
+the base's figures, which hold while the L1 model keeps at least two
+credits counted, because only a scatter line with fewer waits.
+
+11.3 Checks
+-----------
+
+The checks added for the ECO revision are listed in the following table.
+
+================================= ==================================================
+Check                             Rule
+================================= ==================================================
+Scatter credits                   Every scatter line is presented while the unit
+                                  holds at least two credits, its own included (the
+                                  L1 model's count of credits granted less lines
+                                  received), in every run
+Held scatter                      With one credit counted and a scatter at the head,
+                                  no request is presented until the next credit
+                                  pulse, and then the scatter's line at the third
+                                  edge after the edge that samples it
+STATUS after a case               Bits 1 and 2 equal header words 9 and 13 where the
+                                  run reads STATUS without a clear or reset between
+STATUS per operation              Bit 2 is set after a completion whose record bit
+                                  547 is set, and stays clear after a clear and
+                                  completions without it
+Clear against a report            A report that sets bit 2 in either ``clk`` cycle
+                                  of the ``clk_axil`` cycle in which the clear's
+                                  ``axil_bvalid`` rises, or later, leaves it set,
+                                  and one in the cycle before is cleared
+ID                                0x4753_0101
+================================= ==================================================
+
+11.4 Review findings
+--------------------
+
+The findings on the late changes (design review, section 3) are covered as
+the following table gives.
+
+===== ============================== ==============================================
+No.   Run                            Case
+===== ============================== ==============================================
+ER-1  eco_credits, workload, model   Two credits exactly, the held scatter and the
+      runs                           gather behind it; line rate and first request
+                                     unchanged; one credit deadlocks in both Murphi
+                                     models and two or three do not (model-checking
+                                     report, section 5)
+ER-2  eco_status                     A report in the first and in the second ``clk``
+                                     cycle of the clear; each reset alone
+ER-3  model runs                     The issue-pipeline model with the RTL's slot
+                                     allocation and arbiter priority
+ER-4  eco_status, faults             First active element (clear), a later one
+                                     (set), the second pass (set), a scatter (clear)
+ER-5  eco_status, axil               ID 0x4753_0101
+===== ============================== ==============================================
+
+11.5 Results
+------------
+
+No run of the ECO revision's testbench is recorded here yet. Its results,
+figures and misses are to be entered in the form of sections 7 and 8 from
+the runs that produce them.

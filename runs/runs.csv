@@ -18,3 +18,5 @@ r16_bank_straps,2026-12-23,d36529c,final,19.2,0,4.4,221,0,14595,98499
 r17_west_pair_flush,2026-12-23,6b9972f,final,22.6,0,2.2,184,0,14618,98244
 s01_signoff_r09,2026-12-23,f404143,signoff,53.1,0,-6.2,211,0,14686,
 s02_signoff_r17,2026-12-23,c06950b,signoff,54.8,0,8.8,184,0,14465.8,93024
+s03_signoff_clean,2026-12-23,a234faf,signoff,54.8,0,8.8,184,0,14465.8,93024
+e01_eco_stages,2026-12-23,65762e8,eco,,,,,0,,
