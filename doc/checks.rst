@@ -41,6 +41,11 @@ Check                 Measures                              Limit               
 ``x_check``           Control outputs in a four-state       No unknown value        13; interface
                       simulation after both resets                                  specification
                                                                                     1.1
+``eco_diff``          Instances added, removed, resized     Fewer than 150 added,   12
+                      and moved by each ECO stage against   at most 1% moved
+                      the stage's start database
+``placed_breakdown``  Placed instances by kind, and hold    Every instance of a     11
+                      buffers by endpoint class             known kind
 ===================== ===================================== ======================= ===============
 
 2. Channel density
@@ -207,6 +212,13 @@ Target              Runs
 ``slvt_share``      On ``CHECK_FINAL_V`` (``6_final.v``)
 ``scan_shift``      On ``CHECK_FINAL_V`` and ``CHECK_CHAINS``
 ``x_check``         On the RTL (``CHECK_RTL``)
+``placed_breakdown`` On ``CHECK_FINAL_DEF``, with the flow's logs and settings;
+                    a measurement, run by ``make signoff-base``
+``eco-diff``        ``eco_diff`` on each ECO stage (top Makefile)
+``eco-checks``      Every check above on the ECO revision, with its chains
+                    and patched RTL; the starting utilization is read from
+                    the base's placed DEF (``CHECK_START_DEF``), since the
+                    ECO stages keep the base's floorplan
 ``check_cases``     Every check on its bad input, which must fail, and on a
                     good one where there is one, which must pass
 =================== ==========================================================
@@ -276,3 +288,10 @@ to M4 over their 46.8 um height, so that only M6 crosses them.
 Before the design existed, the clock-tree script, the channel-density
 script and the SLVT count were also tried on the stock flow's small example
 design, where they read its DEF, SPEF and netlist without error.
+
+The two later checks were seen to fail as follows. ``placed_breakdown`` on
+``tests/cases/placed_unknown.def`` reports three unclassified instances
+(a buffer under an unknown name, a non-buffer named as a hold buffer) and
+exits 1. ``eco_diff`` on the cases that ``tests/cases/eco_case.py`` writes
+fails with 3 of 200 instances moved (1.5%) and with 150 added, and passes
+with one added and one resized.
