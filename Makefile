@@ -260,12 +260,14 @@ SIGNOFF_FLAGS      ?=
 
 .PHONY: test signoff signoff-base signoff-eco
 
-# The checks of every landing: function, the flow through global placement
+# The checks of every landing: function of both revisions, the flow through global placement
 # with its own checks and the equivalence proof, the early sign-off run on
 # the placed design, and the floorplan check.
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory bench-carry
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci-eco-function
 	$(MAKE) --no-print-directory ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
 	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
