@@ -1070,19 +1070,22 @@ ECO B  The new flop, its set and clear    The clock leaf of the existing
        ``gsu_counters`` and ``gsu_csr``   ahead of it
 ====== ================================== ====================================
 
-The figures of each stage are given in the following table. They come from
-the runs of the ECO stages and are filled in from those runs.
+The figures of each stage are given in the following table, from the stage
+runs of record e01, which the clean-checkout run {ECO} repeated bit for bit.
 
 ================================== ============= =============
 Figure                             ECO A         ECO B
 ================================== ============= =============
-Cells added (limit 150)            see runs      see runs
-Placed instances moved (limit 1%)  see runs      see runs
+Cells added (limit 150)            1             40
+Cells removed                      0             5
+Placed instances moved (limit 1%)  0             0
 Flops added                        0             1
-Worst setup slack after the stage  see runs      see runs
-Worst hold slack after the stage   see runs      see runs
-Scan chain and its new length      unchanged     see runs
+Nets routed again                  4             104
+Scan chain and its new length      unchanged     chain 15, 1,304 flops
 ================================== ============= =============
+
+The slack of the ECO revision is given with its sign-off run in the README
+and in ``runs/``.
 
 13. Verification
 ================

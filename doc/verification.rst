@@ -698,6 +698,43 @@ ER-5  eco_status, axil               ID 0x4753_0101
 11.5 Results
 ------------
 
-No run of the ECO revision's testbench is recorded here yet. Its results,
-figures and misses are to be entered in the form of sections 7 and 8 from
-the runs that produce them.
+The eleven runs of the ECO revision were run in Verilator on the patched
+copy (``make eco-src``, then the bench's targets in ``build/eco/src``) and by
+the sign-off command's bench check on ``signoff/gsu_eco.toml`` (15 of 15
+items, 42 s). Every run ended in BENCH PASS, about 0.5 s of simulation in
+all. The workload run printed ``line_rate_pct`` 100.00 and
+``first_request_cycles`` 5. The base run ``reset_core`` was adapted by the
+ECO A patch: its 16th request on 16 unreturned credits is a scatter line,
+which is now held, so it expects 15 requests. No other base run grants fewer
+than two credits after a reset.
+
+Each new check was seen to fail. The ECO bench on the base RTL fails in
+faults (STATUS 0x2 for 0x6), axil (ID 0x4753_0100), reset_core (a scatter at
+one credit), eco_credits and eco_status. One-line faults of a scratch copy
+of the ECO RTL or its cases were each caught, as the following table gives.
+
+============================================= ===========================================
+Fault                                         Check that failed
+============================================= ===========================================
+Clear acts in both cycles of the pulse        Clear against a report, one edge after the
+                                              rise
+Scatters not excluded from bit 2              STATUS per operation (scatter reads 0x6)
+Any gather fault sets bit 2                   STATUS per operation (first element)
+One clear for both bits                       Clear of bit 1 alone
+``rst_n`` does not clear bit 2                Reset of ``eco_status``
+Spurious clear under ``rst_axil_n``           Clear cut before ``axil_bvalid``
+Gathers also keep a credit                    Held scatter (gather held at one credit)
+Scatter needs three credits                   Watchdog; reset_core count
+Reservation inverted                          Scatter credits
+Scatter leaves one cycle late                 Held scatter (5 edges for 4)
+Case grants one credit, or three              Credits held after reset
+============================================= ===========================================
+
+Not covered: a clear of both bits meeting a faulting scatter in the same
+cycle, ``rst_axil_n`` falling inside the clear's own ``clk_axil`` cycle, and
+a one-credit deadlock on the RTL, which the interface forbids and the Murphi
+models show. The scatter-credit assertion counts every credit pulse received
+before the line, so it is looser than the unit's own count; the exact timing
+is checked by the held-scatter check on three scatter lines. The bench
+patches apply with no fuzz, so a later edit of the base bench near their
+hunks breaks them, which ``make eco-src`` then reports.
