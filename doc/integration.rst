@@ -150,7 +150,9 @@ in the following table.
 Item                ECO revision
 =================== ==========================================================
 L1 credits          The L1 must grant at least two credits after every core
-                    reset. A scatter's line request is held while fewer
+                    reset, pulsed at edge 3 or later as in section 2, since
+                    an earlier one may be lost. A scatter's line request is
+                    held while fewer
                     than two credits are counted, and a gather may take the
                     last one, so with a single credit a scatter at the head
                     of the issue loop would wait for good

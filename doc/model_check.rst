@@ -73,10 +73,11 @@ in reset or on a free request ID.
 
 The model leaves out timing, the operation queue, merge_disable, element
 data and 64-bit operations. Its issue loop is one register set, which takes
-the slot as the operation enters it and stands for both sets of the RTL. The message model of 3 lanes was cut to 2
-because it passed 24 million states without converging in five minutes.
-With 2 lanes a row never skips a lane, so a line whose lanes are separated
-by a lane on another line is not checked.
+the slot as the operation enters it and stands for both sets of the RTL. The
+message model of 3 lanes was cut to 2 because it passed 24 million states
+without converging in five minutes. With 2 lanes a row never skips a lane,
+so a line whose lanes are separated by a lane on another line is not
+checked.
 
 3. Pipeline model
 =================
@@ -207,12 +208,60 @@ failure on the way came from the model itself, which first let the
 metastable stage hold the reset for any number of edges, and was fixed to
 delay it by one edge at most.
 
+Run M1's pipeline model took the result slot when the current set loads
+and granted finished slots ahead of an empty operation, while the RTL
+takes the slot when the next set loads and grants the empty operation
+first (design review, ER-3). The model now follows the RTL, as section 3
+gives. Run M2 repeats ``make -f model/model.mk model`` with that model and
+with the runs of ECO A at three credits and at the window of half the
+lanes added. It used the same tools and settings, on a machine shared with
+other jobs (load average 2 to 7 on 15 processors). Its results are given
+in the following table.
+
+====================== ============ ============== ======== ========
+Run                    States       Rules fired    Time (s) Result
+====================== ============ ============== ======== ========
+l1_link_base           1,829,740    8,134,028      49       pass
+l1_link_eco            1,480,748    6,365,956      40       pass
+l1_link_eco3           2,216,162    10,021,465     62       pass
+l1_link_window8        3,211,268    14,287,360     83       pass
+l1_link_eco_window8    2,599,620    11,208,168     66       pass
+issue_pipe_base        6,483,758    17,636,387     136      pass
+issue_pipe_eco         5,441,534    14,189,651     115      pass
+issue_pipe_eco3        7,801,568    21,915,979     163      pass
+issue_pipe_window8     11,930,158   32,022,403     250      pass
+issue_pipe_eco_window8 9,971,822    25,626,851     204      pass
+====================== ============ ============== ======== ========
+
+The message model is unchanged, so its counts equal those of M1. The
+pipeline model's counts changed by less than 1%, and it again found no
+counterexample in the design. ``issue_pipe_window8`` still uses 250 s of
+its 300 s limit. A run of the same command an hour earlier, under a load
+average near 80, gave the same counts and results with times up to 266 s.
+
+With ECO A, the runs at one credit after each reset (section 6) end in
+deadlock in both models, and the runs at two and three credits, with the
+full window and with half of it, find none. The models grant exactly the
+number of credits set, at any time from edge 3 on and one at a time, so a
+grant of four to sixteen credits is not run. Holding a scatter depends only
+on whether two credits are counted, and more credits only remove holds.
+ECO B is not model-checked, because the STATUS bits take no part in the L1
+link or the issue pipeline. The testbench covers it.
+
 6. Planted faults
 =================
 
 Each check was seen to fail on a copy with one fault planted, made by
-``make -f model/model.mk model-bad``. The counterexamples are listed in the
-following table.
+``make -f model/model.mk model-bad``. All eight were caught in run M2, each
+in under 2 s. The counterexamples are listed in the following table.
+
+With the RTL's arbiter priority an empty operation never waits at this size,
+so the fault of ``issue_pipe_emptyload`` as first planted (the next set
+moved over an empty operation before its grant) could no longer be reached,
+and a first run of the corrected model reported it as not caught. The
+planted copy now also grants the finished slot first, the priority of M1,
+which makes the empty operation wait as before. ``issue_pipe_slotbusy`` was
+added for the slot allocation of section 3.
 
 ====================== ================================ ==================================
 Run                    Fault                            Counterexample
@@ -224,8 +273,8 @@ l1_link_fullreset      Credit counter resets to full    Power on, leave reset, t
 l1_link_earlycredit    L1 pulses credits while the      The L1 pulses a credit during the
                        unit is in reset                 power-on reset, the unit leaves
                                                         reset: "no credit lost", 2 steps
-l1_link_onecredit      ECO A with one credit in all     A one-line scatter is loaded, a
-                                                        gather waits in the input stage,
+l1_link_onecredit      ECO A with one credit after      A one-line scatter is loaded, a
+                       each reset                       gather waits in the input stage,
                                                         the one credit arrives and the
                                                         scatter is held for ever: no rule
                                                         can fire (deadlock), 6 steps
@@ -237,16 +286,21 @@ issue_pipe_readyreset  ``sch_ready`` neither reset nor  The first stage is metas
 issue_pipe_edge2credit The L1 pulses from edge 2        Metastable at edge 0, a credit at
                                                         edge 2 falls in reset: "no credit
                                                         lost"
-issue_pipe_emptyload   Next set loaded over an empty    A one-line gather finishes in the
-                       operation that waits for         cycle in which an empty operation
-                       ``rob_``                         reaches the current set, the slot
-                                                        wins the arbiter and a second
-                                                        empty operation is loaded over the
+issue_pipe_emptyload   A finished slot granted ahead    A one-line gather finishes in the
+                       of a waiting empty operation,    cycle in which an empty operation
+                       and the next set moved over the  reaches the current set, the slot
+                       empty operation left waiting     wins the arbiter and a second
+                       for ``rob_``                     empty operation is moved over the
                                                         first: "every accepted operation
                                                         is held"
-issue_pipe_onecredit   ECO A with one credit in all     A scatter holds the current set
-                                                        with one credit and an empty L1:
-                                                        "accepted operation stuck"
+issue_pipe_slotbusy    Free slot chosen without regard  Two one-line gathers, the second
+                       to the busy slots                offered the slot that the first
+                                                        holds: "slot taken twice"
+issue_pipe_onecredit   ECO A with one credit after      A one-line scatter reaches the
+                       each reset                       current set with the one credit
+                                                        counted and holds it with an
+                                                        empty L1: "accepted operation
+                                                        stuck"
 ====================== ================================ ==================================
 
 7. Decisions
