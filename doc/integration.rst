@@ -152,10 +152,9 @@ Item                ECO revision
 L1 credits          The L1 must grant at least two credits after every core
                     reset, pulsed at edge 3 or later as in section 2, since
                     an earlier one may be lost. A scatter's line request is
-                    held while fewer
-                    than two credits are counted, and a gather may take the
-                    last one, so with a single credit a scatter at the head
-                    of the issue loop would wait for good
+                    held while fewer than two credits are counted, and a
+                    gather may take the last one, so with a single credit a
+                    scatter at the head of the issue loop would wait for good
 STATUS bit 2        ``fault_partial``, sticky, write 1 to clear. Set when a
                     gather completes with ``rob_fault`` and a non-zero
                     ``wb_elem_en``, that is with a first fault above its
