@@ -107,3 +107,22 @@ names  = [
            "sch_base[63]"
 ]
 reason = "element addresses are 48 bits wide, so base bits 63 to 48 are ignored"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO revision
+# ----------------------------------------------------------------------------
+# Each of the two changes adds fewer than 150 cells and moves at most 1% of
+# the base's 93,024 placed cells, so the revision as a whole stays within
+# twice each figure.
+
+[[goal]]
+figure = "cells_added"
+max = 298
+
+[[goal]]
+figure = "cells_moved"
+max = 1860
+
+[[goal]]
+figure = "cells_resized"
+max = 298
