@@ -20,3 +20,4 @@ s01_signoff_r09,2026-12-23,f404143,signoff,53.1,0,-6.2,211,0,14686,
 s02_signoff_r17,2026-12-23,c06950b,signoff,54.8,0,8.8,184,0,14465.8,93024
 s03_signoff_clean,2026-12-23,a234faf,signoff,54.8,0,8.8,184,0,14465.8,93024
 e01_eco_stages,2026-12-23,65762e8,eco,,,,,0,,
+s04_signoff_eco,2026-12-23,cf5812a,signoff,45.9,0,8.7,,0,14468.9,93060
