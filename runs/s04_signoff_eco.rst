@@ -61,3 +61,14 @@ placed DEF of its own, and is not comparable one for one with the base's
 figure on the placed DEF. The synthesized count is that of the patched RTL's
 own synthesis, which restructures about 300 cells; the layout keeps the
 base's cells and adds only 41.
+
+Release runs
+============
+
+``signoff run --release`` then ran on each configuration in the same clean
+checkouts: on ``signoff/gsu.toml`` at commit cf5812a, ending in
+``SIGNOFF PASS gsu: 28 passed`` with the recorded figures compared (record
+20 of 20), and on ``signoff/gsu_eco.toml`` at commit 04b2224, ending in
+``SIGNOFF PASS gsu_eco: 29 passed`` with its goals and recorded figures
+compared. CI (``.ci/run`` with an empty HOME) passed in a fresh clone in
+6.5 minutes.
