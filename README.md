@@ -21,9 +21,10 @@ ECO revision adds 41 cells to it and removes 5.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, patches, scripts and
-sign-off configurations are those of commit 04b2224; the commits after it
-change only documents. The figures below come from two recorded sign-off
+Release 1.0 is commit fe8ecb4. Its RTL, patches, scripts and sign-off
+configurations are those of commit 04b2224; the commits after it change only
+documents. It is rebuilt and signed off again by `make signoff` in a clean
+checkout of that commit. The figures below come from two recorded sign-off
 runs from clean checkouts, s03 for the base (commit a234faf) and s04 for the
 ECO revision (commit cf5812a), and `signoff run --release` then passed on
 each configuration: the base at commit cf5812a (its configuration, RTL,
