@@ -368,9 +368,13 @@ The wrappers are listed in the following table.
 =================== =========================================================
 Module              Contents
 =================== =========================================================
-``gsu_queue_ram``   One ``fakeram7_64x256`` (``u_ram``)
-``gsu_lane_bank``   One ``fakeregfile_32x46`` (``u_ram``), ``rclk`` and
-                    ``wclk`` on ``clk``, bits 45 to 32 masked off
+``gsu_queue_ram``   One ``fakeram7_64x256`` (``u_ram``), ``clk`` through
+                    its own clock gate (``u_clock_gate``) enabled by the
+                    chip enable
+``gsu_lane_bank``   One ``fakeregfile_32x46`` (``u_ram``), ``rclk`` through
+                    a gate enabled by the read enable (``u_read_gate``) and
+                    ``wclk`` through a gate enabled by the write enable
+                    (``u_write_gate``), bits 45 to 32 masked off
 ``gsu_clock_gate``  One ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
 ``gsu_reset_sync``  Two plain flops, the pin feeding the first stage alone
 =================== =========================================================
@@ -396,7 +400,8 @@ module, each macro as ``u_ram`` inside its wrapper. Each queue SRAM has one
 word for each of the 64 queue entries, and each lane bank one word for each
 result slot, of which bits 31 to 0 are used. The queue SRAMs are
 single-port, with one read or one write a cycle. The lane banks have
-separate read and write ports, both clocked by ``clk``.
+separate read and write ports, each clocked by ``clk`` through a clock gate
+of its own (section 5.4).
 
 Both macros have every signal pin on M4 along one short edge (the west edge
 in R0), horizontal M4 supply straps, and obstructions on M1 to M4 over their
@@ -464,13 +469,47 @@ above, with clock wire parasitics set for M5. Insertion delay is at most
 350 ps, to match the data cache, and skew at most 80 ps. The ``axil_clk``
 tree is small and local to the east edge. Its insertion delay is at most
 420 ps, and its registers on paths to and from ``core_clk`` are balanced
-against the ``core_clk`` tree. SRAM clock pins hang on the register tree
-and have no tree of their own.
+against the ``core_clk`` tree. The memory clock gates hang on the register
+tree, and the memory clock pins behind them have no tree of their own.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells (or a larger drive) behind
 ``gsu_clock_gate``, with the test enable on ``scan_en``. They gate the queue
 entries, the input stage entries, the request ID table entries and other
 wide registers with an enable.
+
+5.4 Memory clock gates
+----------------------
+
+The memory views charge 1.345 pJ to a clock pin on every edge, with or
+without an access, so each memory clock pin is gated by the enable of the
+port that it clocks. Each wrapper holds its own gates, listed in the
+following table, and the 36 gates are separate cells even where memories
+share an enable.
+
+=================== ======== ================== ===============================
+Memory              Pin      Gate               Enable
+=================== ======== ================== ===============================
+Lane bank (16)      ``rclk`` ``u_read_gate``    ``ren_in``, the bank read
+Lane bank (16)      ``wclk`` ``u_write_gate``   ``wen_in``, the lane's write
+Queue SRAM (4)      ``clk``  ``u_clock_gate``   ``ce_in``, any queue access
+=================== ======== ================== ===============================
+
+Each enable is the signal at the macro's own enable pin, so a memory is
+clocked in exactly the cycles in which it is accessed. The enables come
+from registers or shallow logic and meet the gate's setup at the gate's
+earlier clock arrival. The macro still sees its enable, so a clock edge
+without an access stores and reads nothing, as before.
+
+Each gate is placed beside its macro, level with the clock pin, and hangs
+on a leaf that reaches ``clk`` through buffers alone. The tree builder
+balances each memory pin behind its gate with the registers, and the
+clock-tree check counts the 36 memory pins among the ``core_clk`` sinks.
+
+In scan shift ``scan_en`` opens every memory gate, as it opens every other
+gate, so each memory is clocked on every shift edge as the registers are.
+The memories are in no chain and their enables carry shift data, so their
+contents are undefined after shift, as they were before the gates.
+In capture and functional mode the gates follow their enables.
 
 6. Resets
 =========

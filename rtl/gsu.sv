@@ -399,6 +399,7 @@ module gsu
 
   gsu_lane_bank u_bank_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[0]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[0*WORD_W +: WORD_W]),
@@ -409,6 +410,7 @@ module gsu
 
   gsu_lane_bank u_bank_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[1]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[1*WORD_W +: WORD_W]),
@@ -419,6 +421,7 @@ module gsu
 
   gsu_lane_bank u_bank_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[2]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[2*WORD_W +: WORD_W]),
@@ -429,6 +432,7 @@ module gsu
 
   gsu_lane_bank u_bank_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[3]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[3*WORD_W +: WORD_W]),
@@ -439,6 +443,7 @@ module gsu
 
   gsu_lane_bank u_bank_4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[4]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[4*WORD_W +: WORD_W]),
@@ -449,6 +454,7 @@ module gsu
 
   gsu_lane_bank u_bank_5 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[5]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[5*WORD_W +: WORD_W]),
@@ -459,6 +465,7 @@ module gsu
 
   gsu_lane_bank u_bank_6 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[6]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[6*WORD_W +: WORD_W]),
@@ -469,6 +476,7 @@ module gsu
 
   gsu_lane_bank u_bank_7 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[7]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[7*WORD_W +: WORD_W]),
@@ -479,6 +487,7 @@ module gsu
 
   gsu_lane_bank u_bank_8 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[8]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[8*WORD_W +: WORD_W]),
@@ -489,6 +498,7 @@ module gsu
 
   gsu_lane_bank u_bank_9 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[9]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[9*WORD_W +: WORD_W]),
@@ -499,6 +509,7 @@ module gsu
 
   gsu_lane_bank u_bank_10 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[10]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[10*WORD_W +: WORD_W]),
@@ -509,6 +520,7 @@ module gsu
 
   gsu_lane_bank u_bank_11 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[11]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[11*WORD_W +: WORD_W]),
@@ -519,6 +531,7 @@ module gsu
 
   gsu_lane_bank u_bank_12 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[12]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[12*WORD_W +: WORD_W]),
@@ -529,6 +542,7 @@ module gsu
 
   gsu_lane_bank u_bank_13 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[13]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[13*WORD_W +: WORD_W]),
@@ -539,6 +553,7 @@ module gsu
 
   gsu_lane_bank u_bank_14 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[14]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[14*WORD_W +: WORD_W]),
@@ -549,6 +564,7 @@ module gsu
 
   gsu_lane_bank u_bank_15 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write_enable[15]),
     .write_address (bank_write_address),
     .write_data    (bank_write_data[15*WORD_W +: WORD_W]),

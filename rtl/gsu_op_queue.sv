@@ -270,6 +270,7 @@ module gsu_op_queue
   // Index lanes 0 to 7
   gsu_queue_ram u_queue_ram_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (ram_enable),
     .write_enable (queue_write),
     .address      (ram_address),
@@ -280,6 +281,7 @@ module gsu_op_queue
   // Scatter data lanes 0 to 7
   gsu_queue_ram u_queue_ram_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (ram_enable),
     .write_enable (queue_write),
     .address      (ram_address),
@@ -290,6 +292,7 @@ module gsu_op_queue
   // Index lanes 8 to 15
   gsu_queue_ram u_queue_ram_2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (ram_enable),
     .write_enable (queue_write),
     .address      (ram_address),
@@ -300,6 +303,7 @@ module gsu_op_queue
   // Scatter data lanes 8 to 15
   gsu_queue_ram u_queue_ram_3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (ram_enable),
     .write_enable (queue_write),
     .address      (ram_address),
