@@ -141,7 +141,7 @@ check_cases:
 	        --config $(CASES_DIR)/floorplan_$(case)/config.mk --chains $(CASES_DIR)/floorplan_$(case)/gsu.chains \
 	        --flow-home $(FLOW_HOME),floorplan_$(case));)
 	@$(call expect_fail,CLOCK_DESIGN=$(CASES)/clock_chain.v CLOCK_TOP=clock_chain CLOCK_LEFS="$(CHECK_LEFS)" \
-	    CLOCK_LIBS="$(call check_libs,SS)" CLOCK_SDC=$(CASES)/clock_chain.sdc CLOCK_LIMITS_PS="core_clk 350" \
+	    CLOCK_LIBS="$(call check_libs,SS)" CLOCK_SDC=$(CASES)/clock_chain.sdc CLOCK_LIMITS_PS="core_clk 350" CLOCK_MACRO_PINS=0 \
 	    $(CHECK_OPENROAD) $(CHECKS_HOME)/clock_tree.tcl,clock_chain)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/slvt_share.py $(CASES)/slvt_heavy.v,slvt_heavy)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/placed_breakdown.py --def $(CASES)/placed_unknown.def \

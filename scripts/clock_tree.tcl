@@ -62,14 +62,47 @@ proc measure {} {
     if {[llength $sinks] == 0} {
         error "no register clock pin"
     }
+    array set seen {}
+    foreach pin $sinks {
+        set seen([get_full_name $pin]) 1
+    }
+
+    # Every memory clock pin is a sink, behind its gate or not. A macro with
+    # two clock pins can appear in the register list with one of them only.
+    set macro_pins {}
+    foreach cell [get_cells -quiet -filter "ref_name =~ fake*"] {
+        foreach name {clk rclk wclk} {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {$pin ne ""} {
+                lappend macro_pins $pin
+            }
+        }
+    }
+    set expected [env_or CLOCK_MACRO_PINS 36]
+    if {[llength $macro_pins] != $expected} {
+        error "[llength $macro_pins] macro clock pins found, $expected expected"
+    }
+    foreach pin $macro_pins {
+        if {![info exists seen([get_full_name $pin])]} {
+            lappend sinks $pin
+        }
+    }
+
     array set arrivals {}
+    array set macro_arrivals {}
     foreach pin $sinks {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || abs($arrival) > 1e6} {
+            if {[lsearch -exact $macro_pins $pin] >= 0} {
+                error "macro clock pin [get_full_name $pin] has no arrival"
+            }
             continue
         }
         foreach clock [get_property $pin clocks] {
             lappend arrivals([get_name $clock]) [list [expr {$arrival * 1000.0}] [get_full_name $pin]]
+            if {[lsearch -exact $macro_pins $pin] >= 0} {
+                lappend macro_arrivals([get_name $clock]) [expr {$arrival * 1000.0}]
+            }
         }
     }
 
@@ -99,6 +132,11 @@ proc measure {} {
                   [llength $sorted] $low $high $skew $limit $skew_limit $verdict]
         puts "           earliest [lindex $first 1]"
         puts "           latest   [lindex $last 1]"
+        if {[info exists macro_arrivals($name)]} {
+            set macro_sorted [lsort -real $macro_arrivals($name)]
+            puts [format "           macro pins %d, %.1f to %.1f ps" [llength $macro_sorted] \
+                      [expr {[lindex $macro_sorted 0] - $edge}] [expr {[lindex $macro_sorted end] - $edge}]]
+        }
     }
     return $failed
 }
