@@ -4,6 +4,8 @@
 
 set block [ord::get_db_block]
 
+source $::env(FLOW_DIR_REPO)/memory_gates.tcl
+
 # Clock wires are routed on M5 and above, not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
