@@ -55,9 +55,10 @@ CHECK_CORNERS := slow:SS typical:TT fast:FF
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
 
 .PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
+        memory_clock memory_clock_open power_groups hold_paths \
         placed_breakdown
 
-checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check
+checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check memory_clock
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -76,6 +77,29 @@ floorplan_check:
 placed_breakdown:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/placed_breakdown.py --def $(CHECK_FINAL_DEF) \
 	    $(CHECK_LEF_ARGS) --logs $(CHECK_LOGS) --config $(CHECK_CONFIG) --sdc $(CHECK_FLOW_SDC),placed_breakdown)
+
+# Measurements of a signed-off layout, kept out of checks
+CHECK_SIGNOFF  ?= build/signoff/gsu
+HOLD_MARGIN_PS ?= 12
+
+power_groups:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/power_groups.py \
+	    --instances $(CHECK_SIGNOFF)/power/instances.tsv --activity $(CHECK_SIGNOFF)/activity/activity.tcl \
+	    --def $(CHECK_FINAL_DEF) $(CHECK_LEF_ARGS) \
+	    $(foreach macro,$(CHECK_MACROS),--lib $(CHECK_KIT)/lib/NLDM/$(macro).lib) \
+	    --limits signoff/gsu.limits.toml --report $(CHECK_SIGNOFF)/report.json,power_groups)
+
+hold_paths:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in func shift cells; do \
+	    HOLD_MODE=$$mode HOLD_WORK=$(CHECKS_DIR) HOLD_DESIGN=$(CHECK_FINAL_DEF) HOLD_LEFS="$(CHECK_LEFS)" \
+	    HOLD_LIBS="$(call check_libs,FF)" HOLD_SPEF=$(CHECK_SPEF_fast) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	    FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) $(CHECKS_HOME)/hold_paths.tcl > $(CHECKS_DIR)/hold_paths_$$mode.log 2>&1 \
+	        || status=1; \
+	    sed -n '/^Hold repair target/,/^median/p;/^cell /,$$p;/cannot read/p' $(CHECKS_DIR)/hold_paths_$$mode.log; \
+	done; \
+	exit $$status
 
 clock_tree:
 	@mkdir -p $(CHECKS_DIR)
@@ -105,6 +129,18 @@ slvt_share:
 scan_shift:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py --netlist $(CHECK_FINAL_V) --top gsu \
 	    --chains $(CHECK_CHAINS) $(CHECK_LEF_ARGS) --work $(CHECKS_DIR)/scan_shift,scan_shift)
+
+# Clock pulses at every memory pin against its enable, on the bench's workload
+memory_clock:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/memory_clock_check.py --netlist $(CHECK_FINAL_V) --top gsu \
+	    $(CHECK_LEF_ARGS) --work $(CHECKS_DIR)/memory_clock,memory_clock)
+
+# The same netlist with one gate held open must fail.
+memory_clock_open:
+	@mkdir -p $(CASES_DIR)
+	@$(CHECK_PYTHON) $(CASES)/memory_clock_case.py $(CHECK_FINAL_V) $(CASES_DIR)/memory_clock_open.v
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/memory_clock_check.py --netlist $(CASES_DIR)/memory_clock_open.v \
+	    --top gsu $(CHECK_LEF_ARGS) --work $(CASES_DIR)/memory_clock_open,memory_clock_open)
 
 # Absolute paths, because the simulator reads the list from its own folder.
 x_check:
@@ -159,4 +195,11 @@ check_cases:
 	@mkdir -p $(CASES_DIR)/x_unreset
 	@printf '%s\n' $(abspath $(CASES)/x_unreset_gsu.sv $(CHECKS_HOME)/x_check_tb.sv) > $(CASES_DIR)/x_unreset/files.f
 	@$(call expect_fail,cd $(CASES_DIR)/x_unreset && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) x_check_tb,x_unreset)
+	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/power_groups.py --instances $(CASES)/power_small.tsv \
+	    --activity $(CASES)/power_small.activity --def $(CASES)/power_small.def $(CHECK_LEF_ARGS) \
+	    --limits signoff/gsu.limits.toml,power_small)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/power_groups.py --instances $(CASES)/power_unknown.tsv \
+	    --activity $(CASES)/power_small.activity --def $(CASES)/power_small.def $(CHECK_LEF_ARGS) \
+	    --limits signoff/gsu.limits.toml,power_unknown)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory_clock_open
 	@echo "check_cases: every check failed on its bad input and passed on its good one"
