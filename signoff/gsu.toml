@@ -92,3 +92,11 @@ names  = [
            "sch_base[63]"
 ]
 reason = "element addresses are 48 bits wide, so base bits 63 to 48 are ignored"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max = 70.0

@@ -126,3 +126,7 @@ max = 1860
 [[goal]]
 figure = "cells_resized"
 max = 298
+
+[[goal]]
+figure = "power_mw"
+max = 70.0
