@@ -14,6 +14,10 @@ OPENROAD_VIEW       := $(shell command -v openroad)
 SYNTH_TOOL          := gatesyn
 EQUIV_TOOL          := eqcheck
 
+# Hold repair pads only the ends that miss its margin. By default laypnr also
+# pads ends that meet it narrowly, which cost some 2,200 buffers a repair.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
