@@ -99,20 +99,28 @@ ci: $(RESULTS)/3_3_place_gp.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamps,flow/cts_pre.tcl flow/cts_post.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamps,flow/cts_pre.tcl flow/memory_gates.tcl flow/cts_post.tcl flow/hold_cells.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 	STAGE=4_cts $(SAVE)
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamps,flow/hold_cells.tcl)
 	$(ORFS) do-5_1_grt
 	STAGE=5_1_grt $(SAVE)
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	STAGE=5_2_route $(SAVE)
+
+# Hold is repaired once more on the extracted wires, and the stage writes the
+# filled database that the flow's route stage takes.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(call stamps,flow/hold_repair.tcl)
+	rm -f $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_3_hold run
+	$(ORFS) do-5_route do-5_route.sdc
 	STAGE=5_route $(SAVE)
 
 # ----------------------------------------------------------------------------

@@ -51,8 +51,12 @@ export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR_REPO)/scan_stitch.tcl
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
-export HOLD_SLACK_MARGIN               = 12
+export HOLD_SLACK_MARGIN               = 0
 export SETUP_SLACK_MARGIN              = 0
+
+# Hold delay cells, freed for hold repair alone. SLVT ones are left out
+# because they count against the SLVT share.
+export HOLD_CELLS                      = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -66,6 +70,11 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # Routing and finish
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR_REPO)/hold_cells.tcl
 export SKIP_INCREMENTAL_REPAIR  = 0
 export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR_REPO)/final_pre.tcl
 export SKIP_REPORT_METRICS      = 0
+
+# Hold is repaired to this margin on the routed, extracted design, so the
+# repairs before routing aim at zero.
+export ROUTED_HOLD_SLACK_MARGIN = 5

@@ -82,6 +82,7 @@ puts "clock: $added buffers ahead of the axil_clk tree, core_clk leads by [forma
 read_sdc $::env(GSU_SDC)
 estimate_parasitics -placement
 report_clock_min_period
+source $::env(FLOW_DIR_REPO)/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
