@@ -99,7 +99,7 @@ ci: $(RESULTS)/3_3_place_gp.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamps,flow/cts_pre.tcl flow/memory_gates.tcl flow/cts_post.tcl flow/hold_cells.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamps,flow/cts_pre.tcl flow/memory_gates.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/hold_cells.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 	STAGE=4_cts $(SAVE)
 

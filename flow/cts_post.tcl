@@ -74,6 +74,12 @@ for {set added 0} {$added < 12} {incr added} {
 puts "clock: $added buffers ahead of the axil_clk tree, core_clk leads by [format %.1f $gap] ps"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR_REPO)/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which the tree
