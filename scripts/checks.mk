@@ -55,7 +55,7 @@ CHECK_CORNERS := slow:SS typical:TT fast:FF
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
 
 .PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
-        memory_clock memory_clock_open power_groups hold_paths \
+        memory_clock memory_clock_open power_groups hold_paths memory_timing \
         placed_breakdown
 
 checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check memory_clock
@@ -100,6 +100,14 @@ hold_paths:
 	    sed -n '/^Hold repair target/,/^median/p;/^cell /,$$p;/cannot read/p' $(CHECKS_DIR)/hold_paths_$$mode.log; \
 	done; \
 	exit $$status
+
+# The gated memory clocks on the routed layout: enable setup, hold, read
+# paths and the clock length after the common point
+memory_timing:
+	$(call check_run,MEMORY_DESIGN=$(CHECK_FINAL_DEF) MEMORY_LEFS="$(CHECK_LEFS)" \
+	    MEMORY_LIBS_SLOW="$(call check_libs,SS)" MEMORY_LIBS_FAST="$(call check_libs,FF)" \
+	    MEMORY_SPEF_SLOW=$(CHECK_SPEF_slow) MEMORY_SPEF_FAST=$(CHECK_SPEF_fast) MEMORY_SDC=$(CHECK_SDC) \
+	    $(CHECK_OPENROAD) $(CHECKS_HOME)/memory_timing.tcl,memory_timing)
 
 clock_tree:
 	@mkdir -p $(CHECKS_DIR)
