@@ -279,6 +279,7 @@ test:
 	$(MAKE) --no-print-directory ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
 	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory memory_clock memory_clock_open CHECK_FINAL_V=$(RESULTS)/3_3_place_gp.v
 
 # Both revisions from a clean checkout to GDS and views, then the sign-off
 # command and the project's own checks on each; every step runs, and any
