@@ -150,7 +150,8 @@ VIEW_CORNERS := slow typical fast
 VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
        $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
-views: $(VIEWS_DIR)/gsu.lef $(VIEWS_DIR)/gsu_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib)
+views: $(VIEWS_DIR)/gsu.lef $(VIEWS_DIR)/gsu_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib) \
+       $(VIEWS_DIR)/gsu_chains.txt
 
 $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
 	@mkdir -p $(VIEWS_DIR)
@@ -161,6 +162,10 @@ $(VIEWS_DIR)/gsu_%.lib: $(VIEWS_DIR)/gsu.lef
 
 $(VIEWS_DIR)/gsu_shift.sdc: $(VIEWS_DIR)/gsu.lef
 	VIEW=shift $(VIEW)
+
+# The scan chain order, from scan-in to scan-out, goes with the views.
+$(VIEWS_DIR)/gsu_chains.txt: $(VIEWS_DIR)/gsu.lef
+	cp $(FLOW_DIR)/scan/chains.txt $@
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -235,7 +240,10 @@ ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
 eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(ECO_VIEWS_DIR)/gsu_shift.sdc \
-           $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib)
+           $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib) $(ECO_VIEWS_DIR)/gsu_chains.txt
+
+$(ECO_VIEWS_DIR)/gsu_chains.txt: $(ECO_VIEWS_DIR)/gsu.lef
+	cp $(ECO_B_RESULTS)/chains.txt $@
 
 $(ECO_VIEWS_DIR)/gsu.lef: $(ECO_B_RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
 	@mkdir -p $(ECO_VIEWS_DIR)
