@@ -142,3 +142,36 @@ ER-5  ID reads the same in both         minor     The ECO revision's ID reads   
       revisions, so a clear STATUS bit             0x4753_0101                        test=axil on the ECO
       2 may mean a base part                                                          revision
 ===== ================================= ========= ================================== ==========================
+
+4. Release 1.1
+==============
+
+A review of the release 1.1 plan (memory clock gates, hold buffers at
+their causes, the ECO revision rebuilt) recomputed the memory power and
+found the cases in the following table. Each held, and each is settled in
+release 1.1.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+RR-1  An earlier clock at the           moderate  An earlier clock is allowed only   run r18 (launched hold
+      scheduler's input registers                 where every launched path keeps    slack by port group, and
+      frees their port buffers but                its FF hold slack above the step,  the placed breakdown by
+      raises the hold requirement at              which excludes ``sch_index`` and   class before and after);
+      the 1,024 SRAM write-data pins              ``sch_data``. The target is        the step itself was not
+      by the same amount                          derived class by class             built
+RR-2  The gate delays the memory pin,   moderate  Each gate sits beside its macro    clock_tree check with the
+      which shifts hold at the memory             on a buffer-only leaf, the tree    36 memory pins as sinks;
+      inputs and both read paths, and             balances the pins behind the       memory_timing on run r18
+      a gate fed from an earlier                  gates, the unshared clock length   and on the sign-off
+      branch leaves a longer unshared             is reported, and memory-pin hold   database
+      clock path under derate                     buffers count in the target
+RR-3  A gate with its enable held high  moderate  An own check runs the workload     memory_clock in make
+      clocks its memory every cycle,              on the final netlist and fails on  signoff and make test,
+      and the port-level bench still              an edge without its enable. The    memory_clock_open
+      passes                                      gates open in scan shift
+                                                  (design specification, section
+                                                  5.4)
+RR-4  Removing hold buffers raises the  minor     None needed: 6.83% in 1.0, well    slvt_share in the sign-off
+      SLVT share                                  below 25%                          pass of release 1.1
+===== ================================= ========= ================================== ==========================

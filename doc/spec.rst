@@ -880,9 +880,15 @@ before routing starts. At most 25% of the cells are SLVT.
 
 Flops are replaced by scan flops after the floorplan and stitched by
 location after the first global placement. Every chain has one clock: 16
-chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``), each
-snaking through a vertical strip of the block with an equal share of its
-flops, and one on ``axil_clk`` (``scan_in[16]``, ``scan_out[16]``). With
+chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) with an
+equal share of its flops, and one on ``axil_clk`` (``scan_in[16]``,
+``scan_out[16]``). Once the clock tree is built, the chains are ordered
+again with the clock leaves in view: each clock's flops are visited along a
+short route that keeps neighbours on one leaf where it can, and a step from
+one flop to the next is avoided where the next flop's clock arrives more
+than 6 ps later, since each such step needs hold buffers in shift. The
+route is cut into the same 16 and one chains, and the order of each
+revision is delivered with its views. With
 about 14,400 ``core_clk`` flops, a core chain holds about 900 flops, and
 the ``axil_clk`` chain about 200 (estimates). The four flops of the two
 reset synchronizers stay plain flops in no chain, so no chain passes
@@ -1110,7 +1116,8 @@ ECO B  The new flop, its set and clear    The clock leaf of the existing
 ====== ================================== ====================================
 
 The figures of each stage are given in the following table, from the stage
-runs of record e01, which the clean-checkout run {ECO} repeated bit for bit.
+runs of record e01 on the release 1.0 base, which the clean-checkout run
+s04 repeated bit for bit.
 
 ================================== ============= =============
 Figure                             ECO A         ECO B
@@ -1125,6 +1132,22 @@ Scan chain and its new length      unchanged     chain 15, 1,304 flops
 
 The slack of the ECO revision is given with its sign-off run in the README
 and in ``runs/``.
+
+12.5 Release 1.1
+----------------
+
+Release 1.1 recovers power and area in both revisions with the function,
+pins, outline, floorplan, limits and testbench of release 1.0. The freeze
+of section 12.1 was reopened for one RTL change, the memory clock gates of
+section 5.4 (commit bb9270d), whose reason is the power record m01: the
+memory clock pins took 77.5 of the 114.5 mW of release 1.0 on the
+workload. Nothing changes at the pins. The freeze closed again at that
+commit, and the sign-off command's equivalence and RTL checks prove the new
+netlists. The other changes are in the layout flow: the scan chain order
+after the tree (section 10), the kit's hold delay cells for hold repair,
+and a hold repair on the routed and extracted design in place of the 12 ps
+margin before routing (section 11). The ECO revision is rebuilt by the same
+ECO stages on the release 1.1 base.
 
 13. Verification
 ================

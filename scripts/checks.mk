@@ -55,7 +55,7 @@ CHECK_CORNERS := slow:SS typical:TT fast:FF
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
 
 .PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
-        memory_clock memory_clock_open power_groups hold_paths memory_timing \
+        memory_clock memory_clock_open power_groups hold_paths memory_timing input_registers \
         placed_breakdown
 
 checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check memory_clock
@@ -108,6 +108,15 @@ memory_timing:
 	    MEMORY_LIBS_SLOW="$(call check_libs,SS)" MEMORY_LIBS_FAST="$(call check_libs,FF)" \
 	    MEMORY_SPEF_SLOW=$(CHECK_SPEF_slow) MEMORY_SPEF_FAST=$(CHECK_SPEF_fast) MEMORY_SDC=$(CHECK_SDC) \
 	    $(CHECK_OPENROAD) $(CHECKS_HOME)/memory_timing.tcl,memory_timing)
+
+# Setup room and launched hold slack at the registers behind the wide inputs
+INPUT_GROUPS ?= l1_rsp_data* l1_rsp_rid* l1_rsp_valid l1_rsp_fault sch_index* sch_data*
+
+input_registers:
+	$(call check_run,INPUT_DESIGN=$(CHECK_FINAL_DEF) INPUT_LEFS="$(CHECK_LEFS)" \
+	    INPUT_LIBS_SLOW="$(call check_libs,SS)" INPUT_LIBS_FAST="$(call check_libs,FF)" \
+	    INPUT_SPEF=$(CHECK_SPEF_fast) INPUT_SDC=$(CHECK_SDC) INPUT_PORTS="$(INPUT_GROUPS)" \
+	    $(CHECK_OPENROAD) $(CHECKS_HOME)/input_registers.tcl,input_registers)
 
 clock_tree:
 	@mkdir -p $(CHECKS_DIR)
