@@ -46,7 +46,18 @@ Check                 Measures                              Limit               
                       the stage's start database
 ``placed_breakdown``  Placed instances by kind, and hold    Every instance of a     11
                       buffers by endpoint class             known kind
+``memory_clock``      Pulses at each of the 36 memory       An edge exactly in      5.4
+                      clock pins against the pin's enable,  each enabled cycle
+                      on the workload run of the final
+                      netlist
 ===================== ===================================== ======================= ===============
+
+Four measurements support the run records and have no limit of their own:
+``power_groups`` (the sign-off's power by cell group), ``hold_paths`` (FF
+hold paths through the hold buffers by class), ``memory_timing`` (the gated
+memory clocks on the routed layout) and ``input_registers`` (setup room and
+launched hold slack at the registers behind the wide inputs). Each fails
+on an input that it cannot read or on an object that it cannot class.
 
 2. Channel density
 ==================
@@ -182,6 +193,22 @@ chain's length in cycles, every bit of the pattern must appear at
 broken link, a missing or extra flop or a wrong inversion gives mismatches.
 Every flop listed must exist in the netlist.
 
+6.1 Memory clock pulses
+-----------------------
+
+The port-level testbench cannot see a memory clock gate, because a memory
+clocked in every cycle still honours its own enables. ``memory_clock``
+therefore runs the testbench's workload run on the final netlist in
+Verilator, with the kit's cell models and the project's memory models, and
+a monitor on each memory clock pin. At each ``clk`` edge the monitor reads
+the pin's enable (``ren_in``, ``wen_in`` or ``ce_in``) before the edge's
+updates, as the macro does. It counts edges at the pin, enabled cycles,
+edges with the enable low, enabled cycles without an edge and edges away
+from a ``clk`` edge. The check fails on any count of the last three, on a
+pin that is never enabled, on a missing pin and on a testbench verdict
+other than a pass. The build takes about two minutes, so it also runs in
+``make test``, on the placed netlist.
+
 7. Unknown values after reset
 =============================
 
@@ -201,27 +228,30 @@ cycles, none of ``sch_ready``, ``l1_req_valid``, ``wb_valid``,
 The make targets are listed in the following table. They read the flow's
 outputs and build nothing.
 
-=================== ==========================================================
-Target              Runs
-=================== ==========================================================
-``checks``          Every check below
-``channel_density`` On ``CHECK_PLACED`` (``3_3_place_gp.def``)
-``floorplan_check`` On ``CHECK_PLACED``, ``CHECK_CONFIG`` and ``CHECK_CHAINS``
-``clock_tree``      On ``CHECK_FINAL_DEF`` with ``CHECK_SPEF_slow``,
-                    ``_typical`` and ``_fast`` and ``CHECK_SDC``
-``slvt_share``      On ``CHECK_FINAL_V`` (``6_final.v``)
-``scan_shift``      On ``CHECK_FINAL_V`` and ``CHECK_CHAINS``
-``x_check``         On the RTL (``CHECK_RTL``)
-``placed_breakdown`` On ``CHECK_FINAL_DEF``, with the flow's logs and settings;
-                    a measurement, run by ``make signoff-base``
-``eco-diff``        ``eco_diff`` on each ECO stage (top Makefile)
-``eco-checks``      Every check above on the ECO revision, with its chains
-                    and patched RTL; the starting utilization is read from
-                    the base's placed DEF (``CHECK_START_DEF``), since the
-                    ECO stages keep the base's floorplan
-``check_cases``     Every check on its bad input, which must fail, and on a
-                    good one where there is one, which must pass
-=================== ==========================================================
+===================== ==========================================================
+Target                Runs
+===================== ==========================================================
+``checks``            Every check below
+``channel_density``   On ``CHECK_PLACED`` (``3_3_place_gp.def``)
+``floorplan_check``   On ``CHECK_PLACED``, ``CHECK_CONFIG`` and ``CHECK_CHAINS``
+``clock_tree``        On ``CHECK_FINAL_DEF`` with ``CHECK_SPEF_slow``,
+                      ``_typical`` and ``_fast`` and ``CHECK_SDC``
+``slvt_share``        On ``CHECK_FINAL_V`` (``6_final.v``)
+``scan_shift``        On ``CHECK_FINAL_V`` and ``CHECK_CHAINS``
+``x_check``           On the RTL (``CHECK_RTL``)
+``placed_breakdown``  On ``CHECK_FINAL_DEF``, with the flow's logs and settings;
+                      a measurement, run by ``make signoff-base``
+``eco-diff``          ``eco_diff`` on each ECO stage (top Makefile)
+``eco-checks``        Every check above on the ECO revision, with its chains
+                      and patched RTL; the starting utilization is read from
+                      the base's placed DEF (``CHECK_START_DEF``), since the
+                      ECO stages keep the base's floorplan
+``memory_clock``      On ``CHECK_FINAL_V``, with the testbench's workload run
+``memory_clock_open`` The same on a copy with one gate's enable tied high,
+                      which must fail
+``check_cases``       Every check on its bad input, which must fail, and on a
+                      good one where there is one, which must pass
+===================== ==========================================================
 
 The fragment is included by the top Makefile, or runs alone as
 ``make -f scripts/checks.mk checks``. Every input is a variable that can be
@@ -253,6 +283,12 @@ Check                Bad input                        Result
                      one flop                         ``scan_small.v`` passes
 ``x_check``          ``x_unreset_gsu.sv``: a request  ``l1_req_valid`` unknown in 64 of 64
                      valid that is never reset        cycles (FAIL)
+``memory_clock``     The final netlist with           ``u_bank_5.u_ram/wclk``: 912 edges, 92
+                     ``u_bank_5.u_write_gate``'s      enabled, 820 with the enable low (FAIL);
+                     enable tied high                 the release 1.0 netlist fails on all 36
+                     (``memory_clock_case.py``)       pins
+``power_groups``     ``power_unknown.tsv``: an        ``mystery1`` not accounted for (FAIL);
+                     instance that the layout lacks   ``power_small.tsv`` passes
 ==================== ================================ =========================================
 
 10. Status

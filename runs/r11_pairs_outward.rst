@@ -2,9 +2,9 @@
 .. r11_pairs_outward.rst: queue SRAM pairs moved towards the outer edges
 .. ===========================================================================
 
-============================================
+=============================================
 r11: queue SRAM pairs towards the outer edges
-============================================
+=============================================
 
 The project's channel-density check failed r10 on the placed design, at the
 vertical cuts that pass through an inner queue SRAM and a pair of lane banks

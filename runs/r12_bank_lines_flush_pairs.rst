@@ -2,9 +2,9 @@
 .. r12_bank_lines_flush_pairs.rst: banks on odd column lines, pairs at edges
 .. ===========================================================================
 
-=====================================================
+======================================================
 r12: banks on the odd column lines, pairs at the edges
-=====================================================
+======================================================
 
 Two cuts of r11 stayed over the channel-density limit: one through SRAM 1
 and the bank pair on its column line, one through the bank pair of lanes 7

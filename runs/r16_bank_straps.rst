@@ -2,9 +2,9 @@
 .. r16_bank_straps.rst: M7 straps over the lane banks, hold margin 12 ps
 .. ===========================================================================
 
-=================================================
+==================================================
 r16: M7 straps over the lane banks, hold margin 12
-=================================================
+==================================================
 
 Sign-off on the layout of r09 found a static drop of 6.27% on VDD and 5.02%
 on VSS, against 3%. Every cell saw about 7 mV at most, while the sixteen lane

@@ -2,9 +2,9 @@
 .. s04_signoff_eco.rst: recorded sign-off of the ECO revision, clean checkout
 .. ===========================================================================
 
-=========================================================
+==========================================================
 s04: ECO revision sign-off from a clean checkout, recorded
-=========================================================
+==========================================================
 
 ``make signoff-eco SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 cf5812a with an empty build folder. It rebuilt the base from the frozen RTL
