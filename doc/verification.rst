@@ -738,3 +738,20 @@ before the line, so it is looser than the unit's own count; the exact timing
 is checked by the held-scatter check on three scatter lines. The bench
 patches apply with no fuzz, so a later edit of the base bench near their
 hunks breaks them, which ``make eco-src`` then reports.
+
+12. Release 1.1
+===============
+
+The testbench and its cases are locked at release 1.0 and unchanged in
+release 1.1. Every run passes on the RTL with the memory clock gates, and
+the sign-off command runs them on both revisions' netlists. A memory
+clocked in every cycle still obeys its own enables, so the testbench cannot
+tell a gated memory from an ungated one. The project's ``memory_clock``
+check covers the gates instead (own-checks datasheet, section 6.1): on the
+workload run of the final netlist every one of the 36 memory clock pins
+pulses in exactly the cycles in which its enable is high, and the check
+fails on a netlist with one gate's enable tied high and on the release 1.0
+netlist. On the workload's 912 cycles the read enables are high in 100,
+each lane's write enable in 88 to 100 and the queue chip enable in 236.
+The scan shift simulation runs on the chain order of release 1.1. No bench
+item is pending, so the project has no ``tb/pending``.
