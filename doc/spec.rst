@@ -804,6 +804,30 @@ fix them. These figures and every IR figure that rests on them are
 estimates. The strap pitches are the starting point, and are tightened if
 the first IR analysis exceeds the block's share.
 
+The power on the workload is given by group in the following table, in mW
+at TT, from the sign-off runs s03 (release 1.0) and s05 (release 1.1),
+split by ``make power_groups``. The memory views charge 1.345 pJ to a clock
+pin on every edge, so before the gates (section 5.4) the 36 memory clock
+pins took 77.5 mW. With the gates, each pin toggles only in cycles with an
+access, 11% of the workload's cycles at a lane bank port and 26% at a queue
+SRAM. The assumed macro powers of the limits are included, and every memory
+figure rests on typical-only views, so the figures are estimates.
+
+=================================== ========== ==========
+Group                               1.0        1.1
+=================================== ========== ==========
+Queue SRAM clock pins               8.61       2.21
+Lane bank clock pins                68.86      7.27
+Memories, other pins and leakage    2.77       2.77
+Memories, assumed (2.0 and 0.8 mW)  20.80      20.80
+Clock network and clock gates       3.21       2.85
+Registers                           5.80       5.81
+Combinational logic                 1.81       1.79
+Hold buffers                        0.96       0.28
+Port and other repair buffers       1.72       1.73
+Total                               114.53     45.51
+=================================== ========== ==========
+
 9. Timing budgets
 =================
 
@@ -943,52 +967,58 @@ lowest allowed setting, so the planned size of the block is corrected to the
 frozen netlist's 63,322 synthesized cells, and the design is not changed to
 meet the first estimate.
 
-The final base database holds 98,264 placed instances, counted by kind in
-the following table. The counts come from ``make placed_breakdown`` on the
-database of run r17, which the clean-checkout sign-off run s03 rebuilt bit
-for bit. Filler and decap cells are left out.
+The final base databases of both releases are counted by kind in the
+following table, from ``make placed_breakdown`` on the databases of runs
+r17 (release 1.0, rebuilt by s03) and r18 (release 1.1, rebuilt by s05).
+Filler and decap cells are left out.
 
-========================================= ======== ===========
-Kind                                      Count    Area (um2)
-========================================= ======== ===========
-Logic from synthesis                      41,323   4,276.5
-Logic rebuilt by timing repair            752      83.1
-Scan flops                                21,040   7,670.4
-Other flops (reset synchronizer stages)   4        1.2
-Clock-tree buffers                        1,123    186.3
-Clock gates                               160      42.0
-Hold buffers                              18,220   1,466.0
-Input and output port buffers             2,911    215.2
-Other repair buffers                      6,527    483.0
-Tie cells                                 964      42.2
-Tap cells                                 5,220    152.2
-Macros                                    20       7,858.7
-Total                                     98,264   22,476.7
-========================================= ======== ===========
+========================================= ======== ======== ===========
+Kind                                      1.0      1.1      1.1 area
+                                                            (um2)
+========================================= ======== ======== ===========
+Logic from synthesis                      41,323   41,523   4,315.8
+Logic rebuilt by timing repair            752      0        0
+Scan flops                                21,040   21,040   7,670.0
+Other flops (reset synchronizer stages)   4        4        1.2
+Clock-tree buffers                        1,123    1,253    205.6
+Clock gates                               160      196      51.4
+Hold buffers                              18,220   4,898    389.1
+Input and output port buffers             2,911    2,900    213.4
+Other repair buffers                      6,527    6,872    567.6
+Tie cells                                 964      964      42.2
+Tap cells                                 5,220    5,220    152.2
+Macros                                    20       20       7,858.7
+Total                                     98,264   84,890   21,467.1
+Standard cells without taps               93,024   79,650
+========================================= ======== ======== ===========
 
-The hold buffers were inserted against a hold margin of 12 ps on top of the
-8 ps hold uncertainty (28 ps between ``core_clk`` and ``axil_clk``), with
-input delays of zero at the mean clock arrival. Each is traced through
-buffers and logic to the endpoints that it serves, and one that serves
-several classes is counted once, in the first that applies in the order of
-the following table.
+Each hold buffer is traced through buffers and logic to the endpoints that
+it serves, and one that serves several classes is counted once, in the
+first that applies in the order of the following table.
 
-========================================= ======== ======
-Endpoint class                            Count    Share
-========================================= ======== ======
-SRAM and register-file input pins         2,561    14.1%
-Scan-in pins                              9,197    50.5%
-Input-port paths                          6,204    34.1%
-Register to register                      258      1.4%
-========================================= ======== ======
+========================================= ======== ========
+Endpoint class                            1.0      1.1
+========================================= ======== ========
+SRAM and register-file input pins         2,561    1,355
+Scan-in pins                              9,197    135
+Input-port paths                          6,204    3,319
+Register to register                      258      89
+Total                                     18,220   4,898
+========================================= ======== ========
 
-Half of the hold buffers serve scan-in pins, because the flow's constraints
-leave ``scan_en`` free so that shift paths get hold repair, and a third
-serve the zero-delay input paths of the wide data buses. Of the scan-in
-class, buffers whose sinks include a D pin as well may belong to register
-to register instead, about 60 of them by a sample of worst paths. These
-figures are a measurement only and the starting point of an area recovery
-after the release.
+In release 1.0 the hold buffers were inserted before routing against a
+margin of 12 ps on top of the 8 ps hold uncertainty (28 ps between
+``core_clk`` and ``axil_clk``), with BUFx2 and BUFx4 cells of about 15 ps
+each, and half of them served scan-in pins of chains ordered before the
+tree. In release 1.1 the repairs before routing aim at zero slack, the
+kit's HB delay cells (25 to 45 ps each at FF) are allowed for hold, and a
+last repair on the routed and extracted design holds every path to 5 ps,
+which the sign-off reads about 3 ps lower. The chains are ordered after the
+tree (section 10), which leaves 135 buffers on scan-in paths. The input
+delays stay at zero at the mean clock arrival, so the input-port class
+remains the largest: an input register on a leaf about 25 ps behind the
+mean arrival needs about 50 ps on its path. An earlier clock at the
+``l1_rsp_`` registers would lower it further and was not built (run r18).
 
 12. Late changes
 ================
