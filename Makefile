@@ -264,7 +264,7 @@ ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
              CHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard model/sram/*.sv))"
 
 eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src
-	$(MAKE) --no-print-directory $(ECO_CHECKS) checks
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks
 
 # ----------------------------------------------------------------------------
 # Test and sign-off
@@ -292,16 +292,22 @@ test:
 # Both revisions from a clean checkout to GDS and views, then the sign-off
 # command and the project's own checks on each; every step runs, and any
 # failure fails the target. SIGNOFF_FLAGS passes --record or --release.
-signoff: signoff-base signoff-eco
+# Both revisions are judged even when the base misses, and every check runs
+# even when one before it fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 signoff-base: finish views picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu || status=1; \
-	$(MAKE) --no-print-directory checks bench-carry placed_breakdown || status=1; \
+	$(MAKE) --no-print-directory -k checks bench-carry placed_breakdown || status=1; \
 	exit $$status
 
 signoff-eco: eco eco-views eco-src
 	status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco || status=1; \
-	$(MAKE) --no-print-directory eco-diff eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-diff eco-checks || status=1; \
 	exit $$status
