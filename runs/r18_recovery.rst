@@ -181,6 +181,26 @@ scan ports lengthened. The rest came with the new netlist's placement and
 was not split further. The overflow rose from 184 to 276 tracks, and
 detailed routing cleared it in both, so its place was not mapped.
 
+Channel density
+===============
+
+The channel-density check of the placed DEF fails in release 1.1, which
+first showed in the project checks of run s05::
+
+    worst vertical cut at 144.16 um: 2864 nets, 3745 usable tracks, ratio 0.765 (FAIL); centre 2631 / 4008 = 0.656
+
+Release 1.0 gave 0.658 at 100.16 um, with 2,108 nets at 144.16 um. Two
+trials at global placement, judged by the same check, located the cause.
+The current flow on the 1.0 RTL gave 0.658 at 100.16 um again, so no flow
+setting moved the nets. The 1.1 RTL with the memory gates fixed beside
+their macros before the main global placement gave 0.782, so the gates'
+own places are not the cause either. The 36 gates change the netlist
+enough that the placer finds another solution, with about 700 more nets
+of the crossbar and matrix logic across the cuts from 126 to 150 um. The
+router still finishes with 0 violations, and the overflow of global routing
+rose from 184 to 276 tracks. The miss is listed in ``signoff/pending``; a
+placement change that brings these cuts back under 0.70 was not tried.
+
 Not checked
 ===========
 
