@@ -27,10 +27,17 @@ if {$scatter eq ""} {
     eco_cell INVx1_ASAP7_75t_R eco_a_scatter_inv [list A $scatter_n Y $scatter] [list $scatter_flop]
 }
 
+# The credit flop can stand far from the issue condition. Its QN output, which
+# also feeds the next scan flop, takes a buffer at the flop rather than the
+# gate's long wire, which broke the slew limit and cost 93 ps of setup on the
+# release 1.1 base.
+set credit_far [eco_net eco_a_credit_n]
+eco_cell BUFx4_ASAP7_75t_R eco_a_credit_buffer [list A $credit_n Y $credit_far] [list $credit_flop]
+
 set loads [eco_functional_loads $flag_n]
 set gated_n [eco_net eco_a_issue_flag_n]
 eco_cell AO21x1_ASAP7_75t_R eco_a_issue_credit \
-    [list A1 $credit_n A2 $scatter B $flag_n Y $gated_n] [lmap load $loads {[$load getInst] getName}]
+    [list A1 $credit_far A2 $scatter B $flag_n Y $gated_n] [lmap load $loads {[$load getInst] getName}]
 foreach load $loads {
     eco_connect [$load getInst] [[$load getMTerm] getName] $gated_n
 }
