@@ -107,6 +107,8 @@ SPEF       Parasitics extracted from the routed block (``gsu.spef``); the
 SDC        Constraints of the ``func`` and ``shift`` modes, with the clocks,
            port budgets, uncertainties and case analysis (``gsu_func.sdc``,
            ``gsu_shift.sdc``)
+Scan       The order of every chain from ``scan_in`` to ``scan_out``, with
+           each chain's inversion (``gsu_chains.txt``)
 ========== ===================================================================
 
 The SRAMs are the kit's fakeram7_64x256 and fakeregfile_32x46, whose
@@ -169,3 +171,29 @@ The exact rules are in the interface specification. The L1 obligation is the
 only change that the parent must act on: a data cache that grants a single
 credit after reset works with the base and hangs the ECO revision at its
 first scatter.
+
+8. Release 1.1
+==============
+
+Release 1.1 changes nothing at the pins of either revision: ports, pin
+places and layers, outline, supply straps, clocks, port budgets and the
+L1's two-credit obligation of the ECO revision stay as in release 1.0.
+What the parent sees change is listed in the following table.
+
+=================== ==========================================================
+Item                Release 1.1
+=================== ==========================================================
+Views               Every view of both revisions is built again from the new
+                    databases. The LEF keeps its footprint and pins
+Scan chain order    Chains are ordered after the clock tree, so the order of
+                    release 1.0 no longer holds. Each revision's order is
+                    delivered with its views. Chain count, ports and clocks
+                    are unchanged
+Memory clocks       Every memory clock pin is gated by its port's enable. In
+                    scan shift ``scan_en`` opens every gate, so the memories
+                    are clocked on every shift edge, as before
+Power               Power on the workload at TT falls from 114.5 to 45.5 mW
+                    (base), with the limits' assumed macro powers included.
+                    The IR drop analysis uses the same assumed macro powers
+=================== ==========================================================
+

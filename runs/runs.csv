@@ -21,3 +21,6 @@ s02_signoff_r17,2026-12-23,c06950b,signoff,54.8,0,8.8,184,0,14465.8,93024
 s03_signoff_clean,2026-12-23,a234faf,signoff,54.8,0,8.8,184,0,14465.8,93024
 e01_eco_stages,2026-12-23,65762e8,eco,,,,,0,,
 s04_signoff_eco,2026-12-23,cf5812a,signoff,45.9,0,8.7,,0,14468.9,93060
+m01_power_hold_1_0,2026-12-23,67823e6,measure,,,,,,,
+r18_recovery,2026-12-23,e85132e,finish,27.8,0,,276,0,13456.2,79650
+s05_signoff_1_1,2026-12-23,eafc0ae,signoff,64.7,0,1.6,276,0,13456.2,79650
