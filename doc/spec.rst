@@ -1160,6 +1160,11 @@ Nets routed again                  4             104
 Scan chain and its new length      unchanged     chain 15, 1,304 flops
 ================================== ============= =============
 
+On the release 1.1 base the same stages add 2 and 37 cells, remove none
+and 7, and move none (run e02). ECO A there also buffers the credit flop's
+output at the flop, because that flop stands far from the issue condition.
+ECO B's flop joins chain 1, which grows to 1,304 flops.
+
 The slack of the ECO revision is given with its sign-off run in the README
 and in ``runs/``.
 
