@@ -24,3 +24,4 @@ s04_signoff_eco,2026-12-23,cf5812a,signoff,45.9,0,8.7,,0,14468.9,93060
 m01_power_hold_1_0,2026-12-23,67823e6,measure,,,,,,,
 r18_recovery,2026-12-23,e85132e,finish,27.8,0,,276,0,13456.2,79650
 s05_signoff_1_1,2026-12-23,eafc0ae,signoff,64.7,0,1.6,276,0,13456.2,79650
+s06_signoff_eco_1_1,2026-12-23,f93e3fd,signoff,1.0,0,1.6,,0,13458.9,79682
