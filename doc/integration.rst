@@ -193,7 +193,8 @@ Memory clocks       Every memory clock pin is gated by its port's enable. In
                     scan shift ``scan_en`` opens every gate, so the memories
                     are clocked on every shift edge, as before
 Power               Power on the workload at TT falls from 114.5 to 45.5 mW
-                    (base), with the limits' assumed macro powers included.
+                    in both revisions, with the limits' assumed macro
+                    powers included.
                     The IR drop analysis uses the same assumed macro powers
 =================== ==========================================================
 
