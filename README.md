@@ -65,7 +65,7 @@ they are estimates.
 | Cells added / instances moved per ECO | < 150 / <= 1% | | | A 1 / 0; B 40 / 0 | A 2 / 0; B 37 (7 removed) / 0 |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | Equivalence of the final netlist | proved | proved | proved | proved | proved |
-| Channel density, worst vertical cut (placed) | <= 0.70 | 0.658 | **0.765, miss** | 0.668 | **0.804 (final DEF), miss** |
+| Channel density, worst vertical cut (base placed DEF, ECO final DEF) | <= 0.70 | 0.658 | **0.765, miss** | 0.668 | **0.804, miss** |
 | Scan shift through 17 chains | no mismatch | 21,040 flops | 21,040 flops | 21,041 flops | 21,041 flops |
 | Memory clock pulses on the workload | each pin exactly in its enabled cycles | | 36 pins | | 36 pins |
 | Mutants caught (sign-off bars 26/30, 14/20) | | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 |
