@@ -27,7 +27,10 @@ clock pin is gated by its port's enable, which takes the workload power from
 114.5 to 45.5 mW, and the hold buffers are repaired at their causes (chain
 order after the clock tree, the kit's delay cells, a hold repair on the
 routed design), which takes them from 18,220 to 4,898 and the placed cells
-from 93,024 to 79,650. Its figures come from commit eafc0ae for the base
+from 93,024 to 79,650. Release 1.1 is commit f93e3fd in RTL, patches,
+scripts and sign-off configurations; the commits after it change documents,
+run records and the reason text of `signoff/pending`, and `make signoff` in
+a clean checkout rebuilds it. Its figures come from commit eafc0ae for the base
 (run s05) and commit f93e3fd for the ECO revision (run s06), each built from
 a clean checkout with an empty build folder. The release bars (`signoff run --release`) on
 both configurations run on the same build after the recorded runs; their
