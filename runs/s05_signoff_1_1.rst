@@ -61,4 +61,12 @@ the base; those of release 1.0 are in the table above and in run s03.
 
 The release run (``signoff run --release``) on this build first failed in
 ``gatesim``, because the disk filled while it compiled the final netlist
-(``cannot write PCH file: No space left on device``); it was started again.
+(``cannot write PCH file: No space left on device``). Run again on the same
+build, with the recorded figures in place, it passed::
+
+    PASS  gatesim      18 of 18 items passed, 1732 s
+    PASS  drc          3 of 3 items passed, 3058 s
+    PASS  mutants      2 of 2 items passed, 3163 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gsu: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
