@@ -50,3 +50,11 @@ the next paths, to ``slot_free_q[4]`` and ``[3]``, have +30.5 and +37.3 ps.
 The channel density of the final DEF misses as the base's placed DEF does
 (run r18), and is listed in ``signoff/pending``. ``runs/signoff.csv`` holds
 the figures of this run for the ECO revision.
+
+The release run (``signoff run --release``) on the same build, with the
+recorded figures in place, passed::
+
+    PASS  mutants      2 of 2 items passed, 2940 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gsu_eco: 29 passed; not applicable: lock, antenna, rebuilt,
+    levels, faults

@@ -33,9 +33,9 @@ run records and the reason text of `signoff/pending`, and `make signoff` in
 a clean checkout rebuilds it. Its figures come from commit eafc0ae for the base
 (run s05) and commit f93e3fd for the ECO revision (run s06), each built from
 a clean checkout with an empty build folder. The release bars (`signoff
-run --release`) then passed on the base (SIGNOFF PASS, 28 passed, record
-20 of 20, run s05); the ECO revision's release run was still running on the
-same build when this was written, and run s06 gives its verdict.
+run --release`) then passed on both configurations on the same build: the
+base with 28 checks passed and the ECO revision with 29, each with its
+record within 2% (runs s05 and s06).
 
 Release 1.0 is commit fe8ecb4. Its RTL, patches, scripts and sign-off
 configurations are those of commit 04b2224; the commits after it change only
