@@ -95,8 +95,9 @@ def track_positions(design, lef, layer, axis):
 
 
 def obstacles(design, lef, layers):
-    """Per layer: rectangles that take tracks, in DEF units."""
+    """Per layer: rectangles that take tracks, and the macros among them, in DEF units."""
     result = {layer: [] for layer in layers}
+    macros = {layer: [] for layer in layers}
     for name, component in design.components.items():
         master = lef.macros.get(component["master"])
         if master is None:
@@ -106,18 +107,40 @@ def obstacles(design, lef, layers):
         box = design.instance_box(name, lef)
         for layer in lef.blocked_layers(component["master"]) & set(layers):
             result[layer].append(box)
+            macros[layer].append(box)
     for shape in design.special:
         if shape["layer"] in result:
             result[shape["layer"]].append(shape["rect"])
     for blockage in design.blockages:
         if blockage["kind"] == "LAYER" and blockage["layer"] in result:
             result[blockage["layer"]].append(blockage["rect"])
-    return result
+    return result, macros
 
 
-def free_tracks(positions, rects, cut, axis, clearance):
-    """Tracks not under a rectangle that spans the cut."""
+def gap_spans(macros, cut, axis, pitch):
+    """Spans blocked where the cut falls in a gap narrower than one track
+    pitch between two blocking macros: no wire can pass between them there."""
+    spans = []
+    for first in macros:
+        for second in macros:
+            if axis == "Y":
+                near, far = first[2], second[0]
+                shared = (max(first[1], second[1]), min(first[3], second[3]))
+            else:
+                near, far = first[3], second[1]
+                shared = (max(first[0], second[0]), min(first[2], second[2]))
+            if near <= cut <= far and far - near < pitch and shared[0] < shared[1]:
+                spans.append(shared)
+    return spans
+
+
+def free_tracks(positions, rects, cut, axis, clearance, gaps):
+    """Tracks not under a rectangle that spans the cut, nor in a closed gap."""
     blocked = numpy.zeros(len(positions), dtype=bool)
+    for low, high in gaps:
+        first = numpy.searchsorted(positions, low - clearance, side="right")
+        last = numpy.searchsorted(positions, high + clearance, side="left")
+        blocked[first:last] = True
     for rect in rects:
         if axis == "Y":
             if not rect[0] < cut < rect[2]:
@@ -137,8 +160,9 @@ def free_tracks(positions, rects, cut, axis, clearance):
 # cuts
 # ----------------------------------------------------------------------------
 
-def scan_cuts(design, lef, layers, adjust, lows, highs, span, step, axis, blocks):
+def scan_cuts(design, lef, layers, adjust, lows, highs, span, step, axis, blocks, macros):
     tracks = {layer: track_positions(design, lef, layer, axis) for layer in layers}
+    pitches = {layer: round(lef.layers[layer]["pitch"] * design.units) for layer in layers}
     clearance = {layer: round((lef.layers[layer]["width"] / 2 + (lef.layers[layer]["spacing"] or 0))
                               * design.units) for layer in layers}
     pitch = round(step * design.units)
@@ -149,7 +173,8 @@ def scan_cuts(design, lef, layers, adjust, lows, highs, span, step, axis, blocks
     rows = []
     for cut in sorted(cuts):
         density = int(numpy.count_nonzero((lows < cut) & (highs > cut)))
-        free = {layer: free_tracks(tracks[layer], blocks[layer], cut, axis, clearance[layer])
+        free = {layer: free_tracks(tracks[layer], blocks[layer], cut, axis, clearance[layer],
+                                   gap_spans(macros[layer], cut, axis, pitches[layer]))
                 for layer in layers}
         capacity = sum(int(free[layer] * (1 - adjust.get(layer, 0.0))) for layer in layers)
         ratio = density / capacity if capacity else float("inf") if density else 0.0
@@ -184,13 +209,13 @@ def main():
     if len(low_x) == 0:
         raise lefdef.ParseError("no signal net with two placed pins")
     core = design.core()
-    blocks = obstacles(design, lef, layers)
+    blocks, macros = obstacles(design, lef, layers)
 
     # vertical cuts use horizontal tracks, and the reverse
     columns = scan_cuts(design, lef, horizontal, adjust, low_x, high_x, (core[0], core[2]),
-                        arguments.step, "Y", blocks)
+                        arguments.step, "Y", blocks, macros)
     bands = scan_cuts(design, lef, vertical, adjust, low_y, high_y, (core[1], core[3]),
-                      arguments.step, "X", blocks)
+                      arguments.step, "X", blocks, macros)
 
     lines = [f"design {design.design}: {len(low_x)} signal nets, core "
              f"{design.um(core[2] - core[0]):.2f} x {design.um(core[3] - core[1]):.2f} um",

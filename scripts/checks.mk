@@ -54,11 +54,12 @@ CHECK_CORNERS := slow:SS typical:TT fast:FF
 # Every check writes its log, and its status is the script's own.
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(abspath $(CHECKS_DIR))/$(2).log
 
-.PHONY: checks channel_density floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
+.PHONY: checks channel_density channel_density_final floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
         memory_clock memory_clock_open power_groups hold_paths memory_timing input_registers \
         placed_breakdown
 
-checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check memory_clock
+checks: channel_density channel_density_final floorplan_check clock_tree slvt_share scan_shift x_check \
+        memory_clock
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -67,6 +68,12 @@ checks: channel_density floorplan_check clock_tree slvt_share scan_shift x_check
 channel_density:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CHECK_PLACED) \
 	    $(CHECK_LEF_ARGS) --report $(CHECKS_DIR)/channel_density.rpt,channel_density)
+
+# The tree, hold repair and routing add nets across the cuts, so the final
+# layout is counted as well.
+channel_density_final:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CHECK_FINAL_DEF) \
+	    $(CHECK_LEF_ARGS) --report $(CHECKS_DIR)/channel_density_final.rpt,channel_density_final)
 
 floorplan_check:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
@@ -186,6 +193,10 @@ check_cases:
 	    $(CHECK_LEF_ARGS),channel_sparse)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_crowded.def \
 	    $(CHECK_LEF_ARGS),channel_crowded)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_gap.def \
+	    --step 100 $(CHECK_LEF_ARGS),channel_gap)
+	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_open_gap.def \
+	    --step 100 $(CHECK_LEF_ARGS),channel_open_gap)
 	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py $(CASES_DIR)/floorplan_planned
 	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py --faulty $(CASES_DIR)/floorplan_faulty
 	@$(foreach case,planned faulty,\

@@ -12,6 +12,8 @@ ROWS = 64
 SITES = 640
 MARGIN = 540
 BUFFER_WIDTH = 324
+BANK_WIDTH = 6080
+GAP_NETS = 200
 
 
 def tracks():
@@ -30,7 +32,7 @@ def tracks():
     return lines
 
 
-def write(path, nets, title):
+def write(path, nets, title, banks=(MARGIN + 300 * SITE_WIDTH,)):
     die_x = 2 * MARGIN + SITES * SITE_WIDTH
     die_y = 2 * MARGIN + ROWS * ROW_HEIGHT
     rule = "# " + "=" * 76
@@ -46,10 +48,9 @@ def write(path, nets, title):
         extent = die_x if axis == "X" else die_y
         out.append(f"TRACKS {axis} {offset} DO {(extent - offset) // pitch + 1} STEP {pitch} LAYER {layer} ;")
 
-    # one register-file bank in the middle, and buffers on both sides
-    bank_x = MARGIN + 300 * SITE_WIDTH
-    bank_y = MARGIN
-    cells = [f"    - u_bank fakeregfile_32x46 + FIXED ( {bank_x} {bank_y} ) N ;"]
+    # register-file banks in the middle, and buffers on both sides
+    names = ["u_bank"] if len(banks) == 1 else [f"u_bank_{index}" for index in range(len(banks))]
+    cells = [f"    - {name} fakeregfile_32x46 + FIXED ( {x} {MARGIN} ) N ;" for name, x in zip(names, banks)]
     per_row = (nets + ROWS - 1) // ROWS
     for index in range(nets):
         row, slot = divmod(index, per_row)
@@ -96,6 +97,15 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--crowded", default="channel_crowded.def")
     parser.add_argument("--sparse", default="channel_sparse.def")
+    parser.add_argument("--gap", default="channel_gap.def")
+    parser.add_argument("--open-gap", default="channel_open_gap.def")
     arguments = parser.parse_args()
     write(arguments.crowded, 520, "520 nets across the cut")
     write(arguments.sparse, 120, "120 nets across the cut")
+
+    # two banks about the centre cut, 20 nm apart (closed) and 2.16 um apart (open)
+    centre = MARGIN + SITES * SITE_WIDTH // 2
+    write(arguments.gap, GAP_NETS, f"{GAP_NETS} nets across a 20 nm gap between banks",
+          banks=(centre - 10 - BANK_WIDTH, centre + 10))
+    write(arguments.open_gap, GAP_NETS, f"{GAP_NETS} nets across a 2.16 um gap between banks",
+          banks=(centre - 1080 - BANK_WIDTH, centre + 1080))
