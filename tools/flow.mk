@@ -11,6 +11,11 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 export PNR_TOOL     := laypnr
 OPENROAD_VIEW       := $(shell command -v openroad)
+
+# The routed hold repair extracts with OpenRCX in openroad, the extractor of
+# sign-off: laypnr's own extraction gave some 13% more net capacitance and
+# read fast-corner hold up to 4 ps above sign-off at the memory inputs.
+export RCX_EXE      := $(OPENROAD_VIEW)
 SYNTH_TOOL          := gatesyn
 EQUIV_TOOL          := eqcheck
 
