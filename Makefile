@@ -79,8 +79,17 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN_DIR)/outline.mk $(PLAN
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call stamps,flow/scan_stitch.tcl)
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# The regions come from the floorplan's netlist: registers by name, logic by
+# what it connects.
+$(PLAN_DIR)/regions.tcl: $(RESULTS)/2_floorplan.odb $(call stamps,flow/regions.py flow/cell_units.py)
+	python3 flow/regions.py --def $(RESULTS)/2_floorplan.def $(CHECK_LEF_ARGS) --tcl $@ \
+	    --report $(PLAN_DIR)/regions.rpt --free $(PLAN_DIR)/regions_free.txt
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLAN_DIR)/regions.tcl \
+                             $(call stamps,flow/scan_stitch.tcl flow/place_global.tcl flow/memory_gates.tcl)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(ORFS) PLACE_REGIONS_TCL=$(CURDIR)/$(PLAN_DIR)/regions.tcl RUN_SCRIPT=$(CURDIR)/flow/place_global.tcl \
+	        RUN_LOG_NAME_STEM=3_3_place_gp run
 	STAGE=3_3_place_gp $(SAVE)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb

@@ -49,10 +49,17 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR_REPO)/scan_swap.tcl
 export PLACE_DENSITY                   = 0.62
 export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR_REPO)/scan_stitch.tcl
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
 export HOLD_SLACK_MARGIN               = 0
 export SETUP_SLACK_MARGIN              = 0
+
+# Highest cell density, in percent, in the column of the two lane banks that
+# abut at the centre line, during global placement
+export PLACE_CENTRE_DENSITY            = 35
+
+# Robustness trial only: memory clock gates fixed beside their macros
+# before global placement, where the tree stage puts them later
+export PLACE_MEMORY_GATES_FIXED       ?= 0
 
 # Hold delay cells, freed for hold repair alone. SLVT ones are left out
 # because they count against the SLVT share.

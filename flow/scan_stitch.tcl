@@ -1,14 +1,11 @@
 # ============================================================================
 # scan_stitch.tcl: scan chains stitched by location
 # ============================================================================
-# Pins are fixed, so the flow skips its placement without ports. A rough
-# placement is made here, and the chains follow it: 16 chains on core_clk in
-# vertical strips of equal size, one on axil_clk. Each chain snakes through
-# bands of its strip. SDFH has only QN, so every stage inverts.
+# The chains follow the global placement: 16 chains on core_clk in vertical
+# strips of equal size, one on axil_clk. Each chain snakes through bands of
+# its strip. SDFH has only QN, so every stage inverts.
 
 set block [ord::get_db_block]
-
-global_placement -density $::env(PLACE_DENSITY) -overflow 0.3 -skip_io
 
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
