@@ -144,8 +144,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 picture: doc/gsu_layout.png
 
-doc/gsu_layout.png: $(RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ \
+doc/gsu_layout.png: $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def REGIONS=$(PLAN_DIR)/regions.tcl IMAGE=$@ \
 	    $(OPENROAD_VIEW) -exit -no_splash flow/picture.tcl
 
 # ----------------------------------------------------------------------------

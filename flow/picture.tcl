@@ -12,7 +12,13 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(DEF)
 
-# Macros, pins and the clock trees, without signal wiring or the power grid
+# The placement regions, shaded, where they are given
+if {[info exists ::env(REGIONS)] && $::env(REGIONS) ne ""} {
+    source $::env(REGIONS)
+}
+
+# Macros, pins, regions and the clock trees, without signal wiring or the
+# power grid
 save_image -resolution 0.4 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock true} \
