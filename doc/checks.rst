@@ -27,7 +27,8 @@ Check                 Measures                              Limit               
 ===================== ===================================== ======================= ===============
 ``channel_density``   Nets crossing every cut of the        70% of the usable       7.5
                       placed design against the tracks      tracks at every cut
-                      left there
+                      left there, and of the final design
+                      (``channel_density_final``)
 ``floorplan_check``   Outline, utilization, macros, bank    See section 3           1.2, 7, 10
                       keep-outs, pin edges, routing layers
                       and scan chains
@@ -52,12 +53,16 @@ Check                 Measures                              Limit               
                       netlist
 ===================== ===================================== ======================= ===============
 
-Four measurements support the run records and have no limit of their own:
+Five measurements support the run records and have no limit of their own:
 ``power_groups`` (the sign-off's power by cell group), ``hold_paths`` (FF
 hold paths through the hold buffers by class), ``memory_timing`` (the gated
-memory clocks on the routed layout) and ``input_registers`` (setup room and
-launched hold slack at the registers behind the wide inputs). Each fails
-on an input that it cannot read or on an object that it cannot class.
+memory clocks on the routed layout), ``input_registers`` (setup room and
+launched hold slack at the registers behind the wide inputs) and
+``scripts/cut_units.py`` (the nets across each vertical cut by the units of
+their sources and loads). Each fails on an input that it cannot read or on
+a register that it cannot class. The placement regions' report
+(``build/flow/floorplan/regions.rpt``) gives each region's cells, area and
+density before placement.
 
 2. Channel density
 ==================
@@ -73,8 +78,12 @@ The tracks at a cut come from the DEF's track grid on M2 to M7, in the
 layer's preferred direction. A track is lost where a macro that blocks its
 layer spans the cut (the memories block M1 to M4), and where a power strap,
 rail or routing blockage on its layer spans the cut, with the layer's
-spacing on each side. The router's layer adjustment is then taken from
-what is left, as given in the following table.
+spacing on each side. Where a cut falls in a gap narrower than one track
+pitch of the layer between two blocking macros, the tracks that both
+macros span are lost as well, since no wire can pass between them: the
+centre cut runs in the 20 nm gap between banks 7 and 8. The router's layer
+adjustment is then taken from what is left, as given in the following
+table.
 
 ====== ============ ============================================
 Layer  Adjustment   Reason
@@ -232,7 +241,8 @@ outputs and build nothing.
 Target                Runs
 ===================== ==========================================================
 ``checks``            Every check below
-``channel_density``   On ``CHECK_PLACED`` (``3_3_place_gp.def``)
+``channel_density``   On ``CHECK_PLACED`` (``3_3_place_gp.def``), and as
+                      ``channel_density_final`` on ``CHECK_FINAL_DEF``
 ``floorplan_check``   On ``CHECK_PLACED``, ``CHECK_CONFIG`` and ``CHECK_CHAINS``
 ``clock_tree``        On ``CHECK_FINAL_DEF`` with ``CHECK_SPEF_slow``,
                       ``_typical`` and ``_fast`` and ``CHECK_SDC``
@@ -270,6 +280,10 @@ Check                Bad input                        Result
 ``channel_density``  ``channel_crowded.def``: 520     ratio 2.512 at the bank cut, 1.106 away
                      nets across a 17 um core with    from it (FAIL); ``channel_sparse.def``
                      one bank                         with 120 nets passes
+``channel_density``  ``channel_gap.def``: 200 nets    ratio 0.966 at the centre cut (FAIL;
+                     across a centre cut that runs in the check before the gap rule read
+                     the 20 nm gap between two banks  0.426); ``channel_open_gap.def``, banks
+                     (``--step 100``)                 2.16 um apart, passes at 0.426
 ``floorplan_check``  ``floorplan_case.py --faulty``:  FAIL on utilization 29.2%, a turned
                      a turned queue SRAM, banks 3     SRAM, the east pair, bank order, halos of
                      and 4 swapped, a 10 um halo,     9.99 um, pin sides, clock pins, layers,
@@ -289,6 +303,8 @@ Check                Bad input                        Result
                      (``memory_clock_case.py``)       pins
 ``power_groups``     ``power_unknown.tsv``: an        ``mystery1`` not accounted for (FAIL);
                      instance that the layout lacks   ``power_small.tsv`` passes
+``cut_units.py``     ``placed_unknown.def``: a scan   1 register of no unit, ``r_q`` (FAIL)
+                     flop under an unknown name
 ==================== ================================ =========================================
 
 10. Status

@@ -197,6 +197,8 @@ check_cases:
 	    --step 100 $(CHECK_LEF_ARGS),channel_gap)
 	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_open_gap.def \
 	    --step 100 $(CHECK_LEF_ARGS),channel_open_gap)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/cut_units.py --def $(CASES)/placed_unknown.def \
+	    --first 1 --last 5 $(CHECK_LEF_ARGS),cut_units_unknown)
 	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py $(CASES_DIR)/floorplan_planned
 	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py --faulty $(CASES_DIR)/floorplan_faulty
 	@$(foreach case,planned faulty,\

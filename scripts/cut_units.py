@@ -72,7 +72,8 @@ def main():
     arguments = parse_arguments()
     netlist, lef = cell_units.read(arguments.def_file, arguments.lef)
     if netlist.unknown:
-        raise lefdef.ParseError(f"{len(netlist.unknown)} registers of no unit, such as {netlist.unknown[0]}")
+        print(f"cut_units: FAIL, {len(netlist.unknown)} registers of no unit, such as {netlist.unknown[0]}")
+        return 1
 
     def unit_of_end(name, is_port):
         if is_port:
