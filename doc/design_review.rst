@@ -175,3 +175,50 @@ RR-3  A gate with its enable held high  moderate  An own check runs the workload
 RR-4  Removing hold buffers raises the  minor     None needed: 6.83% in 1.0, well    slvt_share in the sign-off
       SLVT share                                  below 25%                          pass of release 1.1
 ===== ================================= ========= ================================== ==========================
+
+5. Release 1.2
+==============
+
+A review of the release 1.2 plan (placement by the floorplan's regions,
+channel density closed on both revisions) recomputed the lane columns, the
+bank spans and the track loss of a bank, and found the cases in the
+following table. Each held, and each is settled in release 1.2.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+PR-1  Only registers keep hierarchical  serious   Registers and macros are put in a  region report of the
+      names, so guidance by name                  region by name and lane; logic     placed base (run r19),
+      leaves the crossbar and matrix              joins the region of the registers  with every cell assigned
+      cells (two thirds of the cells)             it connects, data of one half      or listed as free
+      free                                        first (``flow/regions.py``)
+PR-2  Moving the centre banks keeps     serious   The banks stay. The check counts   channel_density and
+      the 263-track loss in the                   a cut in a gap under one track     channel_density_final on
+      crowded span, and the centre                pitch between macros as blocked    every DEF; case
+      cut in the 20 nm gap between                (centre of 1.1 now 0.703), and     channel_gap (fails) and
+      banks 7 and 8 was counted at                the column of the centre banks is  channel_open_gap (passes)
+      4,008 tracks                                held to 35% density in placement
+PR-3  A pass at global placement        serious   Placements are judged at 0.66 or   run m02 (1.1 final DEF);
+      becomes a miss on the final DEF             below, the final DEF is checked    run r19 and the release
+      (147 more nets at 144.16 um)                too; the 1.1 base's final DEF      record (placed and final
+                                                  was measured (0.803) first         DEFs of both revisions)
+PR-4  The one-sided compare of cross-   serious   Struck: the built window is 8.     run r19 (count of the
+      half pairs removes no nets at a             The split issue selection was      selection's nets at the
+      window of 8                                 counted at the failing cuts (90 to failing cuts); not built
+                                                  103 nets, of which 42 would stay)
+                                                  and not built, since placement
+                                                  met its limit without it
+PR-5  The centre group does not fit at  moderate  The groups are sized from the      region report (area and
+      the centre of the middle band               netlist: the queue in the west     density of each region)
+                                                  middle band, the issue loop beside and placed overflow in run
+                                                  it, the tracker in the south band  r19
+                                                  between the queue SRAM pairs
+PR-6  A test on the 1.0 netlist does    moderate  The release netlist is placed      run r19: both placements
+      not show that the floorplan                 with the memory gates free and     of the release netlist
+      holds                                       fixed beside their macros
+PR-7  A fence keeps out the tree, hold  moderate  The placer treats every region     ECO A's setup cost and the
+      repair and ECO cells                        type as a fence, so regions hold   placed overflow in runs
+                                                  only for the first global          r19 and e03
+                                                  placement and are removed before
+                                                  any cell is added
+===== ================================= ========= ================================== ==========================

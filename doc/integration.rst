@@ -198,3 +198,27 @@ Power               Power on the workload at TT falls from 114.5 to 45.5 mW
                     The IR drop analysis uses the same assumed macro powers
 =================== ==========================================================
 
+
+9. Release 1.2
+==============
+
+Release 1.2 changes only the placement of the standard cells: the units
+are guided into regions of the floorplan during global placement, and the
+column of the two centre lane banks is held to a lower cell density there.
+Ports, pin places and layers, outline, macros and their places, supply
+straps, clocks, constraints and port budgets stay as in release 1.1, and
+the netlist before placement is that of release 1.1. What the parent sees
+change is listed in the following table.
+
+=================== ==========================================================
+Item                Release 1.2
+=================== ==========================================================
+Views               Every view of both revisions is built again from the new
+                    databases. The LEF keeps its footprint and pins
+Scan chain order    Chains are stitched after global placement and ordered
+                    again after the clock tree, so the order of release 1.1
+                    no longer holds. Each revision's order is delivered with
+                    its views. Chain count, ports and clocks are unchanged
+Timing views        The port timing of the Liberty views moves with the new
+                    placement within the same port budgets
+=================== ==========================================================

@@ -626,25 +626,57 @@ Placed utilization, final base      22,476.7 / 43,147.5 um2 with    52.09%
 
 The floorplan is sliced by lane. The west half holds lanes 0 to 7 and the
 east half lanes 8 to 15, each with its own pair of queue SRAMs and its own
-pins, so that the wide buses of one half never cross the centre. The regions
-are given in the following table.
+pins, so that the wide buses of one half never cross the centre. The units
+that serve every lane are placed in regions of their own beside the
+centre, which are given in the following table.
 
 ====================== ========================================================
 Region                 Contents
 ====================== ========================================================
 North band             ``l1_rsp_`` and ``l1_req_`` registers, element and
                        mirror crossbars, under the ``l1_`` pins, about 40 um
-                       deep (30% of the height)
+                       deep (30% of the height), each half's words over its
+                       half
 Upper middle           Lane banks, one in each lane column of about 16.7 um
-Middle                 Address lanes under their banks, and the line matrix,
-                       issue loop, request ID table and tracker across the
-                       centre
+Middle, west           Operation queue (metadata queue and stages), low and
+                       wide, and the issue loop's control, line matrix and
+                       credit counter between it and the centre banks
+Middle, each half      Address lanes and the issue loop's lane-sliced line,
+                       data and offset registers
+South band, between    The half's input stage bits and ``wb_`` registers in the
+the queue SRAM pairs   west part; tracker and request ID table in the east part
 South band, each half  One facing pair of queue SRAMs with a pin channel of
-                       12 to 20 um, the half's input stage bits and ``wb_``
-                       registers
+                       12 to 20 um
 East edge strip        ``gsu_csr``, ``gsu_counters``, ``rob_`` registers,
                        clock entry and reset synchronizers
 ====================== ========================================================
+
+A vertical cut through a block crosses about as many of the block's short
+nets as the block has cells in one column. The queue, the densest block, is
+therefore laid low and wide rather than tall, and no block of the centre
+spans the cuts through the two banks that abut at the centre line, which
+offer 263 fewer tracks than the cuts between banks.
+
+The regions are built for placement from the floorplan's netlist by
+``flow/regions.py``. Only registers keep their hierarchical names, so each
+register and macro joins its unit's region by name, and a lane-sliced
+register (by bus bit) joins its lane's half. A combinational cell joins the
+half of the registers that feed it where they lie in one half, even where
+control from a centre region meets it, so that comparators, address adders
+and the first levels of a select tree stay with the buses that feed them.
+Otherwise it joins the one region of its fan-in, else that of its fan-out
+(the crossbars' select trees join their output's lane or word), else the
+one half of its fan-out, else it is left free. The boxes are found from the
+macros and sized from each region's cell area at the flow's density of
+0.62.
+
+The placer keeps every other cell out of a region, whatever its type, so a
+region would keep out the cells that the tree, hold repair and the ECOs add
+beside their loads. The regions therefore hold for one global placement
+only, which leaves the netlist alone, and are removed before a second
+global placement from those places with timing repair and routability.
+During both, the column of the two centre banks is held to a cell density
+of 35%.
 
 7.3 Macro placement
 -------------------
@@ -699,10 +731,11 @@ The crossbars and the matrix carry wide horizontal buses, while the 512-bit
 buses from the pins run north and south over the short side, where vertical
 tracks are plentiful. Wiring, not cells, therefore sets the outline. The
 first check counts the nets that cross the vertical centre cut, which runs
-between lane columns 7 and 8 and through no macro.
+between lane columns 7 and 8.
 
-The nets that cross the cut with the lane slicing are counted in the
-following table from the port and bus widths.
+The nets that cross the cut with the lane slicing were estimated in the
+following table from the port and bus widths, before the window was fixed
+at 8 and with the matrix at the centre.
 
 =============================================== ====================== ======
 Bus                                             Width                  Nets
@@ -750,20 +783,24 @@ is 70% of the tracks left, which leaves a margin of 10 points here. The
 crossbars' 1,024 nets alone need about 55 um of the cut's height at 70%
 (26.5 usable tracks a micron). They therefore cross in the north band and
 the lane bank band together, and the matrix's 736 nets cross in the middle
-band. Local nets of the units that straddle the centre are not in this
-count. The channel-density check recounts every cut 2 um apart from the
-placed design, with all its nets, the macro blockages and the straps. It
-also counts M2, at half its tracks, and fails a cut above the same 70%. The
-crossbar slicing is chosen to lower the worst cut.
+band. Local nets of the units that straddle a cut are not in this count.
 
-The count takes the matrix and the issue sets at the centre, each fed with
-every line address. Two changes lower it if the placed count needs them.
-The 64 cross-half pairs can be compared on one side, so that 336 addresses
-cross instead of 672, and the issue loop's selection of the leader's line
-can be split by half, so that the issue sets stay in their halves and 42
-nets cross. With a window of 8 the comparators form one block in each half,
-and only the four even east lanes' addresses (168 nets) cross for the
-matrix, moved into the west block for 64-bit operations.
+The channel-density check recounts every cut 2 um apart, with all nets,
+the macro blockages and the straps. It also counts M2, at half its tracks,
+and fails a cut above the same 70%. A cut that falls in a gap narrower than
+one track pitch between two blocking macros counts as blocked there, since
+no wire passes between them. The centre cut is such a cut: banks 7 and 8
+abut at the centre line 20 nm apart, so it offers 3,745 usable tracks, and
+at most 2,621 nets may cross it. The check runs on the placed DEF and on
+every final DEF. The tree, hold repair and routing have added up to 293
+nets to a cut between the placed and the final DEF of the 1.1 base, so a
+placement is accepted only at 66% or below at every cut.
+
+With a window of 8 the comparators form one block in each half, so no pair
+of lanes in different halves is compared and no address crosses for the
+matrix. The issue loop's selection of the leader's line, split by half,
+would let only 42 of the line nets cross the centre; it is not built,
+because the placement meets its limit without it.
 
 8. Power
 ========
@@ -903,7 +940,8 @@ before routing starts. At most 25% of the cells are SLVT.
 ========
 
 Flops are replaced by scan flops after the floorplan and stitched by
-location after the first global placement. Every chain has one clock: 16
+location once global placement is done, so that no chain draws the cells
+that it links. Every chain has one clock: 16
 chains on ``core_clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) with an
 equal share of its flops, and one on ``axil_clk`` (``scan_in[16]``,
 ``scan_out[16]``). Once the clock tree is built, the chains are ordered
@@ -1013,7 +1051,10 @@ each, and half of them served scan-in pins of chains ordered before the
 tree. In release 1.1 the repairs before routing aim at zero slack, the
 kit's HB delay cells (25 to 45 ps each at FF) are allowed for hold, and a
 last repair on the routed and extracted design holds every path to 5 ps,
-which the sign-off reads about 3 ps lower. The chains are ordered after the
+which the sign-off reads about 3 ps lower. From release 1.2 that repair
+extracts the design with the extractor of sign-off, which reproduces its
+parasitics, and repeats until the margin holds, so sign-off reads within
+about 0.5 ps of it. The chains are ordered after the
 tree (section 10), which leaves 135 buffers on scan-in paths. The input
 delays stay at zero at the mean clock arrival, so the input-port class
 remains the largest: an input register on a leaf about 25 ps behind the
@@ -1184,6 +1225,19 @@ and a hold repair on the routed and extracted design in place of the 12 ps
 margin before routing (section 11). The ECO revision is rebuilt by the same
 ECO stages on the release 1.1 base.
 
+12.6 Release 1.2
+----------------
+
+Release 1.2 closes the channel density of both revisions (section 7.5) by
+guiding the placement into the regions of section 7.2, with the function,
+pins, outline, macros, clocks, constraints, limits and testbench of release
+1.1. The RTL and its netlist do not change: the one RTL change that the
+plan held ready, the issue loop's selection of the leader's line split by
+half, was counted at the failing cuts and not needed. The routed hold
+repair extracts the design as sign-off does, so that its margin of 5 ps is
+what sign-off reads (section 11). The ECO revision is rebuilt by the same
+ECO stages on the release 1.2 base.
+
 13. Verification
 ================
 
@@ -1255,4 +1309,5 @@ and mutants, and checks equivalence, clock-domain crossings, timing in both
 modes at the slow and fast corners, the layout and static IR drop. The
 project's own scripts add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset,
-the clock-tree figures of section 5.3, and the channel density of every cut.
+the clock-tree figures of section 5.3, and the channel density of every cut
+on the placed and the final design.
