@@ -78,11 +78,35 @@ proc eco_buffered {net} {
     }
 }
 
-# Input pins on the net other than scan inputs
+# True where a pin leads, through buffers alone, only to scan inputs
+proc eco_scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+        return 0
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+        return 0
+    }
+    foreach load [$out getITerms] {
+        if {[$load isInputSignal] && ![eco_scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Input pins on the net other than scan inputs. A hold or repair buffer on
+# the way to the next flop's scan input belongs to the chain, and moving it
+# onto the gated net would take the chain through the gate.
 proc eco_functional_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        if {[$iterm isInputSignal] && ![eco_scan_only $iterm]} {
             lappend loads $iterm
         }
     }
