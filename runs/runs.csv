@@ -25,3 +25,6 @@ m01_power_hold_1_0,2026-12-23,67823e6,measure,,,,,,,
 r18_recovery,2026-12-23,e85132e,finish,27.8,0,,276,0,13456.2,79650
 s05_signoff_1_1,2026-12-23,eafc0ae,signoff,64.7,0,1.6,276,0,13456.2,79650
 s06_signoff_eco_1_1,2026-12-23,f93e3fd,signoff,1.0,0,1.6,,0,13458.9,79682
+m02_cuts_by_unit_1_1,2026-12-24,3e607f9,measure,,,,,,,
+r19_placement_regions,2026-12-24,11fc6b2,finish,27.8,0,5.0,427,0,13279.6,78934
+s07_signoff_1_2,2026-12-24,1b9e28d,signoff,66.4,0,5.0,427,0,13279.6,78934

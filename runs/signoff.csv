@@ -4,19 +4,19 @@ gsu,bench_first_request_cycles,5
 gsu,bench_line_rate_pct,100
 gsu,bench_workload_end_ns,889.375
 gsu,bench_workload_start_ns,40.625
-gsu,cell_area_um2,13456.2
+gsu,cell_area_um2,13279.6
 gsu,core_area_um2,43147.5
 gsu,die_area_um2,45069.7
 gsu,excepted_endpoints,8
 gsu,exceptions,6
-gsu,hold_slack_ns,0.001631
+gsu,hold_slack_ns,0.00504
 gsu,max_delays_ns,5.5
 gsu,period_ns,1.25
-gsu,power_mw,45.5063
-gsu,setup_slack_ns,0.064677
+gsu,power_mw,45.3826
+gsu,setup_slack_ns,0.066377
 gsu,synth_cells,63312
 gsu,timed_endpoints,90566
-gsu,wire_length_um,996449
+gsu,wire_length_um,991950
 gsu_eco,bench_cycles,663
 gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100
