@@ -64,3 +64,13 @@ SRAM and register-file inputs, 86 at scan inputs, 2,742 on input-port
 paths and 4 between registers (1.1: 1,355, 135, 3,319 and 89).
 ``runs/signoff.csv`` holds the figures of this run for the base.
 
+
+The release run (``signoff run --release``) on the same build, with the
+recorded figures in place, passed::
+
+    PASS  gatesim      18 of 18 items passed, 1922 s
+    PASS  drc          3 of 3 items passed, 2946 s
+    PASS  mutants      2 of 2 items passed, 3058 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gsu: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
