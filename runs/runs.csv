@@ -28,3 +28,5 @@ s06_signoff_eco_1_1,2026-12-23,f93e3fd,signoff,1.0,0,1.6,,0,13458.9,79682
 m02_cuts_by_unit_1_1,2026-12-24,3e607f9,measure,,,,,,,
 r19_placement_regions,2026-12-24,11fc6b2,finish,27.8,0,5.0,427,0,13279.6,78934
 s07_signoff_1_2,2026-12-24,1b9e28d,signoff,66.4,0,5.0,427,0,13279.6,78934
+e03_eco_stages_1_2,2026-12-24,0a9542d,eco,,,,,0,,
+s08_signoff_eco_1_2,2026-12-24,0a9542d,signoff,57.3,0,5.0,,0,13282.6,78969

@@ -22,16 +22,16 @@ gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100
 gsu_eco,bench_workload_end_ns,889.375
 gsu_eco,bench_workload_start_ns,40.625
-gsu_eco,cell_area_um2,13458.9
+gsu_eco,cell_area_um2,13282.6
 gsu_eco,core_area_um2,43147.5
 gsu_eco,die_area_um2,45069.7
 gsu_eco,excepted_endpoints,8
 gsu_eco,exceptions,6
-gsu_eco,hold_slack_ns,0.00163
+gsu_eco,hold_slack_ns,0.00504
 gsu_eco,max_delays_ns,5.5
 gsu_eco,period_ns,1.25
-gsu_eco,power_mw,45.5083
-gsu_eco,setup_slack_ns,0.001039
+gsu_eco,power_mw,45.3846
+gsu_eco,setup_slack_ns,0.057285
 gsu_eco,synth_cells,63585
 gsu_eco,timed_endpoints,90570
-gsu_eco,wire_length_um,997617
+gsu_eco,wire_length_um,993030
