@@ -636,15 +636,17 @@ Region                 Contents
 North band             ``l1_rsp_`` and ``l1_req_`` registers, element and
                        mirror crossbars, under the ``l1_`` pins, about 40 um
                        deep (30% of the height), each half's words over its
-                       half
-Upper middle           Lane banks, one in each lane column of about 16.7 um
+                       half, with lane logic of that half
+Upper middle           Lane banks, one in each lane column of about 16.7 um,
+                       with lane logic of the bank's half between them
 Middle, west           Operation queue (metadata queue and stages), low and
                        wide, and the issue loop's control, line matrix and
                        credit counter between it and the centre banks
-Middle, each half      Address lanes and the issue loop's lane-sliced line,
-                       data and offset registers
-South band, between    The half's input stage bits and ``wb_`` registers in the
-the queue SRAM pairs   west part; tracker and request ID table in the east part
+Middle, east           Lane logic of the east half: address lanes, the issue
+                       loop's lane-sliced line, data and offset registers,
+                       input stage and ``wb_`` bits
+South band, between    Lane logic of the west half in the west part; tracker
+the queue SRAM pairs   and request ID table in the east part
 South band, each half  One facing pair of queue SRAMs with a pin channel of
                        12 to 20 um
 East edge strip        ``gsu_csr``, ``gsu_counters``, ``rob_`` registers,
