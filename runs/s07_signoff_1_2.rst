@@ -22,8 +22,8 @@ candidate of run r19, DEF for DEF. The command passed on the base::
     SIGNOFF PASS gsu: 27 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults, record
 
-The clone holds no ``../shared/lock``, so the command's lock check was not
-applicable there; ``signoff lock`` in the project's own checkout passed
+The clone has no lock folder beside it, so the command's lock check was not
+applicable there; ``signoff lock`` in the project's working checkout passed
 (34 locked files equal, no pending row off the locked list). Every project
 check passed on the base: channel density on the placed and the final DEF,
 floorplan, clock tree at three corners, SLVT share, scan shift, four-state

@@ -56,3 +56,13 @@ through ECO A's gate has +146.7 ps (run e03), so ECO A costs no setup slack
 against the 63.7 ps that it cost on the 1.1 base. ``runs/signoff.csv`` holds
 the figures of this run for the ECO revision.
 
+
+The release run (``signoff run --release``) on the same build, with the
+recorded figures in place, passed::
+
+    PASS  gatesim      22 of 22 items passed, 2544 s
+    PASS  drc          3 of 3 items passed, 3104 s
+    PASS  mutants      2 of 2 items passed, 3179 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gsu_eco: 29 passed; not applicable: lock, antenna, rebuilt,
+    levels, faults

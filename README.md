@@ -12,102 +12,110 @@ and the ECO revision, which adds two late changes to the routed base (ECO A,
 a scatter's line request waits for two credits; ECO B, a sticky status bit
 for a gather that faults above its first active element).
 
-![Layout of the release 1.1 base, run s05: macros, pins and clock trees](doc/gsu_layout.png)
+![Layout of the release 1.2 base, run s07: macros, pins, clock trees and the shaded placement regions](doc/gsu_layout.png)
 
-The layout above is the release 1.1 base (run s05): four queue SRAMs in
+The layout above is the release 1.2 base (run s07): four queue SRAMs in
 facing pairs along the south edge, sixteen lane banks across the middle, the
 L1 pins on the north edge and the clock trees from the south end of the east
-edge. The ECO revision adds 39 cells to it and removes 7.
+edge. The shaded boxes are the placement regions: each half's lanes, the
+operation queue low and wide in the west middle band, the issue loop beside
+it, the tracker at the east end of the south band and the registers at the
+east edge; the unshaded strip in the north band is left to logic that
+serves both halves. The ECO revision adds 39 cells to it and removes 4.
 
 ## Releases
 
-Release 1.1 recovers power and area in both revisions with the function,
-pins, outline, floorplan, limits and testbench of release 1.0. Each memory
-clock pin is gated by its port's enable, which takes the workload power from
-114.5 to 45.5 mW, and the hold buffers are repaired at their causes (chain
-order after the clock tree, the kit's delay cells, a hold repair on the
-routed design), which takes them from 18,220 to 4,898 and the placed cells
-from 93,024 to 79,650. Release 1.1 is commit f93e3fd in RTL, patches,
-scripts and sign-off configurations; the commits after it change documents,
-run records and the reason text of `signoff/pending`, and `make signoff` in
-a clean checkout rebuilds it. Its figures come from commit eafc0ae for the base
-(run s05) and commit f93e3fd for the ECO revision (run s06), each built from
-a clean checkout with an empty build folder. The release bars (`signoff
-run --release`) then passed on both configurations on the same build: the
-base with 28 checks passed and the ECO revision with 29, each with its
-record within 2% (runs s05 and s06).
+Release 1.2 closes the channel density of both revisions with the function,
+pins, outline, macros and their places, clocks, constraints, netlist and
+testbench of release 1.1. The standard cells are placed first inside the
+floorplan's regions and then again freely from there, the column of the two
+centre lane banks is held to a lower density, and the scan chains are
+stitched after placement; the channel-density check counts a cut that runs
+between two abutting macros as blocked, and runs on the final DEF as well.
+The routed hold repair now extracts as sign-off does. Release 1.2 is commit
+0a9542d in RTL, patches, scripts and sign-off configurations; the commits
+after it change documents and run records. Its figures come from a clean
+checkout of commit 1b9e28d with an empty build folder, in which the base
+was built and signed off (run s07); the ECO stages were then fixed in
+0a9542d (a scan path through a hold buffer, run e03), which changes nothing
+of the base's build, and the ECO revision was rebuilt and signed off in the
+same clone at that commit (run s08).
 
-Release 1.0 is commit fe8ecb4. Its RTL, patches, scripts and sign-off
-configurations are those of commit 04b2224; the commits after it change only
-documents. It is rebuilt and signed off again by `make signoff` in a clean
-checkout of that commit, and its figures are those of runs s03 and s04.
+Release 1.1 is commit f93e3fd (figures from runs s05 and s06) and release
+1.0 is commit fe8ecb4 (runs s03 and s04). Each is rebuilt and signed off
+again by `make signoff` in a clean checkout of its commit.
 
 ## Targets and results
 
 Sign-off figures come from the sign-off command's runs named in each column;
 the rest from the project's own checks on the same build. Power figures rest
 on the SRAMs' typical-only views and the limits' assumed macro powers, so
-they are estimates.
+they are estimates. Release 1.0's figures are in runs s03 and s04.
 
-| Target | Limit | Base 1.0 (s03) | Base 1.1 (s05) | ECO 1.0 (s04) | ECO 1.1 (s06) |
+| Target | Limit | Base 1.1 (s05) | Base 1.2 (s07) | ECO 1.1 (s06) | ECO 1.2 (s08) |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, OCV 5%, 35 ps uncertainty, both modes | slack >= 0 | +54.8 ps | +64.7 ps | +45.9 ps | +1.0 ps |
-| Hold, FF, 8 ps uncertainty, both modes | slack >= 0 | +8.8 ps | +1.6 ps | +8.7 ps | +1.6 ps |
-| `core_clk` insertion / skew (SS), memory pins among the sinks in 1.1 | <= 350 ps / 80 ps | 319 / 43 ps | 342 / 45 ps | 319 / 43 ps | 342 / 45 ps |
-| `axil_clk` insertion / skew (SS) | <= 420 ps / 80 ps | 304 / 3 ps | 314 / 3 ps | 304 / 3 ps | 314 / 3 ps |
-| Power on the workload, TT (goal of release 1.1) | <= 70 mW | 114.5 mW | 45.5 mW | 114.5 mW | 45.5 mW |
-| Hold buffers (release 1.1) | <= 9,110 | 18,220 | 4,898 | 18,220 | 4,895 (e02) |
-| Placed cells without taps (release 1.1) | < 93,024 | 93,024 | 79,650 | 93,060 | 79,682 |
-| Cell area without macros | none | 14,466 um2 | 13,456 um2 | 14,469 um2 | 13,459 um2 |
+| Setup, SS 0.63 V 100 C, OCV 5%, 35 ps uncertainty, both modes | slack >= 0 | +64.7 ps | +66.4 ps | +1.0 ps | +57.3 ps |
+| Hold, FF, 8 ps uncertainty, both modes | slack >= 0 | +1.6 ps | +5.0 ps | +1.6 ps | +5.0 ps |
+| ECO A's cost in setup against its base (goal of release 1.2) | <= 20 ps | | | 63.7 ps | none on its paths; revision 9.1 ps below the base (e03) |
+| `core_clk` insertion / skew (SS), memory pins among the sinks | <= 350 ps / 80 ps | 342 / 45 ps | 342 / 30 ps | 342 / 45 ps | 342 / 30 ps |
+| `axil_clk` insertion / skew (SS) | <= 420 ps / 80 ps | 314 / 3 ps | 331 / 2 ps | 314 / 3 ps | 331 / 2 ps |
+| Power on the workload, TT | <= 70 mW | 45.5 mW | 45.4 mW | 45.5 mW | 45.4 mW |
+| Hold buffers | <= 9,110 | 4,898 | 4,054 | 4,895 (e02) | 4,054 (none added) |
+| Placed cells without taps | < 93,024 | 79,650 | 78,934 | 79,682 | 78,969 |
+| Cell area without macros | none | 13,456 um2 | 13,280 um2 | 13,459 um2 | 13,283 um2 |
+| Global-route overflow / routed wire length | none | 276 tracks / 996 mm | 427 tracks / 992 mm | n/a / 998 mm | n/a / 993 mm |
 | Port budgets, clock slew, capacitance | sign-off limits | met | met | met | met |
-| SLVT share of cells | <= 25% | 6.83% | 5.28% | 6.83% | 5.28% |
-| Outline: die area (goal) | <= 45,070 um2 | 45,069.7 um2 | 45,069.7 um2 | same | same |
-| Starting utilization, 2:1 outline | 46% | 46.04% | 46.04% | same | same |
+| SLVT share of cells | <= 25% | 5.28% | 5.70% | 5.28% | 5.69% |
+| Outline: die area, starting utilization 2:1 | <= 45,070 um2, 46% | 45,069.7 um2, 46.04% | same | same | same |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Static IR drop per rail (estimate) | <= 3% | 1.89% | 0.57% | 1.89% | 0.57% |
+| Static IR drop per rail (estimate) | <= 3% | 0.57% | 0.53% | 0.57% | 0.53% |
 | Line rate / first request | 100% / <= 6 cycles | 100% / 5 | 100% / 5 | 100% / 5 | 100% / 5 |
-| Cells added / instances moved per ECO | < 150 / <= 1% | | | A 1 / 0; B 40 / 0 | A 2 / 0; B 37 (7 removed) / 0 |
+| Cells added / instances moved per ECO | < 150 / <= 1% | | | A 2 / 0; B 37 (7 removed) / 0 | A 2 / 0; B 37 (4 removed) / 0 |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | Equivalence of the final netlist | proved | proved | proved | proved | proved |
-| Channel density, worst vertical cut (base placed DEF, ECO final DEF) | <= 0.70 | 0.658 | **0.765, miss** | 0.668 | **0.804, miss** |
+| Channel density, worst vertical cut, placed DEF | <= 0.70 | **0.765, miss** | 0.662 | | |
+| Channel density, worst vertical cut, final DEF | <= 0.70 | **0.803, miss** | 0.681 | **0.804, miss** | 0.681 |
 | Scan shift through 17 chains | no mismatch | 21,040 flops | 21,040 flops | 21,041 flops | 21,041 flops |
-| Memory clock pulses on the workload | each pin exactly in its enabled cycles | | 36 pins | | 36 pins |
+| Memory clock pulses on the workload | each pin exactly in its enabled cycles | 36 pins | 36 pins | 36 pins | 36 pins |
 | Mutants caught (sign-off bars 26/30, 14/20) | | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 |
 | Verdict of the sign-off command | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 ## What is closed and what is open
 
-The sign-off command gives SIGNOFF PASS on both revisions of release 1.1:
-the base in run s05 (27 checks passed) and the ECO revision in run s06 (28
-passed), each with `--record` from a clean checkout, and `runs/signoff.csv`
-holds their figures. The targets of release 1.1 are met: power on the
-workload 45.5 mW in both revisions against 70 mW, 4,898 hold buffers against
-9,110, 79,650 placed cells against 93,024, hold at least 0 at FF in both
-modes, clock insertion and skew with the 36 memory pins among the sinks
-within 350 ps and 80 ps. The ECO stages add 2 and 37 cells and move none.
+The sign-off command gives SIGNOFF PASS on both revisions of release 1.2:
+the base in run s07 (27 checks passed) and the ECO revision in run s08
+(28 passed), each with `--record` from a clean checkout, and each
+again with the release bars (`signoff run --release`) on the same build
+(base: 28 passed; ECO revision: 29 passed; each record within 2%, 20 of
+20). `runs/signoff.csv` holds their figures, and CI (`.ci/run`) passes in
+15 minutes. Every project check passes on both revisions: channel density on the placed and the final
+DEF, scan shift through all 17 chains, the memory clock check, the
+four-state reset check, clock insertion and skew at three corners, SLVT
+share, floorplan and utilization, the counter carry bench and the ECO
+instance checks. The design is therefore signed off by the command and by
+the project's own checks, and no row stands in `signoff/pending`.
 
-The design is not fully signed off by the project's own rule, because one
-of its own checks misses: channel density on the placed base (0.765 against
-0.70) and on the ECO revision's final DEF (0.804). Every other project check
-passes on both revisions: scan shift through all 17 chains, the memory clock
-check, the four-state reset check, clock insertion and skew at three
-corners, SLVT share, floorplan and utilization, the counter carry bench and
-the ECO instance checks. The miss stands in `signoff/pending`.
+Every target of release 1.2 is met: channel density 0.662 on the base's
+placed DEF and 0.681 on both final DEFs against 0.70 (1.1: 0.765, 0.803 and
+0.804), power 45.4 mW against 70 mW, 4,054 hold buffers against 9,110,
+78,934 placed cells against 93,024, clock insertion and skew with the 36
+memory pins among the sinks within 350 ps and 80 ps, hold at least 0 in
+both modes, and ECO A's cost in setup within 20 ps.
 
 Still open, or listed as weaknesses:
 
-- The channel-density check of the placed base misses its limit in release
-  1.1 (0.765 against 0.70 at the cut at 144.16 um; 0.658 in 1.0). The same
-  flow on the 1.0 RTL gives 0.658 again, so the new netlist's placement
-  carries the extra nets; the router finishes with 0 violations. It stands
-  in `signoff/pending` (run r18), and no placement fix was tried.
-- The hold slack of release 1.1 is thin (+1.6 ps at FF in the base), because
-  the routed hold repair aims at 5 ps by the flow's own reading, which the
-  sign-off reads about 3 ps lower.
-- ECO A costs 63.7 ps of setup on the 1.1 base, which leaves the ECO
-  revision +1.0 ps on the path from `credit_q[1]` through the gate to
-  `slot_free_q[0]`, because the credit flop stands far from the issue
-  condition (runs e02, s06); the next paths have +30 ps.
+- The placement of the base reads 0.662 at the cut at 184.16 um, 8 nets
+  over the 0.66 at which a placement was to be accepted to leave room for
+  the rise to the final DEF. The measured rise of this flow there is 71
+  nets, and the final DEFs of both revisions read 0.681 (run r19). The
+  placement with the memory clock gates fixed beside their macros reads
+  0.636.
+- Global-route overflow rose from 276 to 427 tracks with the new placement;
+  the router still finishes with 0 violations and 0.5% less wire (run r19).
+- The ECO revision's first pass broke chain 7 in scan shift: ECO A had moved
+  a hold buffer on the chain's path onto its gated net. The ECO stage now
+  leaves loads that lead only to scan inputs alone (runs e03, s08). The
+  sign-off command traces no chain, so only the project's scan shift saw it.
 - An earlier clock at the `l1_rsp_` registers, which have the setup room
   and, for 399 of them, 20 ps of hold slack on the paths that they launch,
   was measured and not built (run r18).
@@ -179,7 +187,7 @@ step each runs are given in [tools/README.rst](tools/README.rst).
 | [doc/spec.rst](doc/spec.rst) | Design specification: pipeline, units, memories, clocks, resets, floorplan, power, budgets, scan, size, freeze, late changes |
 | [doc/interface.rst](doc/interface.rst) | Interface specification: ports, registers, reset rules and ordering outcomes, with the ECO revision's differences |
 | [doc/integration.rst](doc/integration.rst) | Integration notes, views and the ECO revision's differences |
-| [doc/design_review.rst](doc/design_review.rst) | Review findings (DR, SR, ER) and their cover |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings (DR, SR, ER, RR, PR) and their cover |
 | [doc/verification.rst](doc/verification.rst) | Testbench, runs and results |
 | [doc/model_check.rst](doc/model_check.rst) | Model checking of the L1 link and the issue pipeline |
 | [doc/checks.rst](doc/checks.rst) | The project's own checks |
