@@ -34,6 +34,7 @@ SYNTH_DIR    := $(FLOW_DIR)/synth
 export SYNTH_NETLIST    := $(SYNTH_DIR)/gsu.v
 export SYNTH_REPORTS    := $(SYNTH_DIR)/reports
 export SYNTH_STAGES     := $(SYNTH_DIR)/stages
+export SYNTH_TOP        := gsu
 export SYNTH_SDC        := $(SDC_FLOW)
 export SYNTH_EFFORT     ?= medium
 export SYNTH_LEAK_PRICE ?= 0.04
@@ -59,6 +60,58 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(SDC_ALL))
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES)
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Synthesis on a cell pool
+# ----------------------------------------------------------------------------
+# A change made in metal alone is mapped onto the kinds of a cell pool
+# (POOL_CELLS, given by the caller), the flop that the layout swaps for its
+# scan twin, and the ties of synth.tcl. Every other cell of the standard-cell
+# libraries is barred by name, except those that the RTL instantiates itself.
+# The top is gsu with its constraints, or a patch module without them.
+
+POOL_DIR     ?= $(SYNTH_DIR)/pool
+POOL_TOP     ?= gsu
+POOL_FILES   ?= $(RTL_FILES)
+POOL_SDC     ?= $(if $(filter gsu,$(POOL_TOP)),$(SDC_FLOW))
+POOL_FIXED   := DFFHQNx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+POOL_INPUTS  := $(POOL_DIR)/$(POOL_TOP).inputs
+POOL_WORK    := $(POOL_DIR)/$(POOL_TOP)
+POOL_NETLIST := $(POOL_DIR)/$(POOL_TOP).v
+
+# Names of the cells of a list of Liberty files
+liberty_cells = zcat -f $(1) | sed -n 's/^[[:space:]]*cell[[:space:]]*("\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\}).*/\1/p' | sort -u
+
+# Module names of instances written on one line, as "CELL NAME ("
+instantiated = sed -n 's/^[[:space:]]*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]\+[A-Za-z_][A-Za-z0-9_]*[[:space:]]*(.*/\1/p' $(1)
+
+.PHONY: pool-force
+
+# The pool, files and constraints of the run, rewritten only when they change
+# as the content stamps are
+pool_inputs = printf '%s\n' $(sort $(POOL_CELLS) $(POOL_FIXED)) -- $(POOL_FILES) -- $(POOL_SDC)
+
+$(POOL_INPUTS): pool-force
+	@test -n "$(POOL_CELLS)" || { echo "pool synthesis needs POOL_CELLS" >&2; exit 1; }
+	@mkdir -p $(dir $@)
+	@$(pool_inputs) | cmp -s - $@ || $(pool_inputs) > $@
+
+$(POOL_NETLIST): $(POOL_INPUTS) $(call stamps,$(POOL_FILES) tools/synth.tcl $(if $(POOL_SDC),$(SDC_ALL)))
+	rm -rf $(POOL_WORK) $@
+	mkdir -p $(POOL_WORK)
+	$(call liberty_cells,$(SYNTH_LIBS)) > $(POOL_WORK)/cells.txt
+	$(call liberty_cells,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) > $(POOL_WORK)/all_cells.txt
+	{ printf '%s\n' $(POOL_CELLS) $(POOL_FIXED); \
+	  $(call instantiated,$(POOL_FILES)) | { grep -xFf $(POOL_WORK)/all_cells.txt || test $$? = 1; }; } \
+	  | sort -u > $(POOL_WORK)/allowed.txt
+	grep -vxFf $(POOL_WORK)/allowed.txt $(POOL_WORK)/cells.txt > $(POOL_WORK)/dont_use.txt
+	SYNTH_TOP=$(POOL_TOP) RTL_FILES="$(POOL_FILES)" SYNTH_SDC="$(POOL_SDC)" \
+	SYNTH_DONT_USE="$$(cat $(POOL_WORK)/dont_use.txt)" SYNTH_NETLIST=$(POOL_WORK)/netlist.v \
+	SYNTH_REPORTS=$(POOL_WORK)/reports SYNTH_STAGES=$(POOL_WORK)/stages \
+	    $(SYNTH_TOOL) --run-record $(POOL_WORK)/run.json tools/synth.tcl 2>&1 | tee $(POOL_WORK)/synth.log
+	python3 scripts/pool_cells.py $(POOL_WORK)/netlist.v --allowed $(POOL_WORK)/allowed.txt \
+	    | tee $(POOL_WORK)/cells.rpt
+	cp $(POOL_WORK)/netlist.v $@
 
 # ----------------------------------------------------------------------------
 # Equivalence

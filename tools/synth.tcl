@@ -36,7 +36,7 @@ set_design_rules -keep_tap_names
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top gsu -ignore_assertions {*}[setting RTL_FILES]
+read_rtl -top [setting SYNTH_TOP] -ignore_assertions {*}[setting RTL_FILES]
 
 # Registers keep their names and are never joined or dropped as constant, so
 # that the sign-off rtl check and the equivalence checker pair them by name.
@@ -46,7 +46,10 @@ set_design_rules -same_polarity
 
 set_layout_estimate -figures "leak_price [setting SYNTH_LEAK_PRICE]"
 
-read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+# A patch module has no clock and is synthesized without constraints.
+if {[string trim $::env(SYNTH_SDC)] ne ""} {
+    read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+}
 
 # ----------------------------------------------------------------------------
 # Build
