@@ -17,7 +17,7 @@ ECO_INPUTS   = $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache
 ECO_STAMP   := $(ECO_DIR)/inputs.sha256
 ECO_APPLIED := $(ECO_DIR)/applied.txt
 
-.PHONY: eco-src eco-synth eco-equiv eco-force
+.PHONY: eco-src eco-synth eco-equiv eco-force eco-pool eco-patch
 
 eco-src: $(ECO_APPLIED)
 
@@ -77,3 +77,30 @@ ECO_EQUIV_NETLIST := $(if $(filter file undefined,$(origin EQUIV_NETLIST)),,$(EQ
 eco-equiv: $(ECO_APPLIED)
 	@test -n "$(ECO_EQUIV_NETLIST)" || { echo "eco-equiv: give EQUIV_NETLIST, the netlist of the ECO revision" >&2; exit 1; }
 	$(ECO_FLOW) EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) equiv
+
+# ----------------------------------------------------------------------------
+# Synthesis on the spare kinds
+# ----------------------------------------------------------------------------
+# A change made in metal alone takes the spare cells that the base holds, all
+# RVT. The ECO revision, or one patch module (ECO_PATCH_TOP in
+# ECO_PATCH_FILES), is synthesized with these kinds alone.
+
+ECO_SPARE_CELLS := $(addsuffix _ASAP7_75t_R,INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 \
+                     AOI22x1 OAI22x1 XOR2x1 BUFx2 BUFx4 HB2xp67 SDFHx1)
+ECO_POOL_DIR    := $(ECO_DIR)/pool
+ECO_PATCH_TOP   ?= eco_a_gate
+ECO_PATCH_FILES ?= eco/$(ECO_PATCH_TOP).sv
+
+ECO_POOL = $(ECO_FLOW) POOL_DIR=$(ECO_POOL_DIR) POOL_CELLS="$(ECO_SPARE_CELLS)"
+
+eco-pool: $(ECO_POOL_DIR)/gsu.v
+eco-patch: $(ECO_POOL_DIR)/$(ECO_PATCH_TOP).v
+
+# As for eco-synth, the nested run decides by its own stamps.
+ifneq ($(POOL_DIR),$(ECO_POOL_DIR))
+$(ECO_POOL_DIR)/gsu.v: $(ECO_APPLIED) eco-force
+	$(ECO_POOL) $@
+
+$(ECO_POOL_DIR)/$(ECO_PATCH_TOP).v: eco-force
+	$(ECO_POOL) POOL_TOP=$(ECO_PATCH_TOP) POOL_FILES="$(ECO_PATCH_FILES)" $@
+endif
