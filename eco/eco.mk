@@ -17,7 +17,7 @@ ECO_INPUTS   = $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache
 ECO_STAMP   := $(ECO_DIR)/inputs.sha256
 ECO_APPLIED := $(ECO_DIR)/applied.txt
 
-.PHONY: eco-src eco-synth eco-equiv eco-force eco-pool eco-patch
+.PHONY: eco-src eco-synth eco-equiv eco-force eco-pool eco-patch eco-patch-check
 
 eco-src: $(ECO_APPLIED)
 
@@ -104,3 +104,14 @@ $(ECO_POOL_DIR)/gsu.v: $(ECO_APPLIED) eco-force
 $(ECO_POOL_DIR)/$(ECO_PATCH_TOP).v: eco-force
 	$(ECO_POOL) POOL_TOP=$(ECO_PATCH_TOP) POOL_FILES="$(ECO_PATCH_FILES)" $@
 endif
+
+# Every input value of a patch netlist against the formula of its testbench,
+# with the kit's cell models
+ECO_PATCH_CHECK := $(ECO_POOL_DIR)/check/$(ECO_PATCH_TOP)
+ECO_CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,\
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+
+eco-patch-check: $(ECO_POOL_DIR)/$(ECO_PATCH_TOP).v
+	mkdir -p $(ECO_PATCH_CHECK)
+	printf '%s\n' $(abspath $(ECO_CELL_MODELS) $< eco/$(ECO_PATCH_TOP)_tb.sv) > $(ECO_PATCH_CHECK)/files.f
+	cd $(ECO_PATCH_CHECK) && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) $(ECO_PATCH_TOP)_tb
