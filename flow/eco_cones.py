@@ -8,6 +8,11 @@
 # eco_common.tcl. Register names match between the netlists, so a cone's
 # inputs are found in the routed database by register and pin. Gate and net
 # names do not match, so every gate of a cone is a new instance.
+#
+# With --patch the netlist is a patch module synthesized alone, and all its
+# gates are written. Its ports are bound to Tcl variables of the stage: an
+# input to a variable that holds an existing net, an output to one that holds
+# a net the stage made. A bus port takes a list, lowest bit first.
 
 import argparse
 import gzip
@@ -21,6 +26,8 @@ TIE_PREFIXES = ("TIEHI", "TIELO")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($")
 CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
+ASSIGN = re.compile(r"^\s*assign\b")
+BINDING = re.compile(r"^([A-Za-z_]\w*(?:\[\d+\])?)=([A-Za-z_]\w*)(?:@(.+))?$")
 
 
 class ConeError(Exception):
@@ -31,15 +38,28 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file for pin directions")
-    parser.add_argument("--register", action="append", required=True,
+    parser.add_argument("--register", action="append", default=[],
                         help="register instance whose D cone is copied")
     parser.add_argument("--rename", action="append", default=[],
                         help="NEW=OLD for a register whose name differs in the routed database")
     parser.add_argument("--created", action="append", default=[],
                         help="register that the stage creates, not used to place gates")
+    parser.add_argument("--patch", action="store_true",
+                        help="write every gate of a patch module instead of register cones")
+    parser.add_argument("--bind", action="append", default=[],
+                        help="PORT=VARIABLE[@INSTANCE,...]: the Tcl variable of a patch port and the "
+                             "instances that its gates are placed near; an instance written as "
+                             "$NAME is a Tcl variable that holds a list of instance names")
+    parser.add_argument("--near", action="append", default=[],
+                        help="instance near which a patch gate without anchors of its own is placed")
     parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
     parser.add_argument("--out", required=True)
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    if arguments.patch == bool(arguments.register):
+        parser.error("give either --register or --patch")
+    if arguments.patch and not arguments.bind:
+        parser.error("--patch needs --bind")
+    return arguments
 
 
 def unescape(name):
@@ -74,18 +94,25 @@ def read_directions(paths):
 def read_netlist(path):
     instances = {}
     inputs = set()
+    ports = {}
+    assigns = 0
     current = None
     with open(path) as handle:
         for line in handle:
             match = PORT.match(line)
             if match:
                 direction, msb, lsb, name = match.groups()
+                if msb is None:
+                    bits = [name]
+                else:
+                    low, high = sorted((int(msb), int(lsb)))
+                    bits = [f"{name}[{bit}]" for bit in range(low, high + 1)]
+                ports[name] = (direction, bits)
                 if direction == "input":
-                    if msb is None:
-                        inputs.add(name)
-                    else:
-                        low, high = sorted((int(msb), int(lsb)))
-                        inputs.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+                    inputs.update(bits)
+                continue
+            if ASSIGN.match(line):
+                assigns += 1
                 continue
             if current is None:
                 match = INSTANCE.match(line)
@@ -104,21 +131,160 @@ def read_netlist(path):
                 instances[current]["pins"][match.group(1)] = net
     if not instances:
         raise ConeError(f"no instance in {path}")
-    return instances, inputs
+    return instances, inputs, ports, assigns
 
 
 def is_boundary(master):
     return master.startswith(BOUNDARY_PREFIXES)
 
 
+def tcl_anchors(anchors):
+    names = sorted({anchor for anchor in anchors if not anchor.startswith("$")})
+    variables = list(dict.fromkeys(anchor for anchor in anchors if anchor.startswith("$")))
+    listed = ["[list " + " ".join(f"{{{name}}}" for name in names) + "]"] if names else []
+    if not variables:
+        return listed[0]
+    if not listed and len(variables) == 1:
+        return variables[0]
+    return "[concat " + " ".join([*listed, *variables]) + "]"
+
+
+def write_patch(arguments, directions, instances, ports, assigns):
+    if assigns:
+        print(f"eco_cones: FAIL: {assigns} assign statements in {arguments.netlist}, which only gates may drive")
+        return 1
+
+    # Port bits to Tcl expressions, and the instances that each bit is placed near
+    bound = {}
+    port_anchors = {}
+    for text in arguments.bind:
+        match = BINDING.match(text)
+        if not match:
+            print(f"eco_cones: cannot run: binding {text} is not PORT=VARIABLE[@INSTANCE,...]")
+            return 2
+        port, variable, near = match.groups()
+        name = port.split("[")[0]
+        if name not in ports:
+            print(f"eco_cones: FAIL: the patch has no port {name}")
+            return 1
+        bits = ports[name][1]
+        if port != name:
+            if port not in bits:
+                print(f"eco_cones: FAIL: the patch has no port bit {port}")
+                return 1
+            expressions = {port: f"${variable}"}
+        elif bits == [name]:
+            expressions = {name: f"${variable}"}
+        else:
+            expressions = {bit: f"[lindex ${variable} {index}]" for index, bit in enumerate(bits)}
+        for bit, expression in expressions.items():
+            if bit in bound:
+                print(f"eco_cones: cannot run: port {bit} is bound twice")
+                return 2
+            bound[bit] = expression
+            port_anchors[bit] = near.split(",") if near else []
+    unbound = [bit for _, bits in ports.values() for bit in bits if bit not in bound]
+    if unbound:
+        print(f"eco_cones: FAIL: ports {unbound} are not bound")
+        return 1
+
+    drivers = {}
+    readers = {}
+    for name, instance in instances.items():
+        pins = directions.get(instance["master"])
+        if pins is None:
+            print(f"eco_cones: cannot run: no Liberty cell {instance['master']}")
+            return 2
+        missing = [pin for pin, direction in pins.items() if direction == "input" and pin not in instance["pins"]]
+        unknown = [pin for pin in instance["pins"] if pin not in pins]
+        if missing or unknown:
+            print(f"eco_cones: FAIL: {name} has inputs {missing} without a net and pins {unknown} "
+                  f"that {instance['master']} lacks")
+            return 1
+        for pin, net in instance["pins"].items():
+            if pins.get(pin) == "output":
+                drivers[net] = name
+            else:
+                readers.setdefault(net, []).append(name)
+
+    outputs = {bit for direction, bits in ports.values() if direction == "output" for bit in bits}
+    inputs = {bit for direction, bits in ports.values() if direction == "input" for bit in bits}
+    for bit in sorted(outputs):
+        if bit not in drivers:
+            print(f"eco_cones: FAIL: output {bit} has no driving gate")
+            return 1
+    for name, instance in instances.items():
+        for pin, net in instance["pins"].items():
+            if net not in drivers and net not in inputs:
+                print(f"eco_cones: FAIL: net {net} at {name}/{pin} has no driver")
+                return 1
+
+    # Ports that a gate reads or feeds, through the other gates
+    def pin_nets(name, output):
+        pins = directions[instances[name]["master"]]
+        return [net for pin, net in instances[name]["pins"].items() if (pins.get(pin) == "output") == output]
+
+    def upstream(name, seen):
+        found = set()
+        for net in pin_nets(name, False):
+            if net in inputs:
+                found.add(net)
+            elif drivers[net] not in seen:
+                seen.add(drivers[net])
+                found |= upstream(drivers[net], seen)
+        return found
+
+    def downstream(name, seen):
+        found = set()
+        for net in pin_nets(name, True):
+            if net in outputs:
+                found.add(net)
+            for reader in readers.get(net, []):
+                if reader not in seen:
+                    seen.add(reader)
+                    found |= downstream(reader, seen)
+        return found
+
+    # Nets: bound ones by variable, new ones for the rest
+    gates = list(instances)
+    net_names = dict(bound)
+    lines = [f"# {len(gates)} gates of {Path(arguments.netlist).name}", ""]
+    for number, name in enumerate(gates):
+        for pin, net in instances[name]["pins"].items():
+            if directions[instances[name]["master"]].get(pin) == "output" and net not in net_names:
+                variable = f"{arguments.prefix}_net_{number}_{pin}"
+                net_names[net] = f"${variable}"
+                lines.append(f"set {variable} [eco_net {variable}]")
+    lines.append("")
+
+    # Gates, each put at the centre of the anchors of the ports that it reads and feeds
+    for number, name in enumerate(gates):
+        instance = instances[name]
+        connections = " ".join(f"{pin} {net_names[net]}" for pin, net in instance["pins"].items())
+        reached = upstream(name, {name}) | downstream(name, {name})
+        anchors = [anchor for bit in sorted(reached) for anchor in port_anchors[bit]] or arguments.near
+        if not anchors:
+            print(f"eco_cones: cannot run: gate {name} has no anchor, so give --near or anchors in --bind")
+            return 2
+        lines.append(f"eco_cell {instance['master']} {arguments.prefix}_cell_{number} "
+                     f"[list {connections}] {tcl_anchors(anchors)}")
+
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"eco_cones: {len(gates)} gates, {len(bound)} port bits -> {arguments.out}")
+    return 0
+
+
 def main():
     arguments = parse_arguments()
     try:
         directions = read_directions(arguments.lib)
-        instances, inputs = read_netlist(arguments.netlist)
+        instances, inputs, ports, assigns = read_netlist(arguments.netlist)
     except (OSError, ConeError) as error:
         print(f"eco_cones: cannot run: {error}")
         return 2
+
+    if arguments.patch:
+        return write_patch(arguments, directions, instances, ports, assigns)
 
     renamed = dict(pair.split("=", 1) for pair in arguments.rename)
 
