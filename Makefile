@@ -86,7 +86,7 @@ $(PLAN_DIR)/regions.tcl: $(RESULTS)/2_floorplan.odb $(call stamps,flow/regions.p
 	    --report $(PLAN_DIR)/regions.rpt --free $(PLAN_DIR)/regions_free.txt
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLAN_DIR)/regions.tcl \
-                             $(call stamps,flow/scan_stitch.tcl flow/place_global.tcl flow/memory_gates.tcl)
+                             $(call stamps,flow/scan_stitch.tcl flow/place_global.tcl flow/spares.tcl flow/memory_gates.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 	$(ORFS) PLACE_REGIONS_TCL=$(CURDIR)/$(PLAN_DIR)/regions.tcl RUN_SCRIPT=$(CURDIR)/flow/place_global.tcl \
 	        RUN_LOG_NAME_STEM=3_3_place_gp run

@@ -47,6 +47,7 @@ REGISTERS = [
     (r"^u_writeback\.",                                       "writeback", None),
     (r"^u_(csr|counters)\.",                                  "csr",       None),
     (r"^u_(core|axil)_reset_sync\.",                          "csr",       None),
+    (r"^spare_",                                              "spare",     None),
 ]
 REGISTER_PATTERNS = [(re.compile(pattern), unit, width) for pattern, unit, width in REGISTERS]
 

@@ -80,6 +80,14 @@ if {$::env(PLACE_MEMORY_GATES_FIXED)} {
 global_placement -density $density -pad_left $pad -pad_right $pad -timing_driven \
     -keep_resize_below_overflow 0 -force_center_initial_place {*}$steps
 
+# The spare pool's larger clusters go into three of the regions later
+set ::spare_boxes [dict create]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        dict lappend ::spare_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
@@ -98,6 +106,14 @@ foreach inst $fixed_gates {
     $inst setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $centre_column
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Created once the logic stands, so that the placement is the same with and
+# without them, and legalized before the chains and the tree take them in.
+
+source [file join [file dirname [info script]] spares.tcl]
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -29,6 +29,9 @@ KINDS = [
     ("timing_buffer", "Repair buffers", "timing repair (rebuffer)"),
     ("design_buffer", "Repair buffers", "slew, load and length repair"),
     ("tie", "Tie cells", ""),
+    ("spare_gate", "Spare cells", "gates"),
+    ("spare_flop", "Spare cells", "scan flops"),
+    ("spare_tie", "Spare cells", "ties"),
     ("tap", "Tap cells", "in the rows"),
     ("row_end", "Tap cells", "at the row ends"),
     ("macro", "Macros", ""),
@@ -46,6 +49,7 @@ INSERTED_NAMES = [
 ]
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 TAP_NAME = re.compile(r"^TAP_")
+SPARE_NAME = re.compile(r"^spare_")
 ROW_END_NAME = re.compile(r"^PHY_EDGE_ROW_")
 
 HOLD_CLASSES = [
@@ -289,6 +293,13 @@ def instance_kind(netlist, name, component, clock_nets):
         raise Unclassified(f"{name}: {cell} placed as a physical cell")
     if master["class"].startswith("BLOCK"):
         return "macro"
+
+    # the spare pool, by name
+    if SPARE_NAME.match(name):
+        if master["class"] in ("CORE TIEHIGH", "CORE TIELOW"):
+            return "spare_tie"
+        return "spare_flop" if "CLK" in master["pins"] else "spare_gate"
+
     if master["class"] in ("CORE TIEHIGH", "CORE TIELOW"):
         return "tie"
 
