@@ -194,56 +194,107 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # Each change is a stage on the routed database of the one before: ECO A on
-# the base's final database, ECO B on ECO A's. A stage writes 6_1_fill.odb
-# of its own flow variant, and the flow's final report and GDS steps take it
-# from there, as they do for the base.
+# the base's final database, ECO B on ECO A's. A stage reconnects spares of
+# the base and writes its patched DEF without the touched nets' wires. Those
+# nets are routed in a scratch session with every other wire held, their
+# wiring is spliced into the patched DEF, and the result is the stage's
+# 6_1_fill.odb, from which the flow's final report and GDS steps go on.
 ECO_A_RESULTS := $(FLOW_DIR)/results/asap7/gsu/eco_a
 ECO_B_RESULTS := $(FLOW_DIR)/results/asap7/gsu/eco_b
 ECO_VIEWS_DIR := $(FLOW_DIR)/views_eco
 
-eco_stage = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl \
+eco_stage = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=6_0_patch \
             ECO_START=$(CURDIR)/$(2)/6_final.odb ECO_SDC=$(CURDIR)/$(2)/6_final.sdc $(3) run
+eco_route = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route \
+            ECO_DEF=$(CURDIR)/$(2)/6_1_patch.def ECO_NETS=$(CURDIR)/$(2)/eco_nets.txt \
+            ECO_ROUTED_DEF=$(CURDIR)/$(2)/6_1_routed.def run && \
+            python3 flow/def_splice.py --patched $(2)/6_1_patch.def --routed $(2)/6_1_routed.def \
+                --nets $(2)/eco_nets.txt --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                --out $(2)/6_1_fill.def && \
+            $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=6_0_load \
+            ECO_DEF=$(CURDIR)/$(2)/6_1_fill.def run
 eco_finish = $(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds && \
              STAGE=6_final RESULTS_DIR_REPO=$(2) $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) \
              flow/save_views.tcl
 
 .PHONY: eco eco-a eco-b eco-diff eco-views eco-checks
-eco: $(ECO_B_RESULTS)/6_final.gds
+eco: $(ECO_B_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
 eco-a: $(ECO_A_RESULTS)/6_final.gds
 eco-b: $(ECO_B_RESULTS)/6_final.gds
 
-$(ECO_A_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(call stamps,flow/eco_common.tcl flow/eco_a.tcl)
+ECO_ROUTE_INPUTS := $(call stamps,flow/eco_common.tcl flow/eco_route.tcl flow/def_splice.py flow/eco_load.tcl)
+
+# ECO A's gate, synthesized from its patch module with only the pool's kinds
+ECO_A_NEAR := @$$near
+ECO_A_BINDINGS := --bind 'rid_available_n=flag_n$(ECO_A_NEAR)' --bind 'credit_n=credit_n$(ECO_A_NEAR)' \
+                  --bind 'scatter=scatter$(ECO_A_NEAR)' --bind 'issue_flag_n=gated_n$(ECO_A_NEAR)'
+
+$(ECO_A_RESULTS)/gate.tcl: $(call stamps,eco/eco_a_gate.sv flow/eco_cones.py) $(ECO_APPLIED)
 	@mkdir -p $(ECO_A_RESULTS)
-	$(call eco_stage,eco_a,$(RESULTS))
+	$(MAKE) --no-print-directory eco-patch ECO_PATCH_TOP=eco_a_gate
+	python3 flow/eco_cones.py --patch --netlist $(ECO_POOL_DIR)/eco_a_gate.v \
+	    $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --prefix eco_a $(ECO_A_BINDINGS) --out $@
+
+$(ECO_A_RESULTS)/6_1_patch.odb: $(RESULTS)/6_final.gds $(ECO_A_RESULTS)/gate.tcl $(ECO_ROUTE_INPUTS) \
+                                $(call stamps,flow/eco_a.tcl)
+	$(call eco_stage,eco_a,$(RESULTS),ECO_GATE=$(CURDIR)/$(ECO_A_RESULTS)/gate.tcl)
+
+$(ECO_A_RESULTS)/6_1_fill.odb: $(ECO_A_RESULTS)/6_1_patch.odb
+	$(call eco_route,eco_a,$(ECO_A_RESULTS))
 
 $(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb
 	$(call eco_finish,eco_a,$(ECO_A_RESULTS))
 
-# ECO B's cones come from the changed RTL's synthesis, gate for gate.
+# ECO B's cones come from the changed RTL's synthesis with only the pool's
+# kinds, gate for gate, and its read terms from a patch module.
 ECO_B_REGISTERS := u_counters.sticky[0]$$_DFF_P_ u_counters.sticky[1]$$_DFF_P_ u_csr.status_fault_clear$$_DFF_P_
 
-$(ECO_B_RESULTS)/cones.tcl: $(ECO_SYNTH_NETLIST) $(call stamps,flow/eco_cones.py)
+$(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(call stamps,flow/eco_cones.py)
 	@mkdir -p $(ECO_B_RESULTS)
-	python3 flow/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) \
+	$(MAKE) --no-print-directory eco-pool
+	python3 flow/eco_cones.py --netlist $(ECO_POOL_DIR)/gsu.v \
 	    $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 	    $(foreach register,$(ECO_B_REGISTERS),--register '$(register)') \
 	    --rename 'u_counters.sticky[0]$$_DFF_P_=u_counters.sticky$$_DFF_P_' \
 	    --created 'u_counters.sticky[1]$$_DFF_P_' --prefix eco_b --out $@
 
-$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_A_RESULTS)/6_final.gds $(ECO_B_RESULTS)/cones.tcl \
-                               $(call stamps,flow/eco_common.tcl flow/eco_b.tcl)
+ECO_B_NEAR := @$$read_flops
+ECO_B_BINDINGS := $(foreach port,word_n:word_n read_pending_n:pending_n partial_n:partial_n old_d0:old_d0 \
+                    old_d2:old_d2 new_d0:new_d0 new_d2:new_d2,\
+                    --bind '$(subst :,=,$(port))$(ECO_B_NEAR)')
+
+$(ECO_B_RESULTS)/read.tcl: $(call stamps,eco/eco_b_read.sv flow/eco_cones.py) $(ECO_APPLIED)
+	@mkdir -p $(ECO_B_RESULTS)
+	$(MAKE) --no-print-directory eco-patch ECO_PATCH_TOP=eco_b_read
+	python3 flow/eco_cones.py --patch --netlist $(ECO_POOL_DIR)/eco_b_read.v \
+	    $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --prefix eco_b_read $(ECO_B_BINDINGS) --out $@
+
+$(ECO_B_RESULTS)/6_1_patch.odb: $(ECO_A_RESULTS)/6_final.gds $(ECO_B_RESULTS)/cones.tcl $(ECO_B_RESULTS)/read.tcl \
+                                $(ECO_ROUTE_INPUTS) $(call stamps,flow/eco_b.tcl)
 	$(call eco_stage,eco_b,$(ECO_A_RESULTS),ECO_CONES=$(CURDIR)/$(ECO_B_RESULTS)/cones.tcl \
-	    ECO_CHAINS_IN=$(CURDIR)/$(CHECK_CHAINS))
+	    ECO_READ=$(CURDIR)/$(ECO_B_RESULTS)/read.tcl)
+	cp $(CHECK_CHAINS) $(ECO_B_RESULTS)/chains.txt
+
+$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_1_patch.odb
+	$(call eco_route,eco_b,$(ECO_B_RESULTS))
 
 $(ECO_B_RESULTS)/6_final.gds: $(ECO_B_RESULTS)/6_1_fill.odb
 	$(call eco_finish,eco_b,$(ECO_B_RESULTS))
 
-# Added, removed, resized and moved instances of each stage against its start
+# Cells, supply wiring, layers and nets of each stage against its start, and
+# of the revision against the base
+# The nets that a stage touches are those it routes again and those it
+# removes behind an output left open.
 eco-diff: $(ECO_B_RESULTS)/6_final.gds
-	$(call check_run,python3 scripts/eco_diff.py --stage eco_a --start $(RESULTS)/6_final.def \
-	    --final $(ECO_A_RESULTS)/6_final.def,eco_diff_a)
-	$(call check_run,python3 scripts/eco_diff.py --stage eco_b --start $(ECO_A_RESULTS)/6_final.def \
-	    --final $(ECO_B_RESULTS)/6_final.def,eco_diff_b)
+	cat $(ECO_A_RESULTS)/eco_nets.txt $(ECO_A_RESULTS)/eco_removed.txt > $(ECO_A_RESULTS)/eco_touched.txt
+	cat $(ECO_B_RESULTS)/eco_nets.txt $(ECO_B_RESULTS)/eco_removed.txt > $(ECO_B_RESULTS)/eco_touched.txt
+	sort -u $(ECO_A_RESULTS)/eco_touched.txt $(ECO_B_RESULTS)/eco_touched.txt > $(ECO_B_RESULTS)/eco_touched_all.txt
+	$(call check_run,python3 scripts/metal_diff.py --start $(RESULTS)/6_final.def \
+	    --final $(ECO_A_RESULTS)/6_final.def --nets $(ECO_A_RESULTS)/eco_touched.txt,metal_diff_a)
+	$(call check_run,python3 scripts/metal_diff.py --start $(ECO_A_RESULTS)/6_final.def \
+	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_touched.txt,metal_diff_b)
+	$(call check_run,python3 scripts/metal_diff.py --start $(RESULTS)/6_final.def \
+	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_touched_all.txt,metal_diff)
 
 ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl

@@ -8,7 +8,7 @@ module eco_a_gate_tb;
 
   logic       rid_available_n;
   logic       credit_n;
-  logic       scatter_n;
+  logic       scatter;
   logic       issue_flag_n;
   logic       issue_allowed;
   logic [2:0] inputs;
@@ -17,7 +17,7 @@ module eco_a_gate_tb;
   eco_a_gate dut (
     .rid_available_n (rid_available_n),
     .credit_n        (credit_n),
-    .scatter_n       (scatter_n),
+    .scatter         (scatter),
     .issue_flag_n    (issue_flag_n)
   );
 
@@ -25,9 +25,9 @@ module eco_a_gate_tb;
   initial begin
     for (int value = 0; value < 8; value++) begin
       inputs = value[2:0];
-      {rid_available_n, credit_n, scatter_n} = inputs;
+      {rid_available_n, credit_n, scatter} = inputs;
       #1;
-      issue_allowed = !rid_available_n && (!credit_n || scatter_n);
+      issue_allowed = !rid_available_n && (!credit_n || !scatter);
       if (issue_flag_n !== !issue_allowed) begin
         $error("inputs %b: issue_flag_n %b, expected %b", inputs, issue_flag_n, !issue_allowed);
         errors++;

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_a.tcl: scatter requests held below two credits
+# eco_a.tcl: scatter requests held below two credits, on spares
 # ============================================================================
 
 source $::env(FLOW_DIR_REPO)/eco_common.tcl
@@ -10,47 +10,48 @@ source $::env(FLOW_DIR_REPO)/eco_common.tcl
 # Every functional load of rid_available_q lies in the issue condition, so
 # gating the flag with (credit_q[1] | ~cur_scatter_q) gives the new condition
 # without touching the rest of the loop. The flops have QN outputs, so the
-# gate drives the flag's inverse: rid_available_n | (credit_n[1] & cur_scatter).
-# The scan path from the flag flop keeps the ungated net.
+# gate drives the flag's inverse. The scan path from the flag flop keeps the
+# ungated net. The gate is the first patch cell, so it takes the spares
+# nearest the issue condition.
 
 set flag_flop {u_issue.rid_available_q$_DFF_P_}
 set credit_flop {u_issue.credit_q[1]$_DFFE_PP_}
 set scatter_flop {u_issue.cur_scatter_q$_DFF_P_}
 
+# The scatter flag is taken from the inverter that the base already has on
+# the flop's QN, which saves the gate a stage on that path.
 set flag_n [eco_buffered [eco_pin_net $flag_flop QN]]
 set credit_n [eco_pin_net $credit_flop QN]
-set scatter_n [eco_pin_net $scatter_flop QN]
-
-set scatter [eco_inverted $scatter_n]
+set scatter [eco_inverted [eco_pin_net $scatter_flop QN]]
 if {$scatter eq ""} {
-    set scatter [eco_net eco_a_cur_scatter]
-    eco_cell INVx1_ASAP7_75t_R eco_a_scatter_inv [list A $scatter_n Y $scatter] [list $scatter_flop]
+    error "eco: no inverter on the QN of $scatter_flop"
 }
-
-# The credit flop can stand far from the issue condition. Its QN output, which
-# also feeds the next scan flop, takes a buffer at the flop rather than the
-# gate's long wire, which broke the slew limit and cost 93 ps of setup on the
-# release 1.1 base.
-set credit_far [eco_net eco_a_credit_n]
-eco_cell BUFx4_ASAP7_75t_R eco_a_credit_buffer [list A $credit_n Y $credit_far] [list $credit_flop]
-
 set loads [eco_functional_loads $flag_n]
 set gated_n [eco_net eco_a_issue_flag_n]
-eco_cell AO21x1_ASAP7_75t_R eco_a_issue_credit \
-    [list A1 $credit_far A2 $scatter B $flag_n Y $gated_n] [lmap load $loads {[$load getInst] getName}]
+foreach iterm [$scatter getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set scatter_inverter [[$iterm getInst] getName]
+    }
+}
+set near [concat [list $flag_flop $credit_flop $scatter_inverter] [lmap load $loads {[$load getInst] getName}]]
+
+set patch [open $::env(ECO_GATE)]
+set kinds [lmap line [split [read $patch] "\n"] {expr {[regexp {^eco_cell (\S+)} $line -> kind] ? $kind : [continue]}}]
+close $patch
+set ::eco_cluster [eco_nearest_cluster $near $kinds]
+source $::env(ECO_GATE)
+set ::eco_cluster ""
+
 foreach load $loads {
     eco_connect [$load getInst] [[$load getMTerm] getName] $gated_n
 }
 
 # ----------------------------------------------------------------------------
-# Place, time, route, save
+# Timing and patch output
 # ----------------------------------------------------------------------------
 
-eco_place
-
 estimate_parasitics -placement
-report_checks -through [get_pins eco_a_issue_credit/Y] -digits 1
-report_checks -through [get_pins eco_a_issue_credit/Y] -path_delay min -digits 1
+report_checks -through [get_nets eco_a_issue_flag_n] -digits 1
+report_checks -through [get_nets eco_a_issue_flag_n] -path_delay min -digits 1
 
-eco_route
 eco_save

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco_common.tcl: load, edit helpers, place, route and save of an ECO stage
+# eco_common.tcl: load, spare assignment and patch output of an ECO stage
 # ============================================================================
 # Sourced by each ECO stage. ECO_START names the routed database that the
-# stage starts from, ECO_SDC its constraints, and the stage writes its
-# database as 6_1_fill.odb of its own flow variant, so that the flow's final
-# report and GDS steps take it from there.
+# stage starts from and ECO_SDC its constraints. A stage changes connections
+# only: every patch cell is a spare of the base, and no cell is added,
+# removed, moved or resized. It writes the patched DEF without the touched
+# nets' wires and the list of those nets; the held routing stage routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,16 +17,22 @@ set_propagated_clock [all_clocks]
 
 set ::eco_block [ord::get_db_block]
 set ::eco_db [ord::get_db]
+set ::eco_unit [$::eco_block getDbUnitsPerMicron]
 set ::eco_touched {}
-set ::eco_added {}
+set ::eco_used {}
+set ::eco_opened {}
 set ::eco_orphans {}
-set ::eco_removed {}
+array set ::eco_alias {}
 
 # ----------------------------------------------------------------------------
 # Lookups
 # ----------------------------------------------------------------------------
 
+# A register that the patch creates is a spare flop, found by its alias
 proc eco_inst {name} {
+    if {[info exists ::eco_alias($name)]} {
+        set name $::eco_alias($name)
+    }
     set inst [$::eco_block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: no instance $name"
@@ -49,11 +56,15 @@ proc eco_port_net {port} {
     return [$bterm getNet]
 }
 
+proc eco_is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # Output of an inverter that the net already drives, if any
 proc eco_inverted {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match INV* [$master getName]]} {
+        if {[$iterm isInputSignal] && [string match INV* [$master getName]] && ![eco_is_spare [$iterm getInst]]} {
             set output [[$iterm getInst] findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 return [$output getNet]
@@ -78,14 +89,15 @@ proc eco_buffered {net} {
     }
 }
 
-# True where a pin leads, through buffers alone, only to scan inputs
+# True where a pin leads, through buffers and inverters alone, only to scan
+# inputs
 proc eco_scan_only {iterm} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
         return 1
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match HB* $master]} {
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} {
         return 0
     }
     set out [[$inst findITerm Y] getNet]
@@ -117,7 +129,186 @@ proc eco_functional_loads {net} {
 }
 
 # ----------------------------------------------------------------------------
-# Edits
+# Spares
+# ----------------------------------------------------------------------------
+# A spare is free while its output drives no net. The one nearest the
+# centre of the given instances is taken, so the stage assigns its
+# timing-critical cells first.
+
+proc eco_centre {near} {
+    set x 0
+    set y 0
+    foreach other $near {
+        lassign [[eco_inst $other] getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+    }
+    set count [llength $near]
+    if {!$count} {
+        error "eco: no instance to place a spare by"
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc eco_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: [$inst getName] has no output"
+}
+
+proc eco_is_free {inst} {
+    if {[lsearch -exact $::eco_used $inst] >= 0} {
+        return 0
+    }
+    set net [[eco_output $inst] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    # A spare flop drives only the next scan input until it is used
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] &&
+        ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![eco_scan_only $iterm] ? $iterm : [continue]}}]]}]
+}
+
+# A patch whose cells drive each other takes them from one cluster where it
+# can: ::eco_cluster names it, and only when that cluster has no free spare
+# of a kind is the nearest one elsewhere taken.
+set ::eco_cluster ""
+
+proc eco_cluster_of {inst} {
+    regexp {^(spare_(?:[a-z]+|g[0-9]+_[0-9]+))_} [$inst getName] -> cluster
+    return $cluster
+}
+
+proc eco_free_spare {master_name near} {
+    lassign [eco_centre $near] x y
+    set best ""
+    foreach inst [$::eco_block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || ![eco_is_spare $inst] || ![eco_is_free $inst]} {
+            continue
+        }
+        if {$::eco_cluster ne "" && [eco_cluster_of $inst] ne $::eco_cluster} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {hypot($inst_x - $x, $inst_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq "" && $::eco_cluster ne ""} {
+        set cluster $::eco_cluster
+        set ::eco_cluster ""
+        set best [list 0 [eco_free_spare $master_name $near]]
+        set ::eco_cluster $cluster
+    }
+    if {$best eq ""} {
+        error "eco: no free spare $master_name"
+    }
+    return [lindex $best 1]
+}
+
+# The cluster nearest the given instances that holds a free spare of every
+# given kind
+proc eco_nearest_cluster {near kinds} {
+    lassign [eco_centre $near] x y
+    set free [dict create]
+    set places [dict create]
+    foreach inst [$::eco_block getInsts] {
+        if {![eco_is_spare $inst] || [string match TIE* [[$inst getMaster] getName]] || ![eco_is_free $inst]} {
+            continue
+        }
+        set cluster [eco_cluster_of $inst]
+        dict lappend free $cluster [[$inst getMaster] getName]
+        dict lappend places $cluster [$inst getLocation]
+    }
+    set best ""
+    dict for {cluster masters} $free {
+        set missing 0
+        foreach kind $kinds {
+            set index [lsearch -exact $masters $kind]
+            if {$index < 0} {
+                set missing 1
+                break
+            }
+            set masters [lreplace $masters $index $index]
+        }
+        if {$missing} {
+            continue
+        }
+        set cluster_x 0
+        set cluster_y 0
+        foreach place [dict get $places $cluster] {
+            incr cluster_x [lindex $place 0]
+            incr cluster_y [lindex $place 1]
+        }
+        set count [llength [dict get $places $cluster]]
+        set distance [expr {hypot($cluster_x / $count - $x, $cluster_y / $count - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cluster]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no cluster holds $kinds"
+    }
+    puts [format "eco: cluster %s, %.1f um from the patch's pins" [lindex $best 1] \
+        [expr {[lindex $best 0] / double($::eco_unit)}]]
+    return [lindex $best 1]
+}
+
+# Flops of the patch are synthesized as DFFHQN and take a spare scan flop
+set ::eco_kind_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+
+# The patch cell NAME of kind MASTER takes a free spare of that kind near the
+# instances NEAR, and its pins move from the spare's ties to the given nets.
+proc eco_cell {master_name name connections near} {
+    if {[dict exists $::eco_kind_map $master_name]} {
+        set master_name [dict get $::eco_kind_map $master_name]
+    }
+    set inst [eco_free_spare $master_name $near]
+    $inst setDoNotTouch 0
+    foreach {pin net} $connections {
+        if {[string match SDFH* $master_name] && $pin in {CLK SE SI}} {
+            continue
+        }
+        eco_connect $inst $pin $net
+    }
+    $inst setDoNotTouch 1
+    lappend ::eco_used $inst
+    set ::eco_alias($name) [$inst getName]
+    lassign [$inst getLocation] x y
+    puts [format "eco: %-28s %-22s -> %-30s at %.2f %.2f" $name $master_name [$inst getName] \
+        [expr {double($x) / $::eco_unit}] [expr {double($y) / $::eco_unit}]]
+    return $inst
+}
+
+# A constant input takes the nearest spare tie of its kind
+proc eco_tie_net {level near} {
+    set master [expr {$level ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+    lassign [eco_centre $near] x y
+    set best ""
+    foreach inst [$::eco_block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || ![eco_is_spare $inst]} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {hypot($inst_x - $x, $inst_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no spare $master"
+    }
+    set net [[eco_output [lindex $best 1]] getNet]
+    eco_touch $net
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Connections
 # ----------------------------------------------------------------------------
 
 proc eco_touch {net} {
@@ -135,49 +326,30 @@ proc eco_net {name} {
     return $net
 }
 
-# A new cell, put at the centre of the instances near until legalization
-# moves it to a free site
-proc eco_cell {master_name name connections near} {
-    set master [$::eco_db findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco: no master $master_name"
-    }
-    set inst [odb::dbInst_create $::eco_block $master $name]
-    if {$inst eq "NULL"} {
-        error "eco: instance $name exists"
-    }
-    foreach {pin net} $connections {
-        eco_connect $inst $pin $net
-    }
-    set x 0
-    set y 0
-    foreach other $near {
-        lassign [[eco_inst $other] getLocation] other_x other_y
-        incr x $other_x
-        incr y $other_y
-    }
-    set count [llength $near]
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $inst setPlacementStatus PLACED
-    lappend ::eco_added $inst
-    return $inst
-}
-
 proc eco_connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "eco: [$inst getName] has no pin $pin"
     }
-    eco_touch [$iterm getNet]
-    if {[$iterm getNet] ne "NULL"} {
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    eco_touch $old
+    if {$old ne "NULL"} {
+        set old_keep [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_keep
     }
+    set net_keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_keep
     eco_touch $net
+    $inst setDoNotTouch $keep
 }
 
-# The register's D pin leaves its old cone, whose gates are removed where
-# nothing else reads them
+# The register's D pin leaves its old cone, which stays placed
 proc eco_reconnect_d {register net} {
     set inst [eco_inst $register]
     set old [[$inst findITerm D] getNet]
@@ -187,110 +359,73 @@ proc eco_reconnect_d {register net} {
     }
 }
 
-# Gates, buffers and ties whose outputs drive nothing any more
-proc eco_sweep {} {
-    set removed 0
-    while {[llength $::eco_orphans]} {
-        set ::eco_orphans [lassign $::eco_orphans name]
+# Replaced logic stays placed. A net that drives nothing any more is
+# removed, so the gate ahead of it is left with its output open.
+proc eco_open_outputs {} {
+    foreach name $::eco_orphans {
         set net [$::eco_block findNet $name]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
             continue
         }
-        if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] \
-                {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
             continue
         }
-        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        foreach driver $drivers {
-            set inst [$driver getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
-                continue
-            }
-            set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-            if {[llength $outputs] != 1} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend ::eco_orphans [[$iterm getNet] getName]
-                    eco_touch [$iterm getNet]
-                }
-            }
-            puts "eco: removed [$inst getName] [$master getName]"
-            lappend ::eco_removed [$inst getName]
-            odb::dbInst_destroy $inst
-            incr removed
+        foreach iterm [$net getITerms] {
+            puts "eco: output of [[$iterm getInst] getName] left open"
+            lappend ::eco_opened [[$iterm getInst] getName]
+            set inst [$iterm getInst]
+            set keep [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $keep
         }
-        if {![llength [$net getITerms]]} {
-            set ::eco_touched [lsearch -all -inline -exact -not $::eco_touched $net]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            odb::dbNet_destroy $net
-        }
-    }
-    return $removed
-}
-
-# ----------------------------------------------------------------------------
-# Legalization with every other cell held
-# ----------------------------------------------------------------------------
-
-proc eco_place {} {
-    set held {}
-    foreach inst [$::eco_block getInsts] {
-        if {[lsearch -exact $::eco_added $inst] >= 0} {
-            continue
-        }
-        set status [$inst getPlacementStatus]
-        if {$status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    foreach inst $::eco_added {
-        puts "eco: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Routing, fill and save
-# ----------------------------------------------------------------------------
-
-# The touched nets lose their wires and are routed again; every other wire
-# stays. The arguments are the flow's own detailed-routing settings.
-proc eco_route {} {
-    foreach net $::eco_touched {
+        set ::eco_touched [lsearch -all -inline -exact -not $::eco_touched $net]
+        lappend ::eco_removed_nets $name
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-    if {![design_is_routed]} {
-        error "eco: the design has unrouted nets"
+        odb::dbNet_destroy $net
     }
 }
+set ::eco_removed_nets {}
+
+# ----------------------------------------------------------------------------
+# Patch output
+# ----------------------------------------------------------------------------
+# The touched nets lose their wires; every other wire, the fill and every
+# cell stay as they are. The database, the patched DEF and the net list go
+# to the held routing stage.
 
 proc eco_save {} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    eco_open_outputs
+    set listing [open $::env(RESULTS_DIR)/eco_nets.txt w]
+    foreach net $::eco_touched {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            error "eco: [$net getName] is a [$net getSigType] net"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts $listing [$net getName]
+    }
+    close $listing
+    set listing [open $::env(RESULTS_DIR)/eco_removed.txt w]
+    foreach name $::eco_removed_nets {
+        puts $listing $name
+    }
+    close $listing
+    set listing [open $::env(RESULTS_DIR)/eco_spares.txt w]
+    foreach name [lsort [array names ::eco_alias]] {
+        set inst [$::eco_block findInst $::eco_alias($name)]
+        lassign [$inst getLocation] x y
+        puts $listing [format "%-34s %-34s %-22s %8.2f %8.2f" $name [$inst getName] \
+            [[$inst getMaster] getName] [expr {double($x) / $::eco_unit}] [expr {double($y) / $::eco_unit}]]
+    }
+    close $listing
+    write_db $::env(RESULTS_DIR)/6_1_patch.odb
+    write_def $::env(RESULTS_DIR)/6_1_patch.def
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
-    puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed] removed,\
-        [llength $::eco_touched] nets routed again"
+    puts "eco: [llength $::eco_used] spares used, [llength $::eco_touched] nets to route,\
+        [llength $::eco_removed_nets] nets removed, [llength $::eco_opened] outputs left open"
 }
-
-# Fill comes out before the edits and back after routing
-remove_fillers
-global_route -start_incremental

@@ -366,10 +366,9 @@ def main():
         if kind == "port":
             lines.append(f"set {variable} [eco_port_net {{{name}}}]")
         elif kind == "tie":
-            lines.append(f"set {variable} [eco_net {arguments.prefix}_tie_{len(net_names)}]")
-            tie_pin = "H" if pin.startswith("TIEHI") else "L"
-            lines.append(f"eco_cell {pin} {arguments.prefix}_tie_{len(net_names)} "
-                         f"[list {tie_pin} ${variable}] [list {{{routed(arguments.register[0])}}}]")
+            # A constant comes from the nearest existing tie of its level
+            level = 1 if pin.startswith("TIEHI") else 0
+            lines.append(f"set {variable} [eco_tie_net {level} [list {{{routed(arguments.register[0])}}}]]")
         else:
             lines.append(f"set {variable} [eco_pin_net {{{routed(name)}}} {pin}]")
     lines.append("")

@@ -56,10 +56,10 @@ check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && ( $(1) ) 2>&1 | tee $(a
 
 .PHONY: checks channel_density channel_density_final floorplan_check clock_tree slvt_share scan_shift x_check check_cases \
         memory_clock memory_clock_open power_groups hold_paths memory_timing input_registers \
-        placed_breakdown
+        placed_breakdown spare_pool
 
 checks: channel_density channel_density_final floorplan_check clock_tree slvt_share scan_shift x_check \
-        memory_clock
+        memory_clock spare_pool
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -79,6 +79,17 @@ floorplan_check:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
 	    --start-def $(CHECK_START_DEF) $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
 	    --flow-home $(FLOW_HOME),floorplan_check)
+
+# The free pool is held to its limits on the base only, because an ECO
+# revision has used some of it. The revision is the results folder's name.
+CHECK_REGIONS    ?= build/flow/floorplan/regions.rpt
+CHECK_REVISION   ?= $(notdir $(patsubst %/,%,$(dir $(CHECK_FINAL_DEF))))
+CHECK_SPARE_BASE ?= $(if $(filter base,$(CHECK_REVISION)),--base)
+
+spare_pool:
+	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/spare_pool.py --def $(CHECK_FINAL_DEF) $(CHECK_LEF_ARGS) \
+	    --regions $(CHECK_REGIONS) $(CHECK_SPARE_BASE) --revision $(CHECK_REVISION) \
+	    --report $(CHECKS_DIR)/spare_pool.rpt --list $(CHECKS_DIR)/gsu_spares.txt,spare_pool)
 
 # A measurement, kept out of checks. It fails on an instance of no known kind.
 placed_breakdown:
@@ -177,7 +188,8 @@ x_check:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail (exit 1, not 2) on its bad input and pass on its good
-# one. check_cases stops at the first check that does not.
+# one. check_cases stops at the first check that does not. The spare pool
+# cases lift the area limit, because a fragment's pool is most of its area.
 
 CASES     := tests/cases
 CASES_DIR := $(CHECKS_DIR)/cases
@@ -216,12 +228,16 @@ check_cases:
 	    $(call expect_$(if $(filter small,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/scan_shift.py \
 	        --netlist $(CASES)/scan_$(case).v --top scan_$(case) --chains $(CASES)/scan_small.chains \
 	        $(CHECK_LEF_ARGS) --work $(CASES_DIR)/scan_$(case),scan_$(case));)
-	@$(CHECK_PYTHON) $(CASES)/eco_case.py $(CASES_DIR)/eco
-	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/eco_diff.py --start $(CASES_DIR)/eco/start.def \
-	    --final $(CASES_DIR)/eco/good.def,eco_good)
-	@$(foreach case,moved added,\
-	    $(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/eco_diff.py --start $(CASES_DIR)/eco/start.def \
-	        --final $(CASES_DIR)/eco/$(case).def,eco_$(case));)
+	@$(foreach case,small tie_heavy,\
+	    $(call expect_$(if $(filter small,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/spare_pool.py \
+	        --def $(CASES)/spare_$(case).def $(CHECK_LEF_ARGS) --area-limit 100,spare_$(case));)
+	@$(foreach case,good moved grid clock,\
+	    $(call expect_$(if $(filter good,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/metal_diff.py \
+	        --start $(CASES)/metal_start.def --final $(CASES)/metal_$(case).def,metal_$(case));)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/congestion_map.py $(CASES)/congestion_bad.rpt,congestion_bad)
+	@$(call expect_fail,$(CHECK_PYTHON) flow/def_splice.py --patched $(CASES)/def_splice_missing_net.patched.def \
+	    --routed $(CASES)/def_splice_missing_net.routed.def --nets $(CASES)/def_splice_missing_net.nets \
+	    --lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef --out $(CASES_DIR)/def_splice_missing_net.def,def_splice_missing_net)
 	@mkdir -p $(CASES_DIR)/x_unreset
 	@printf '%s\n' $(abspath $(CASES)/x_unreset_gsu.sv $(CHECKS_HOME)/x_check_tb.sv) > $(CASES_DIR)/x_unreset/files.f
 	@$(call expect_fail,cd $(CASES_DIR)/x_unreset && $(X_SIM) $(X_SIM_FILES) files.f $(X_SIM_TOP) x_check_tb,x_unreset)

@@ -1,8 +1,9 @@
 # ============================================================================
 # gsu_eco.toml: sign-off configuration of the ECO revision
 # ============================================================================
-# The ECO revision is the base's routed database with ECO A and ECO B applied
-# as layout stages, and the RTL, bench and model with their patches.
+# The ECO revision is the base's routed database with ECO A and ECO B made
+# on its spare cells in metal only, and the RTL, bench and model with their
+# patches.
 
 include = "signoff/gsu.limits.toml"
 design  = "eco/gsu_eco.json"
@@ -21,14 +22,14 @@ gds   = "$results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
-# Ports, pins and their order, the outline and the clock tree of the signed-off
-# base stay as they are. The one new flop is a sink of an existing leaf.
+# The revision is made in metal only: every cell of the signed-off base,
+# fill included, stays in its place at its size, and ports, pins and their
+# order, the outline and the clock tree stay as they are. Both changes use
+# spares of the base, so nothing is excepted.
 
 [frozen]
 start  = "$start"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_counters.sticky[1]$_DFF_P_"]
-reason = "ECO B's sticky flop is a new sink on the clock leaf of the existing sticky bit, as the late-change rules allow"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -111,21 +112,29 @@ reason = "element addresses are 48 bits wide, so base bits 63 to 48 are ignored"
 # ----------------------------------------------------------------------------
 # Goals of the ECO revision
 # ----------------------------------------------------------------------------
-# Each of the two changes adds fewer than 150 cells and moves at most 1% of
-# the base's 93,024 placed cells, so the revision as a whole stays within
-# twice each figure.
+# No cell is added, removed, resized or moved, and only the nets that the
+# two patches touch are routed again: NETS_TOUCHED is the count of the
+# stages' net lists (eco_nets.txt of ECO A and ECO B).
 
 [[goal]]
 figure = "cells_added"
-max = 298
+max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 1860
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 298
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 177
 
 [[goal]]
 figure = "power_mw"
