@@ -90,6 +90,32 @@ estimate_parasitics -placement
 report_clock_min_period
 source $::env(FLOW_DIR_REPO)/hold_cells.tcl
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# Hold repair can move a port's register load behind a delay cell and leave
+# the port's other loads on the port itself, where the port buffer was taken
+# out before placement. Such a port gets one buffer ahead of all its loads.
+
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input -net_name input
+        incr port_buffers
+    }
+}
+puts "ports: $port_buffers input ports buffered again"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,8 +17,28 @@ if {[info exists ::env(REGIONS)] && $::env(REGIONS) ne ""} {
     source $::env(REGIONS)
 }
 
-# Macros, pins, regions and the clock trees, without signal wiring or the
-# power grid
+# Each spare cluster, drawn as a region around its cells
+set block [ord::get_db_block]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z]+|g[0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $clusters $cluster]} {
+        lassign [dict get $clusters $cluster] x0 y0 x1 y1
+        set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set clusters $cluster $bounds
+}
+dict for {cluster bounds} $clusters {
+    odb::dbBox_create [odb::dbRegion_create $block spare_$cluster] {*}$bounds
+}
+
+# Macros, pins, regions, spare clusters and the clock trees, without signal
+# wiring or the power grid
 save_image -resolution 0.4 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock true} \

@@ -25,6 +25,40 @@ set steps [list -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(M
 
 source $::env(PLACE_REGIONS_TCL)
 
+# The read registers of the west queue pair get a region of their own just
+# above the pair's pin channel. Anywhere else in the queue region they pull
+# the read data of SRAM 1 across that macro on M6, the one horizontal layer
+# open over it, where the global route overflows.
+set unit [$block getDbUnitsPerMicron]
+set west_pair {u_op_queue.u_queue_ram_0.u_ram u_op_queue.u_queue_ram_1.u_ram}
+set channel_left [[[$block findInst [lindex $west_pair 0]] getBBox] xMax]
+set channel_right [[[$block findInst [lindex $west_pair 1]] getBBox] xMin]
+set pair_top [[[$block findInst [lindex $west_pair 1]] getBBox] yMax]
+set channel_mid [expr {($channel_left + $channel_right) / 2}]
+set read_region [odb::dbRegion_create $block queue_read]
+odb::dbBox_create $read_region [expr {$channel_mid - 21 * $unit}] [expr {$pair_top + 2 * $unit}] \
+    [expr {$channel_mid + 21 * $unit}] [expr {$pair_top + 10 * $unit}]
+set read_group [odb::dbGroup_create $read_region queue_read]
+set held_reads {}
+foreach ram $west_pair {
+    foreach iterm [[$block findInst $ram] getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $held_reads $inst] < 0} {
+                if {[$inst getGroup] ne "NULL"} {
+                    [$inst getGroup] removeInst $inst
+                }
+                $read_group addInst $inst
+                lappend held_reads $inst
+            }
+        }
+    }
+}
+puts "place: [llength $held_reads] read registers of the west queue pair above its pin channel"
+
 # The two abutting banks nearest the centre line leave the cuts through them
 # 263 tracks short, and both halves' traffic crosses there. Their column is
 # held to a lower cell density, so that fewer short nets cross it too.
@@ -98,11 +132,17 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 # Placement from those places, free of the regions
 # ----------------------------------------------------------------------------
+# The west queue pair's read registers keep the places of the first
+# placement.
+
+foreach inst $held_reads {
+    $inst setPlacementStatus FIRM
+}
 
 global_placement -density $density -pad_left $pad -pad_right $pad -timing_driven -routability_driven \
     -incremental {*}$steps
 
-foreach inst $fixed_gates {
+foreach inst [concat $fixed_gates $held_reads] {
     $inst setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $centre_column
