@@ -390,6 +390,66 @@ proc eco_open_outputs {} {
 set ::eco_removed_nets {}
 
 # ----------------------------------------------------------------------------
+# Drive
+# ----------------------------------------------------------------------------
+# A spare at small drive, or a flop's QN, cannot drive a net that runs far
+# to the spares of a patch. Where a touched net reaches a spare more than
+# 40 um from its driver, the free spare BUFx4 nearest the driver takes every
+# spare load more than 10 um away; the base's own loads stay where they are.
+
+proc eco_manhattan {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::eco_unit}]
+}
+
+proc eco_repair_drive {} {
+    set buffered 0
+    foreach net $::eco_touched {
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set far {}
+        set farthest 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![eco_is_spare [$iterm getInst]]} {
+                continue
+            }
+            set distance [eco_manhattan $driver [$iterm getInst]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > 10.0} {
+                lappend far $iterm
+            }
+        }
+        if {$farthest <= 40.0} {
+            continue
+        }
+        set buffer [eco_free_spare BUFx4_ASAP7_75t_R [list [$driver getName]]]
+        set driven [eco_net "[$net getName]_eco_drive"]
+        eco_connect $buffer A $net
+        eco_connect $buffer Y $driven
+        foreach iterm $far {
+            eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $driven
+        }
+        lappend ::eco_used $buffer
+        $buffer setDoNotTouch 1
+        puts [format "eco: %s drives %.0f um: %s takes %d loads" [$net getName] $farthest \
+            [$buffer getName] [llength $far]]
+        incr buffered
+    }
+    return $buffered
+}
+
+# ----------------------------------------------------------------------------
 # Patch output
 # ----------------------------------------------------------------------------
 # The touched nets lose their wires; every other wire, the fill and every
@@ -398,6 +458,7 @@ set ::eco_removed_nets {}
 
 proc eco_save {} {
     eco_open_outputs
+    eco_repair_drive
     set listing [open $::env(RESULTS_DIR)/eco_nets.txt w]
     foreach net $::eco_touched {
         if {[$net getSigType] in {POWER GROUND CLOCK}} {

@@ -134,7 +134,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 177
+max = 195
 
 [[goal]]
 figure = "power_mw"
