@@ -42,9 +42,19 @@ Check                 Measures                              Limit               
 ``x_check``           Control outputs in a four-state       No unknown value        13; interface
                       simulation after both resets                                  specification
                                                                                     1.1
-``eco_diff``          Instances added, removed, resized     Fewer than 150 added,   12
-                      and moved by each ECO stage against   at most 1% moved
-                      the stage's start database
+``metal_diff``        Cells (fill included) added,          None added, removed,    12.4
+                      removed, resized and moved by each    resized or moved;
+                      ECO stage, supply nets' special       supply wiring equal; no
+                      wiring, clock nets, nets changed      clock net changed; nets
+                      against the stage's list, metal and   changed only in the
+                      via layers changed, spares used       patch's list; fewer than
+                                                            150 spares
+``spare_pool``        Spares by kind and region, used and   Area 3%; 60 spares and  7.6
+                      free, area and share, farthest free   4 flops in each large
+                      point, tie loads, spare flops' clock  cluster's box and 15 um
+                      and scan enable; writes the spare-    (base only); 4 inputs a
+                      cell list                             tie; every free input
+                                                            tied
 ``placed_breakdown``  Placed instances by kind, and hold    Every instance of a     11
                       buffers by endpoint class             known kind
 ``memory_clock``      Pulses at each of the 36 memory       An edge exactly in      5.4
@@ -53,13 +63,15 @@ Check                 Measures                              Limit               
                       netlist
 ===================== ===================================== ======================= ===============
 
-Five measurements support the run records and have no limit of their own:
+Six measurements support the run records and have no limit of their own:
 ``power_groups`` (the sign-off's power by cell group), ``hold_paths`` (FF
 hold paths through the hold buffers by class), ``memory_timing`` (the gated
 memory clocks on the routed layout), ``input_registers`` (setup room and
 launched hold slack at the registers behind the wide inputs) and
 ``scripts/cut_units.py`` (the nets across each vertical cut by the units of
-their sources and loads). Each fails on an input that it cannot read or on
+their sources and loads) and ``scripts/congestion_map.py`` (the global
+route's overflow markers merged by place, with the macros, regions and nets
+there). Each fails on an input that it cannot read or on
 a register that it cannot class. The placement regions' report
 (``build/flow/floorplan/regions.rpt``) gives each region's cells, area and
 density before placement.
@@ -251,7 +263,10 @@ Target                Runs
 ``x_check``           On the RTL (``CHECK_RTL``)
 ``placed_breakdown``  On ``CHECK_FINAL_DEF``, with the flow's logs and settings;
                       a measurement, run by ``make signoff-base``
-``eco-diff``          ``eco_diff`` on each ECO stage (top Makefile)
+``spare_pool``        On ``CHECK_FINAL_DEF`` and ``CHECK_REGIONS``; the pool's
+                      limits hold on the base only (``CHECK_SPARE_BASE``)
+``eco-diff``          ``metal_diff`` on each ECO stage and on the revision
+                      against the base (top Makefile)
 ``eco-checks``        Every check above on the ECO revision, with its chains
                       and patched RTL; the starting utilization is read from
                       the base's placed DEF (``CHECK_START_DEF``), since the
@@ -305,6 +320,19 @@ Check                Bad input                        Result
                      instance that the layout lacks   ``power_small.tsv`` passes
 ``cut_units.py``     ``placed_unknown.def``: a scan   1 register of no unit, ``r_q`` (FAIL)
                      flop under an unknown name
+``spare_pool``       ``spare_tie_heavy.def``: a tie   tie net serves 6 inputs, limit 4 (FAIL);
+                     serving six inputs               ``spare_small.def`` passes
+``metal_diff``       ``metal_moved.def``,             1 cell moved; supply net VDD changed;
+                     ``metal_grid.def``,              clock net changed (each FAIL);
+                     ``metal_clock.def`` against      ``metal_good.def``, one spare input
+                     ``metal_start.def``: a filler    moved onto a net, passes
+                     moved, a rail shortened, a
+                     clock wire moved
+``congestion_map.py`` ``congestion_bad.rpt``: a       unparsed line (FAIL)
+                     marker with a cut comment
+``def_splice.py``    ``def_splice_missing_net.*``: a  routed DEF lacks a touched net (FAIL)
+                     net list naming a net that the
+                     routed DEF lacks
 ==================== ================================ =========================================
 
 10. Status

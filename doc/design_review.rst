@@ -222,3 +222,37 @@ PR-7  A fence keeps out the tree, hold  moderate  The placer treats every region
                                                   placement and are removed before
                                                   any cell is added
 ===== ================================= ========= ================================== ==========================
+
+6. Release 1.3
+==============
+
+A review of the release 1.3 plan (a spare-cell pool in the base, and the
+ECO revision in metal only) worked the patches through the routed base and
+found the cases in the following table. Each held, and each is settled in
+release 1.3.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+MR-1  An incremental route does not     serious   The patch is routed in a scratch   metal_diff on each stage
+      stay on the touched nets: ECO A             session from the patched DEF with  (nets changed only in the
+      reconnects nets beside the                  every other net held as special    patch's list, supply
+      ``core_clk`` trunk, the router's            wiring, and its wires are spliced  wiring and clock nets
+      ECO passes move neighbours and              into that DEF                      unchanged); goal
+      trunks, and a few ps take the               (``flow/eco_route.tcl``,           nets_rerouted and frozen
+      base's 5 ps hold margin                     ``flow/def_splice.py``)            clock_tree in run s10;
+                                                                                     case def_splice_missing_net
+MR-2  The placement gate of 0.66        moderate  The gate is 0.70 on the placed     channel_density and
+      rejects the placement that 1.3              and the final DEF; spares come     channel_density_final on
+      keeps, although a metal-only                after global placement, and the    both revisions (runs r20,
+      patch adds only its own nets                trial ECO counts the patch's nets  e04, s09, s10)
+                                                  at the worst cut
+MR-3  One tie per cluster would drive   moderate  Each tie serves at most four       spare_pool (fails on a tie
+      some 130 inputs, which repair               inputs of its own cluster and is   of more than four inputs;
+      never splits and each ECO must              counted in the pool                case spare_tie_heavy);
+      cut into                                                                       electrical in run s09
+MR-4  The fallback replans a base that  moderate  Metal-only trials of ECO A and     run e04 (trial on the
+      is treated as released, and                 ECO B on the base's final          final base database) before
+      nothing shows before release that           database are part of the base's    the release runs s09 and
+      the pool serves a patch                     acceptance                         s10
+===== ================================= ========= ================================== ==========================

@@ -145,8 +145,14 @@ The scan ports serve 16 chains on ``core_clk`` and one on ``axil_clk``.
 The ECO revision adds two late changes to the routed base. Its outline,
 pins, pin order, SRAMs, clock tree and power grid are those of the base, so
 its LEF has the same footprint and pins, and it takes the base's place with
-no change to the parent's floorplan or routing. Its differences are listed
-in the following table.
+no change to the parent's floorplan or routing. Up to release 1.2 the
+sign-off's frozen table held only the ports, pins, pin order, outline and
+clock tree; the SRAMs, the power grid and the placement were left as they
+were by the ECO stages but not compared, and ECO B removed four cells.
+Since release 1.3 the table also holds the base's layers (every cell, SRAMs
+and fill included, in its place at its size), and the project's own
+comparison shows the supply nets' special wiring equal (section 10). Its
+differences are listed in the following table.
 
 =================== ==========================================================
 Item                ECO revision
@@ -162,8 +168,10 @@ STATUS bit 2        ``fault_partial``, sticky, write 1 to clear. Set when a
                     ``wb_elem_en``, that is with a first fault above its
                     lowest active element
 ID register         0x4753_0101 (base 0x4753_0100)
-Scan                One more flop in one ``core_clk`` chain; still 16 + 1
-                    chains on the same ports
+Scan                Release 1.3: the chains and their order are the base's;
+                    the new flop is a spare flop already in a chain. Up to
+                    1.2: one more flop in one ``core_clk`` chain. Still 16
+                    + 1 chains on the same ports
 Timing views        Rebuilt from the ECO database; port budgets unchanged
 =================== ==========================================================
 
@@ -222,3 +230,37 @@ Scan chain order    Chains are stitched after global placement and ordered
 Timing views        The port timing of the Liberty views moves with the new
                     placement within the same port budgets
 =================== ==========================================================
+
+10. Release 1.3
+===============
+
+Release 1.3 puts a pool of spare cells into the base and makes the ECO
+revision in metal only, on those spares. Ports, pin places and layers,
+outline, macros and their places, supply straps, clocks, constraints and
+port budgets stay as in release 1.2. What the parent sees change is listed
+in the following table.
+
+=================== ==========================================================
+Item                Release 1.3
+=================== ==========================================================
+Base netlist        3,828 spare cells without functional fan-out (gates with
+                    tied inputs and open outputs, 134 scan flops on the
+                    clock trees with tied data inputs, ties). They draw
+                    clock and leakage power and appear in the netlist view
+Spare-cell list     ``gsu_spares.txt`` with the views of each revision: kind,
+                    instance, place and the tie or net of every input, as
+                    the start of the next metal change. On the ECO revision
+                    the spares that the changes use are marked
+Scan chains         The spare flops stand in the chains, which grow to
+                    1,310 to 1,311 ``core_clk`` flops and 200 ``axil_clk``
+                    flops. The order of each revision goes with its views;
+                    the ECO revision keeps the base's order
+ECO revision        The same cells in the same places as the base, fill
+                    included: only metal and via layers differ, and only on
+                    the nets that the changes touch. The supply nets'
+                    special wiring is equal in both DEFs and no clock net
+                    changes (``metal_diff``)
+Timing views        Built again for both revisions; the port budgets are
+                    unchanged
+=================== ==========================================================
+

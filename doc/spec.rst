@@ -795,14 +795,96 @@ no wire passes between them. The centre cut is such a cut: banks 7 and 8
 abut at the centre line 20 nm apart, so it offers 3,745 usable tracks, and
 at most 2,621 nets may cross it. The check runs on the placed DEF and on
 every final DEF. The tree, hold repair and routing have added up to 293
-nets to a cut between the placed and the final DEF of the 1.1 base, so a
-placement is accepted only at 66% or below at every cut.
+nets to a cut between the placed and the final DEF of the 1.1 base, so
+release 1.2 accepted a placement only at 66% or below at every cut. Since
+release 1.3 an ECO adds no cell and only its own few nets, which a trial
+ECO counts at the worst cut, so the limit is 70% on the placed and on every
+final DEF.
 
 With a window of 8 the comparators form one block in each half, so no pair
 of lanes in different halves is compared and no address crosses for the
 matrix. The issue loop's selection of the leader's line, split by half,
 would let only 42 of the line nets cross the centre; it is not built,
 because the placement meets its limit without it.
+
+7.6 Spare cells
+---------------
+
+The base holds a pool of spare cells, so that a late change can be made in
+the metal and via layers alone once the base's masks are released. The
+pool is created by ``flow/spares.tcl`` after global placement, so the
+placement of the logic is the same with and without it, and only the
+spares are legalized before the scan chains are stitched and the clock
+tree is built. The netlist gains only cells without functional fan-out,
+and the base stays equivalent to its RTL.
+
+The kinds are the small RVT cells of the control logic (the base's control
+units are 92% RVT), in the mix of one small cluster given in the following
+table. AND2 and OR2 have the larger share because both ECO patches, when
+synthesized on these kinds alone, are mostly AND2 gates.
+
+=============== ======= ======================================================
+Kind            In one  Purpose
+                cluster
+=============== ======= ======================================================
+``INVx1``       3       Polarity, the commonest control cell
+``NAND2x1``,    1 each  Two-input logic
+``NOR2x1``
+``AND2x2``      4       Two-input logic, most of both patches
+``OR2x2``       2       Two-input logic
+``AOI21x1``,    1 each  Complex gates of one stage
+``OAI21x1``,
+``AOI22x1``,
+``OAI22x1``
+``XOR2x1``      1       Compare and parity
+``BUFx2``,      1 each  Drive on a long new net
+``BUFx4``
+``HB2xp67``     2       Hold repair's delay cell
+``SDFHx1``      1       A future flop: clock leaf and chain place held
+=============== ======= ======================================================
+
+Small clusters of one mix and one flop stand on a 20 um grid over the
+free standard-cell area; a grid point on a macro or its halo moves to the
+nearest free point. Three larger clusters of three mixes and six flops
+stand inside the regions where a control change most likely lands: the
+issue loop (with the credit counter), the tracker with the request ID
+table, and the east edge strip with the CSR, counters and ``rob_``
+registers. Each holds, inside its region's box, spares for a patch of 60
+cells of the pool's mix with at least four flops, one and a half times ECO
+B. The edge cluster adds two flops on ``axil_clk``, where that clock's
+registers stand.
+
+Every gate input is tied, each tie cell serving at most four inputs of its
+own cluster, so that no input floats, no tie net crosses a cut and every
+net stays within the sign-off's fanout and capacitance limits without
+repair. Ties alternate between high and low, so every cluster offers both
+constants to a patch. Gate outputs are open. Gates and ties are kept from
+repair and resizing. A spare flop has its clock pin on the clock port's own
+net before the tree is built, so the tree takes it as an ordinary sink on
+an ungated leaf beside its cluster; its scan enable is on ``scan_en``, its
+scan input and output are stitched into the chains, and its data input is
+tied low.
+
+The pool of release 1.3 (run r20) is given in the following table.
+
+================================== ===========================================
+Figure                             Base 1.3
+================================== ===========================================
+Clusters                           117: 114 on the grid, 3 large
+Cells                              3,828: 2,460 gates, 134 flops (2 on
+                                   ``axil_clk``), 1,234 ties
+Area                               330.6 um2, 2.42% of the 13,638 um2 of placed
+                                   standard cells (limit 3%)
+Share of placed cells              4.63% of 82,663
+Farthest free point from a         14.4 um (about 15 um planned)
+cluster's centre
+Large clusters inside their boxes  60 gates and 6 flops each (edge: 8 flops)
+Largest tie load                   4 inputs
+================================== ===========================================
+
+``scripts/spare_pool.py`` checks the pool on every final DEF and writes the
+spare-cell list that goes with the views (kind, instance, place, and the
+tie or net of each input). On the ECO revision it counts the spares used.
 
 8. Power
 ========
@@ -1168,9 +1250,26 @@ applied to a copy of the tree, and a scripted stage on the routed database
 of the base revision. The base RTL and scripts stay as they are, so that
 the base database can still be rebuilt. ECO B's patch and stage apply with
 or without ECO A. The ECO revision has a sign-off configuration of its own
-with the base's limits, a table of what stays frozen (ports, pins and their
-order, outline, clock tree) and its own targets, and its database is
-proved equivalent to the patched RTL.
+with the base's limits, a table of what stays frozen and its own targets,
+and its database is proved equivalent to the patched RTL.
+
+Since release 1.3 both changes are made in metal only, on the spare cells
+of section 7.6, because the base's masks are released before either change
+is approved. Each patch is synthesized with only the pool's kinds: ECO B's
+cones from the patched RTL, register by register, and the terms that join
+existing nets (ECO A's gate, ECO B's read data terms) from small patch
+modules in ``eco/``. Each patch cell takes the free spare of its kind
+nearest the pins that it connects, the timing-critical cells first, and a
+patch whose cells drive each other takes them from one cluster. Logic that
+a change replaces stays placed with its output open. No cell is added,
+removed, moved or resized, and fill stays. The touched nets alone are
+routed again: in a scratch session from the patched DEF every other net is
+held as special wiring, and the routed nets are spliced into the patched
+DEF, so no neighbouring net or clock trunk moves. The sign-off's frozen
+table holds the base's layers (the same cells in the same places, fill
+too), ports, pins and their order, the outline and the clock tree, with no
+exception, and its count of nets routed again is bounded by the nets that
+the patches touch.
 
 The place of each change in the floorplan, clock and scan is given in the
 following table.
@@ -1178,35 +1277,38 @@ following table.
 ====== ================================== ====================================
 Change Cells and place                    Clock and scan
 ====== ================================== ====================================
-ECO A  A gate on the request ID flag,     None, because no flop is added
-       whose every functional load lies
-       in the issue condition, at the
-       issue loop in the middle region
-ECO B  The new flop, its set and clear    The clock leaf of the existing
-       gates and the read mux terms, in   sticky flop (STATUS bit 1), and that
-       the east edge strip beside         flop's ``core_clk`` scan chain, just
-       ``gsu_counters`` and ``gsu_csr``   ahead of it
+ECO A  An AOI21 and an inverter gate the  None, because no flop is added
+       request ID flag, whose every
+       functional load lies in the issue
+       condition, from the grid cluster
+       nearest the issue condition
+ECO B  The new flop is the spare flop     The spare flop's own ``core_clk``
+       nearest the existing sticky flop,  leaf and chain place, so the tree
+       in the east edge cluster; its set  and the chains are unchanged
+       and clear cones and the read data
+       terms are spares of the east edge,
+       the tracker and the grid clusters
+       near their registers
 ====== ================================== ====================================
 
-The figures of each stage are given in the following table, from the stage
-runs of record e01 on the release 1.0 base, which the clean-checkout run
-s04 repeated bit for bit.
+The figures of each stage on the release 1.3 base are given in the
+following table, from the trial of run e04.
 
 ================================== ============= =============
 Figure                             ECO A         ECO B
 ================================== ============= =============
-Cells added (limit 150)            1             40
-Cells removed                      0             5
-Placed instances moved (limit 1%)  0             0
-Flops added                        0             1
-Nets routed again                  4             104
-Scan chain and its new length      unchanged     chain 15, 1,304 flops
+Spares used (limit 150)            2             64 (one flop)
+Cells added, removed, moved,       0             0
+resized
+Nets routed again                  8             167
+Nets removed behind an open output 0             2
+Scan chains and clock tree         unchanged     unchanged
 ================================== ============= =============
 
-On the release 1.1 base the same stages add 2 and 37 cells, remove none
-and 7, and move none (run e02). ECO A there also buffers the credit flop's
-output at the flop, because that flop stands far from the issue condition.
-ECO B's flop joins chain 1, which grows to 1,304 flops.
+Releases 1.0 to 1.2 made the same changes with new cells: ECO A added 1 or
+2 cells and ECO B 37 to 40 with 4 to 7 removed, and ECO B's new flop joined
+the existing sticky flop's clock leaf and chain (runs e01 to e03). Those
+stages remain buildable from their release commits.
 
 The slack of the ECO revision is given with its sign-off run in the README
 and in ``runs/``.
