@@ -160,7 +160,7 @@ VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
        $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
 views: $(VIEWS_DIR)/gsu.lef $(VIEWS_DIR)/gsu_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib) \
-       $(VIEWS_DIR)/gsu_chains.txt
+       $(VIEWS_DIR)/gsu_chains.txt $(VIEWS_DIR)/gsu_spares.txt
 
 $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
 	@mkdir -p $(VIEWS_DIR)
@@ -175,6 +175,14 @@ $(VIEWS_DIR)/gsu_shift.sdc: $(VIEWS_DIR)/gsu.lef
 # The scan chain order, from scan-in to scan-out, goes with the views.
 $(VIEWS_DIR)/gsu_chains.txt: $(VIEWS_DIR)/gsu.lef
 	cp $(FLOW_DIR)/scan/chains.txt $@
+
+# The spare cells, their places and the ties of their inputs, for the next
+# metal-only change
+spare_list = python3 scripts/spare_pool.py --def $(1)/6_final.def $(CHECK_LEF_ARGS) --regions $(PLAN_DIR)/regions.rpt \
+             --revision $(2) $(3) --list $(4)
+
+$(VIEWS_DIR)/gsu_spares.txt: $(VIEWS_DIR)/gsu.lef $(call stamps,scripts/spare_pool.py)
+	$(call spare_list,$(RESULTS),base,--base,$@)
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -300,7 +308,11 @@ ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
 eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(ECO_VIEWS_DIR)/gsu_shift.sdc \
-           $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib) $(ECO_VIEWS_DIR)/gsu_chains.txt
+           $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib) $(ECO_VIEWS_DIR)/gsu_chains.txt \
+           $(ECO_VIEWS_DIR)/gsu_spares.txt
+
+$(ECO_VIEWS_DIR)/gsu_spares.txt: $(ECO_VIEWS_DIR)/gsu.lef $(call stamps,scripts/spare_pool.py)
+	$(call spare_list,$(ECO_B_RESULTS),eco,,$@)
 
 $(ECO_VIEWS_DIR)/gsu_chains.txt: $(ECO_VIEWS_DIR)/gsu.lef
 	cp $(ECO_B_RESULTS)/chains.txt $@
