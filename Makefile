@@ -366,11 +366,11 @@ test:
 # failure fails the target. SIGNOFF_FLAGS passes --record or --release.
 # Both revisions are judged even when the base misses, and every check runs
 # even when one before it fails.
+# The layouts and views are built first, one stage at a time; the two
+# revisions' sign-off runs and checks then go side by side.
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory finish views picture eco eco-views eco-src
+	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-eco
 
 signoff-base: finish views picture
 	status=0; \
