@@ -109,6 +109,9 @@ SDC        Constraints of the ``func`` and ``shift`` modes, with the clocks,
            ``gsu_shift.sdc``)
 Scan       The order of every chain from ``scan_in`` to ``scan_out``, with
            each chain's inversion (``gsu_chains.txt``)
+Spares     Every spare cell: kind, instance, place, orientation, free or
+           used, and the tie (with its level) or net of each input
+           (``gsu_spares.txt``), the start of the next metal-only change
 ========== ===================================================================
 
 The SRAMs are the kit's fakeram7_64x256 and fakeregfile_32x46, whose

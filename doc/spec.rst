@@ -1260,8 +1260,10 @@ cones from the patched RTL, register by register, and the terms that join
 existing nets (ECO A's gate, ECO B's read data terms) from small patch
 modules in ``eco/``. Each patch cell takes the free spare of its kind
 nearest the pins that it connects, the timing-critical cells first, and a
-patch whose cells drive each other takes them from one cluster. Logic that
-a change replaces stays placed with its output open. No cell is added,
+patch whose cells drive each other takes them from one cluster. Where a
+patch net reaches a spare more than 40 um from its driver, the free spare
+BUFx4 nearest the driver takes the far spare loads. Logic that a change
+replaces stays placed with its output open. No cell is added,
 removed, moved or resized, and fill stays. The touched nets alone are
 routed again: in a scratch session from the patched DEF every other net is
 held as special wiring, and the routed nets are spliced into the patched
@@ -1297,10 +1299,12 @@ following table, from the trial of run e04.
 ================================== ============= =============
 Figure                             ECO A         ECO B
 ================================== ============= =============
-Spares used (limit 150)            2             64 (one flop)
+Spares used (limit 150)            2             73: 63 patch cells
+                                                 (one flop) and 9 BUFx4
+                                                 for drive
 Cells added, removed, moved,       0             0
 resized
-Nets routed again                  8             167
+Nets routed again                  8             185
 Nets removed behind an open output 0             2
 Scan chains and clock tree         unchanged     unchanged
 ================================== ============= =============
@@ -1341,6 +1345,21 @@ half, was counted at the failing cuts and not needed. The routed hold
 repair extracts the design as sign-off does, so that its margin of 5 ps is
 what sign-off reads (section 11). The ECO revision is rebuilt by the same
 ECO stages on the release 1.2 base.
+
+12.7 Release 1.3
+----------------
+
+Release 1.3 puts the spare pool of section 7.6 into the base and makes the
+ECO revision in metal only (section 12.4), with the function, frozen RTL,
+pins, outline, macros and their places, clocks, constraints, limits and
+testbench of release 1.2. Two layout changes came with it. The west queue
+pair's read registers get a placement region of their own above the
+pair's pin channel, because their read data otherwise crossed SRAM 1 on
+M6, where most of the global route's overflow lay (runs m03 and r20). Every
+input port that drives logic after the tree stage's hold repair gets a
+buffer ahead of all its loads, which the sign-off's port buffer check
+requires. The base was accepted only after metal-only trials of both
+changes on its final database met their targets (run e04).
 
 13. Verification
 ================
