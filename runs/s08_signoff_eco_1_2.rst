@@ -21,9 +21,12 @@ command and the project's checks on the ECO revision. The command passed::
     SIGNOFF PASS gsu_eco: 28 passed; not applicable: lock, antenna, rebuilt,
     levels, faults, record
 
-The frozen table holds the revision to the 1.2 base: pins, SRAMs, the clock
-tree (the one added flop allowed), the power grid and the placement (0
-instances moved, 4 removed). Every project check passed on the ECO
+The frozen table holds the revision to the 1.2 base in what its keep list
+names: ports, pins, pin order, outline and the clock tree (the one added
+flop allowed). It does not hold the SRAMs, the power grid or the placement;
+the ECO stages left the SRAMs and the power grid as they were and moved no
+instance, and ``eco_diff`` counted 4 removed. (This paragraph was corrected
+in release 1.3, whose frozen table adds the base's layers.) Every project check passed on the ECO
 revision: both ECO instance checks, channel density on its final DEF,
 floorplan, clock tree at three corners, SLVT share, scan shift through all
 17 chains, four-state reset and the memory clock check.
