@@ -30,3 +30,8 @@ r19_placement_regions,2026-12-24,11fc6b2,finish,27.8,0,5.0,427,0,13279.6,78934
 s07_signoff_1_2,2026-12-24,1b9e28d,signoff,66.4,0,5.0,427,0,13279.6,78934
 e03_eco_stages_1_2,2026-12-24,0a9542d,eco,,,,,0,,
 s08_signoff_eco_1_2,2026-12-24,0a9542d,signoff,57.3,0,5.0,,0,13282.6,78969
+m03_grt_overflow_1_2,2026-12-24,1b9e28d,measure,,,,427,,,
+r20_spare_pool,2026-12-24,828b811,finish,,,,312,0,13638.2,82663
+e04_metal_eco_1_3,2026-12-24,83e1e0a,eco,36.3,0,3.0,,0,13638.2,82663
+s09_signoff_1_3,2026-12-24,ce2bea1,signoff,47.3,0,3.8,312,0,13638.2,82663
+s10_signoff_eco_1_3,2026-12-24,ce2bea1,signoff,36.3,0,3.0,,0,13638.2,82663

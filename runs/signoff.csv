@@ -4,34 +4,34 @@ gsu,bench_first_request_cycles,5
 gsu,bench_line_rate_pct,100
 gsu,bench_workload_end_ns,889.375
 gsu,bench_workload_start_ns,40.625
-gsu,cell_area_um2,13279.6
+gsu,cell_area_um2,13638.2
 gsu,core_area_um2,43147.5
 gsu,die_area_um2,45069.7
 gsu,excepted_endpoints,8
 gsu,exceptions,6
-gsu,hold_slack_ns,0.00504
+gsu,hold_slack_ns,0.003807
 gsu,max_delays_ns,5.5
 gsu,period_ns,1.25
-gsu,power_mw,45.3826
-gsu,setup_slack_ns,0.066377
+gsu,power_mw,45.6208
+gsu,setup_slack_ns,0.047285
 gsu,synth_cells,63312
-gsu,timed_endpoints,90566
-gsu,wire_length_um,991950
+gsu,timed_endpoints,90834
+gsu,wire_length_um,994570
 gsu_eco,bench_cycles,663
 gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100
 gsu_eco,bench_workload_end_ns,889.375
 gsu_eco,bench_workload_start_ns,40.625
-gsu_eco,cell_area_um2,13282.6
+gsu_eco,cell_area_um2,13638.2
 gsu_eco,core_area_um2,43147.5
 gsu_eco,die_area_um2,45069.7
 gsu_eco,excepted_endpoints,8
 gsu_eco,exceptions,6
-gsu_eco,hold_slack_ns,0.00504
+gsu_eco,hold_slack_ns,0.002959
 gsu_eco,max_delays_ns,5.5
 gsu_eco,period_ns,1.25
-gsu_eco,power_mw,45.3846
-gsu_eco,setup_slack_ns,0.057285
+gsu_eco,power_mw,45.6238
+gsu_eco,setup_slack_ns,0.036293
 gsu_eco,synth_cells,63585
-gsu_eco,timed_endpoints,90570
-gsu_eco,wire_length_um,993030
+gsu_eco,timed_endpoints,90836
+gsu_eco,wire_length_um,996404
