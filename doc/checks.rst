@@ -372,6 +372,7 @@ design, where they read its DEF, SPEF and netlist without error.
 The two later checks were seen to fail as follows. ``placed_breakdown`` on
 ``tests/cases/placed_unknown.def`` reports three unclassified instances
 (a buffer under an unknown name, a non-buffer named as a hold buffer) and
-exits 1. ``eco_diff`` on the cases that ``tests/cases/eco_case.py`` writes
-fails with 3 of 200 instances moved (1.5%) and with 150 added, and passes
-with one added and one resized.
+exits 1. ``eco_diff``, the instance check of the ECO stages up to release
+1.2, failed on cases with 3 of 200 instances moved and with 150 added; it
+gave way to ``metal_diff`` in release 1.3 and stays buildable from the 1.2
+commit.
