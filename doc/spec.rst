@@ -76,7 +76,9 @@ Lines in flight           32 request IDs, 16 L1 credits
 Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
 Size                      63,322 synthesized cells and 21,044 flops (the
                           frozen netlist, section 11); 93,024 placed
-                          standard cells without taps
+                          standard cells without taps in release 1.0,
+                          82,663 in release 1.3 with 3,828 spare cells
+                          (section 7.6)
 Core outline              293.76 x 146.88 um at 46% starting utilization,
                           die 45,070 um2 (section 7.1)
 Routing                   signals on M1 to M7
