@@ -1,9 +1,9 @@
 # ============================================================================
 # gsu_common.sdc: clocks, port budgets and derates of gsu
 # ============================================================================
-# Units are ps and fF. The mode file sets gsu_mode (func or shift) before
-# sourcing this file, the layout flow sets flow_scan_free and the timing
-# views set gsu_views.
+# Units are ps and fF. The mode file sets gsu_mode (func or shift) and
+# gsu_grade (800 or 900) before sourcing this file, the layout flow sets
+# flow_scan_free and the timing views set gsu_views.
 
 source /opt/signoff/sdc.tcl
 
@@ -15,8 +15,15 @@ if {![info exists flow_scan_free]} {
 # Clocks
 # ----------------------------------------------------------------------------
 
+if {![info exists gsu_grade]} {
+    set gsu_grade 800
+}
+
+# Speed grades
+set grade_core_period [dict create 800 1250 900 1111]
+
 if {$gsu_mode eq "func"} {
-    set core_period  1250
+    set core_period  [dict get $grade_core_period $gsu_grade]
     set axil_divide  2
 } else {
     set core_period  10000
@@ -97,13 +104,20 @@ set axil_outside [at_mean_arrival axil_clk]
 set core_share   [expr {0.4 * $core_period}]
 set axil_share   [expr {0.4 * $axil_period}]
 
+# Each neighbour keeps the same share of the cycle at every speed grade.
+# A budget is that share of the period, rounded up to the picosecond, which
+# is the tighter side for the block.
+proc budget_share {percent period} {
+    return [expr {($percent * $period + 99) / 100}]
+}
+
 if {$gsu_mode eq "func"} {
-    set l1_rsp_budget  600
-    set sch_budget     500
-    set l1_req_budget  550
-    set wb_budget      625
-    set rob_budget     450
-    set axil_budget    1000
+    set l1_rsp_budget  [budget_share 48 $core_period]
+    set sch_budget     [budget_share 40 $core_period]
+    set l1_req_budget  [budget_share 44 $core_period]
+    set wb_budget      [budget_share 50 $core_period]
+    set rob_budget     [budget_share 36 $core_period]
+    set axil_budget    [budget_share 40 $axil_period]
 } else {
     set l1_rsp_budget  $core_share
     set sch_budget     $core_share
