@@ -151,15 +151,18 @@ doc/gsu_layout.png: $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Abstract, netlist, parasitics, constraints and GDS in one session, then a
-# timing view per corner, each in a session of its own.
+# Abstract, netlist, parasitics and GDS in one session, then the constraints
+# of each mode and grade and a timing view per corner, each in a session of
+# its own.
 
 VIEWS_DIR    := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_SDC     := gsu_func gsu_shift gsu_func_900 gsu_shift_900
 VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
        $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
-views: $(VIEWS_DIR)/gsu.lef $(VIEWS_DIR)/gsu_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib) \
+views: $(VIEWS_DIR)/gsu.lef $(foreach sdc,$(VIEW_SDC),$(VIEWS_DIR)/$(sdc).sdc) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gsu_$(corner).lib) \
        $(VIEWS_DIR)/gsu_chains.txt $(VIEWS_DIR)/gsu_spares.txt
 
 $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_ALL))
@@ -169,8 +172,8 @@ $(VIEWS_DIR)/gsu.lef: $(RESULTS)/6_final.gds $(call stamps,flow/views.tcl $(SDC_
 $(VIEWS_DIR)/gsu_%.lib: $(VIEWS_DIR)/gsu.lef
 	VIEW=$* $(VIEW)
 
-$(VIEWS_DIR)/gsu_shift.sdc: $(VIEWS_DIR)/gsu.lef
-	VIEW=shift $(VIEW)
+$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/gsu.lef
+	VIEW=constraints:$* $(VIEW)
 
 # The scan chain order, from scan-in to scan-out, goes with the views.
 $(VIEWS_DIR)/gsu_chains.txt: $(VIEWS_DIR)/gsu.lef
@@ -307,7 +310,7 @@ eco-diff: $(ECO_B_RESULTS)/6_final.gds
 ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
-eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(ECO_VIEWS_DIR)/gsu_shift.sdc \
+eco-views: $(ECO_VIEWS_DIR)/gsu.lef $(foreach sdc,$(VIEW_SDC),$(ECO_VIEWS_DIR)/$(sdc).sdc) \
            $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/gsu_$(corner).lib) $(ECO_VIEWS_DIR)/gsu_chains.txt \
            $(ECO_VIEWS_DIR)/gsu_spares.txt
 
@@ -324,14 +327,15 @@ $(ECO_VIEWS_DIR)/gsu.lef: $(ECO_B_RESULTS)/6_final.gds $(call stamps,flow/views.
 $(ECO_VIEWS_DIR)/gsu_%.lib: $(ECO_VIEWS_DIR)/gsu.lef
 	VIEW=$* $(ECO_VIEW)
 
-$(ECO_VIEWS_DIR)/gsu_shift.sdc: $(ECO_VIEWS_DIR)/gsu.lef
-	VIEW=shift $(ECO_VIEW)
+$(ECO_VIEWS_DIR)/%.sdc: $(ECO_VIEWS_DIR)/gsu.lef
+	VIEW=constraints:$* $(ECO_VIEW)
 
 # The project's checks on the ECO revision's database, chains and RTL
 # The outline and floorplan are the base's, so the starting utilization is
 # measured on the base's placed DEF and every other item on the ECO database.
 ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
-             CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_START_DEF=$(RESULTS)/3_3_place_gp.def \
+             CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_PLACED_LIMIT=0.70 \
+             CHECK_START_DEF=$(RESULTS)/3_3_place_gp.def \
              CHECK_CHAINS=$(ECO_B_RESULTS)/chains.txt \
              CHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard model/sram/*.sv))"
 
@@ -342,44 +346,81 @@ eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src
 # Test and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG     := signoff/gsu.toml
-SIGNOFF_ECO_CONFIG := signoff/gsu_eco.toml
-SIGNOFF_FLAGS      ?=
+SIGNOFF_CONFIG         := signoff/gsu.toml
+SIGNOFF_ECO_CONFIG     := signoff/gsu_eco.toml
+SIGNOFF_900_CONFIG     := signoff/gsu_900.toml
+SIGNOFF_ECO_900_CONFIG := signoff/gsu_eco_900.toml
+SIGNOFF_FLAGS          ?=
+SIGNOFF_THREADS        ?= 4
+SIGNOFF_RUNS           ?= 2
 
-.PHONY: test signoff signoff-base signoff-eco
+# The design descriptions of the 900 MHz grade are the committed ones with
+# that grade's clock periods, taken from its limits.
+GRADE_DIR     := build/grade_900
+GRADE_DESIGNS := $(GRADE_DIR)/design.json $(GRADE_DIR)/gsu_eco.json
+grade_design   = python3 scripts/grade_design.py $(1) --limits signoff/gsu_900.limits.toml \
+                 --clock clk=core_clk --clock clk_axil=axil_clk --out $(2)
+
+$(GRADE_DIR)/design.json: $(call stamps,design.json signoff/gsu_900.limits.toml scripts/grade_design.py)
+	@mkdir -p $(GRADE_DIR)
+	$(call grade_design,design.json,$@)
+
+$(GRADE_DIR)/gsu_eco.json: $(call stamps,eco/gsu_eco.json signoff/gsu_900.limits.toml scripts/grade_design.py)
+	@mkdir -p $(GRADE_DIR)
+	$(call grade_design,eco/gsu_eco.json,$@)
+
+.PHONY: test signoff signoff-base signoff-eco signoff-base-900 signoff-eco-900 grade-designs
+grade-designs: $(GRADE_DESIGNS)
 
 # The checks of every landing: function of both revisions, the flow through global placement
-# with its own checks and the equivalence proof, the early sign-off run on
-# the placed design, and the floorplan check.
-test:
+# with its own checks and the equivalence proof, the early sign-off runs on
+# the placed design at both grades, and the floorplan check.
+test: grade-designs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory bench-carry
 	$(MAKE) --no-print-directory eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci-eco-function
 	$(MAKE) --no-print-directory ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
+	signoff run $(SIGNOFF_900_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early-900
 	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory memory_clock memory_clock_open CHECK_FINAL_V=$(RESULTS)/3_3_place_gp.v
 
 # Both revisions from a clean checkout to GDS and views, then the sign-off
-# command and the project's own checks on each; every step runs, and any
-# failure fails the target. SIGNOFF_FLAGS passes --record or --release.
-# Both revisions are judged even when the base misses, and every check runs
-# even when one before it fails.
-# The layouts and views are built first, one stage at a time; the two
-# revisions' sign-off runs and checks then go side by side.
+# command and the project's own checks on each revision at each grade; every
+# step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
+# or --release. Every configuration is judged even when another misses, and
+# every check runs even when one before it fails.
+# The layouts and views are built first, one stage at a time; then
+# SIGNOFF_RUNS sign-off runs of SIGNOFF_THREADS threads each go side by side.
+# The project's checks do not depend on the grade, except the clock tree's
+# constraints, so the 900 MHz targets repeat only that one.
 signoff:
-	$(MAKE) --no-print-directory finish views picture eco eco-views eco-src
-	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-eco
+	$(MAKE) --no-print-directory finish views picture eco eco-views eco-src grade-designs
+	$(MAKE) --no-print-directory -j$(SIGNOFF_RUNS) -k signoff-base signoff-eco signoff-base-900 signoff-eco-900
 
 signoff-base: finish views picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu || status=1; \
 	$(MAKE) --no-print-directory -k checks bench-carry placed_breakdown || status=1; \
 	exit $$status
 
 signoff-eco: eco eco-views eco-src
 	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-diff eco-checks || status=1; \
+	exit $$status
+
+signoff-base-900: finish views picture grade-designs
+	status=0; \
+	signoff run $(SIGNOFF_900_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_900 || status=1; \
+	$(MAKE) --no-print-directory CHECKS_DIR=build/checks_900 CHECK_SDC=flow/constraints/gsu_func_900.sdc \
+	    clock_tree || status=1; \
+	exit $$status
+
+signoff-eco-900: eco eco-views eco-src grade-designs
+	status=0; \
+	signoff run $(SIGNOFF_ECO_900_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco_900 || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=build/checks_eco_900 \
+	    CHECK_SDC=flow/constraints/gsu_func_900.sdc clock_tree || status=1; \
 	exit $$status

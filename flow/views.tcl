@@ -13,7 +13,7 @@ set view $::env(VIEW)
 # A timing view is written with one corner loaded, because with several the
 # fast view takes the slow corner's clock-to-output.
 
-set corner_code [dict get {abstract SS shift SS slow SS typical TT fast FF} $view]
+set corner_code [dict get {abstract SS constraints SS slow SS typical TT fast FF} [lindex [split $view :] 0]]
 source $platform/liberty_suppressions.tcl
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${corner_code}_nldm_2*.lib*]] {
     read_liberty $file
@@ -32,18 +32,18 @@ if {$view eq "abstract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/gsu.spef
-    set ::clock_tree_built 1
-    read_sdc flow/constraints/gsu_func.sdc
-    write_sdc $views/gsu_func.sdc
     file copy -force $results/6_final.gds $views/gsu.gds
     exit
 }
 
-# Scan shift constraints, in a session of their own
-if {$view eq "shift"} {
+# Constraints of one mode and grade, in a session of their own, with the
+# budgets counted from this layout's mean clock arrival
+if {[string match constraints:* $view]} {
+    set name [lindex [split $view :] 1]
+    read_spef $views/gsu.spef
     set ::clock_tree_built 1
-    read_sdc flow/constraints/gsu_shift.sdc
-    write_sdc $views/gsu_shift.sdc
+    read_sdc flow/constraints/$name.sdc
+    write_sdc $views/$name.sdc
     exit
 }
 

@@ -65,9 +65,13 @@ checks: channel_density channel_density_final floorplan_check clock_tree slvt_sh
 # Layout
 # ----------------------------------------------------------------------------
 
+# A new placement is held to 0.66, since routing has added up to 147 nets at
+# a cut between the placed and the final layout.
+CHECK_PLACED_LIMIT ?= 0.66
+
 channel_density:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CHECK_PLACED) \
-	    $(CHECK_LEF_ARGS) --report $(CHECKS_DIR)/channel_density.rpt,channel_density)
+	    $(CHECK_LEF_ARGS) --limit $(CHECK_PLACED_LIMIT) --report $(CHECKS_DIR)/channel_density.rpt,channel_density)
 
 # The tree, hold repair and routing add nets across the cuts, so the final
 # layout is counted as well.
