@@ -46,6 +46,25 @@ foreach inst [$block getInsts] {
 puts "clock: $mended gated clock nets given a buffer"
 
 # ----------------------------------------------------------------------------
+# Core reset synchronizer
+# ----------------------------------------------------------------------------
+# The AXI4-Lite readies are gated by the core reset, a half-period path from
+# the synchronizer's second stage into axil_clk that keeps some 170 ps at
+# 900 MHz. The second stage's clock pin moves from its leaf to the net that
+# drives the leaf's buffer, so the reset launches one buffer earlier. The
+# register stays within the sign-off's window for port registers.
+
+set launch_inst [sta::sta_to_db_inst [get_cells u_core_reset_sync.second_stage_n*]]
+set launch_clock [$launch_inst findITerm CLK]
+set leaf_net [$launch_clock getNet]
+set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+set upper_net [[$leaf_buffer findITerm A] getNet]
+$launch_clock disconnect
+$launch_clock connect $upper_net
+puts "clock: [$launch_inst getName] moved from [$leaf_net getName] to [$upper_net getName],\
+      ahead of [$leaf_buffer getName] ([[$leaf_buffer getMaster] getName])"
+
+# ----------------------------------------------------------------------------
 # axil_clk against core_clk
 # ----------------------------------------------------------------------------
 # The AXI4-Lite readies are gated by the core reset, a half-period path from
