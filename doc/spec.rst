@@ -13,8 +13,9 @@ one 64-byte line, sends one line request a cycle to the L1 data cache and
 steers the returned lines into sixteen lane result banks. A finished gather
 is written back to the vector register file, and every operation is reported
 to the reorder buffer. The top module ``gsu`` is hardened as one flat block
-in ASAP7 and closes at 800 MHz at SS (0.63 V, 100 C), with hold also met at
-FF.
+in ASAP7 for two speed grades, 800 MHz and 900 MHz, with setup at SS
+(0.63 V, 100 C) and hold at FF. One layout serves both grades (section
+12.8).
 
 Everything seen at the ports and registers is specified in the
 Figurehead-GSU interface specification, which is cited below by section.
@@ -65,12 +66,14 @@ The main figures of the block are listed in the following table.
 ========================= ===================================================
 Item                      Value
 ========================= ===================================================
-Core clock                ``core_clk``, 1.25 ns (800 MHz)
-AXI4-Lite clock           ``axil_clk``, 2.5 ns, ``core_clk`` divided by 2
-                          outside the block
-Scan shift                10 ns on both clocks
+Core clock                ``core_clk``, 1.25 ns (800 MHz grade) or
+                          1.111 ns (900 MHz grade)
+AXI4-Lite clock           ``axil_clk``, ``core_clk`` divided by 2 outside
+                          the block, 2.5 ns or 2.222 ns
+Scan shift                10 ns on both clocks at both grades
 Line rate                 one request and one returned line a cycle
-First request             5 cycles after an idle unit accepts (limit 6)
+First request             5 cycles after an idle unit accepts, limit 6
+                          (section 2.1)
 Operations held           2 in the input stage, 64 queued, 32 in flight
 Lines in flight           32 request IDs, 16 L1 credits
 Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
@@ -112,6 +115,13 @@ Edge   Unit                 Registered at this edge
 5      ``gsu_request``      Byte enables and mirrored data, in the
                             ``l1_req_`` output flops at the north edge
 ====== ==================== ==============================================
+
+The testbench measures the same 5 cycles from an idle unit
+(``first_request_cycles``), and the sign-off holds it to the limit of 6.
+That measured figure is the base for any change to this path, so at most
+one stage may be added between the accepting edge and the ``l1_req_``
+output flops. No stage may be added inside the issue loop, which must stay
+a one-cycle loop.
 
 2.2 Under load
 --------------
