@@ -434,18 +434,28 @@ an assumption as well (section 8).
 5.1 Clocks and modes
 --------------------
 
-The clocks in each mode are given in the following table. The mode names are
-``func`` and ``shift``. Capture runs at functional timing and needs no mode
-of its own.
+The block is built once and signed off at two speed grades, 800 MHz and
+900 MHz, which differ only in the functional period. The clocks in each mode
+and grade are given in the following table. The mode names are ``func`` and
+``shift``. Capture runs at functional timing and needs no mode of its own.
 
-============= ======================================= ========= ==========
-Clock         Source                                  func      shift
-============= ======================================= ========= ==========
-``core_clk``  Port ``clk``                            1.25 ns   10 ns
-``axil_clk``  Port ``clk_axil``, generated from       2.5 ns    10 ns
-              ``core_clk`` at ``clk``, rising edges    (by 2)    (by 1)
-              aligned
-============= ======================================= ========= ==========
+============= ================================== ========= ========= ==========
+Clock         Source                             func,     func,     shift,
+                                                 800 MHz   900 MHz   both
+                                                                     grades
+============= ================================== ========= ========= ==========
+``core_clk``  Port ``clk``                       1.25 ns   1.111 ns  10 ns
+``axil_clk``  Port ``clk_axil``, generated from  2.5 ns    2.222 ns  10 ns
+              ``core_clk`` at ``clk``, rising    (by 2)    (by 2)    (by 1)
+              edges aligned
+============= ================================== ========= ========= ==========
+
+Each mode and grade has a constraint file of its own, and all four take
+their clocks, budgets and derates from one common source, in which the
+grade selects the ``core_clk`` period. Corners, derates and uncertainties
+are the same at both grades. The layout flow times the 900 MHz grade with
+``scan_en`` left free, so that placement and repair also see the shift
+paths.
 
 The divider belongs to the core's clock controller, so the AXI4-Lite port
 receives its own clock at the boundary. The controller bypasses the divider
@@ -576,7 +586,8 @@ AXI4-Lite reset                   state that must see the reset, so nothing
 ================================= ===========================================
 
 Both minimums are therefore four cycles: 5 ns for ``rst_n`` and 10 ns for
-``rst_axil_n`` in ``func``, and 40 ns for either in ``shift``. The gating of
+``rst_axil_n`` in ``func`` at 800 MHz, 4.444 ns and 8.888 ns at 900 MHz, and
+40 ns for either in ``shift``. The gating of
 the readies is combinational, so it holds for any length of reset.
 
 6.3 Release
