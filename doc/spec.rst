@@ -943,8 +943,9 @@ chip's supply and those pins. The sign-off IR analysis feeds each net at the
 block's pins on their highest layer, which is the same assumption. Its
 figure is held to 2.0% by a goal of the sign-off configuration, below the
 locked ceiling of 3%. The analysis adds 2 mW for each 64x256 and 0.8 mW for
-each 32x46 (20.8 mW for the twenty macros), as the specification's limits
-fix them. These figures and every IR figure that rests on them are
+each 32x46 (20.8 mW for the twenty macros) at 800 MHz, as the
+specification's limits fix them, and the 900 MHz grade's figures are given
+in section 9.3. These figures and every IR figure that rests on them are
 estimates. The strap pitches are the starting point, and are tightened if
 the first IR analysis exceeds the block's share.
 
@@ -975,32 +976,50 @@ Total                               114.53     45.51
 9. Timing budgets
 =================
 
+9.1 Port budgets
+----------------
+
 Every port is registered next to its pin. The port budgets count from the
 mean clock arrival at the registers, so the insertion delay, which matches
-the data cache's, drops out. The time left inside the block is the period
-less the budget outside and the setup uncertainty, as derived in the
-following table (all figures in ps).
+the data cache's, drops out. The data cache, the scheduler, the register
+file and the reorder buffer close the same clock in the same speed grade,
+so each keeps the same share of the cycle at both grades. A budget outside
+is that share of the period, rounded up to the picosecond, which is the
+tighter side for the block. Ports without a budget of their own (the
+scheduler's ready and the scan ports) and every port in shift take 40% of
+the period without rounding. The time left inside the block is the period
+less the budget outside and the setup uncertainty. The periods are 1,250
+and 2,500 ps at 800 MHz and 1,111 and 2,222 ps at 900 MHz (section 5.1).
+The budgets of both grades are derived in the following table (all figures
+in ps).
 
-=============================== ======== ======= ======== ====== =======
-Interface                       Clock    Period  Outside  Unc.   Inside
-=============================== ======== ======= ======== ====== =======
-L1 response and credit in       core     1,250   600      35     615
-Scheduler operands in           core     1,250   500      35     715
-Scheduler ready out (40%)       core     1,250   500      35     715
-L1 request out                  core     1,250   550      35     665
-Writeback out                   core     1,250   625      35     590
-Reorder buffer out              core     1,250   450      35     765
-Scan ports of chains 0 to 15    core     1,250   500      35     715
-(40%)
-AXI4-Lite in and out            axil     2,500   1,000    35     1,465
-Scan ports of chain 16 (40%)    axil     2,500   1,000    35     1,465
-Every port in shift (40%)       both     10,000  4,000    35     5,965
-Paths between the clocks,       both     1,250   0        55     1,195
+================================ ===== ===== ==== ======= ======= ======= =======
+\                                                 800 MHz grade   900 MHz grade
+------------------------------------------------- --------------- ---------------
+Interface                        Clock Share Unc. Outside Inside  Outside Inside
+================================ ===== ===== ==== ======= ======= ======= =======
+L1 response and credit in        core  48%   35   600     615     534     542
+Scheduler operands in            core  40%   35   500     715     445     631
+Scheduler ready out              core  40%   35   500     715     444.4   631.6
+L1 request out                   core  44%   35   550     665     489     587
+Writeback out                    core  50%   35   625     590     556     520
+Reorder buffer out               core  36%   35   450     765     400     676
+Scan ports of chains 0 to 15     core  40%   35   500     715     444.4   631.6
+AXI4-Lite in and out             axil  40%   35   1,000   1,465   889     1,298
+Scan ports of chain 16           axil  40%   35   1,000   1,465   888.8   1,298.2
+Every port in shift              both  40%   35   4,000   5,965   4,000   5,965
+Paths between the clocks,        both        55   0       1,195   0       1,056
 nearest edges
-=============================== ======== ======= ======== ====== =======
+================================ ===== ===== ==== ======= ======= ======= =======
 
 The clock column names ``core_clk`` and ``axil_clk`` by their first word,
 and Unc. is the setup uncertainty of section 5.2.
+
+Every budget of the 900 MHz grade leaves the block less time inside than
+its 800 MHz one, so a layout that closes at 900 MHz has setup room at
+800 MHz. Hold does not depend on the period, except on paths of half a
+period and on the paths between the two clocks, and sign-off checks hold at
+both grades.
 
 Inside the block, 5% on-chip variation applies early and late to cells and
 nets, and 10% to the macros, which have typical views only. Each input is
@@ -1008,40 +1027,72 @@ driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The reset
 pins have no clocked budget. The wire from each to its synchronizer's first
 stage is bounded to 40% of its domain's period.
 
-The internal paths that take the largest share of their budget are derived
-in the following table (figures in ps, estimates until the first placed
-timing).
+9.2 Internal paths
+------------------
 
-=============================== ================================= ========
-Path                            Derivation                        Budget
-=============================== ================================= ========
-Issue loop, leader select to    1,250 - 35                        1,215
+The internal paths that take the largest share of their budget are derived
+in the following table, where P is the ``core_clk`` period (figures in ps,
+estimates until the first placed timing).
+
+=============================== ================================= ======= =======
+Path                            Derivation                        800 MHz 900 MHz
+=============================== ================================= ======= =======
+Issue loop, leader select to    P - 35                            1,215   1,076
 request register and leaders
-Queue SRAM read through the     1,250 - 35 - 240 (SRAM, derated)  975
+Queue SRAM read through the     P - 35 - 240 (SRAM, derated)      975     836
 dispatch mux and 48-bit add
-Slot lookup of the word offsets 1,250 - 35                        1,215
+Slot lookup of the word offsets P - 35                            1,215   1,076
 through the element crossbar
-Bank read through the zeroing   1,250 - 35 - 240 (SRAM, derated)  975
+Bank read through the zeroing   P - 35 - 240 (SRAM, derated)      975     836
 to the ``wb_data`` flops
-Synchronized core reset to the  1,250 (``core_clk`` edge to the   195
-AXI4-Lite readies               next ``axil_clk`` edge) - 1,000
-                                outside - 55
-Synchronized core reset to      1,250 - 500 outside - 35          715
+Synchronized core reset to the  P (``core_clk`` edge to the next  195     167
+AXI4-Lite readies               ``axil_clk`` edge) - AXI4-Lite
+                                budget - 55
+Synchronized core reset to      P - ``sch_ready`` budget - 35     715     631.6
 ``sch_ready``
-=============================== ================================= ========
+=============================== ================================= ======= =======
 
 The core reset reaches the AXI4-Lite readies through a gate after their
 flops, because the interface specification requires the readies to be low
-during a core reset (section 1.2, What each reset does). A ``core_clk`` edge
-that falls between two ``axil_clk`` edges leaves that path only 195 ps. The
-core reset synchronizer is therefore placed at the east edge next to the
-AXI4-Lite pins, and the ready gates take the synchronized reset from a
+during a core reset (section 1.2, What each reset does). A ``core_clk``
+edge that falls between two ``axil_clk`` edges leaves that path one
+``core_clk`` period less the AXI4-Lite budget. After the setup uncertainty
+of 35 ps this is 215 ps at 800 MHz (1,250 - 1,000 - 35) and 187 ps at
+900 MHz (1,111 - 889 - 35). The block adds the 20 ps of pin skew of section
+5.2 to every path between the clocks, so the timing sees 195 ps and 167 ps.
+The core reset synchronizer is therefore placed at the east edge next to
+the AXI4-Lite pins, and the ready gates take the synchronized reset from a
 short branch of their own, ahead of the buffer tree that carries it to the
 rest of the block.
 
 Placed timing at SS, with scan flops, clock gates, variation and uncertainty
-included, must be within 5% of the period (62 ps of negative slack at most)
-before routing starts. At most 25% of the cells are SLVT.
+included, must be within 5% of the period before routing starts, which is
+62 ps of negative slack at most at 800 MHz and 55 ps at 900 MHz.
+
+9.3 Limits at both grades
+-------------------------
+
+The limits that do not scale with the period are the same at both grades.
+Jitter and margin do not shrink with the period, so the uncertainties stay,
+and the insertion limits match the data cache's tree, which is the same at
+both grades. The memories' assumed power for the IR analysis scales with
+their clock (900/800). The limits are listed in the following table.
+
+=================================== ======================= =======================
+Limit                               800 MHz grade           900 MHz grade
+=================================== ======================= =======================
+Setup and hold uncertainty          35 ps and 8 ps          35 ps and 8 ps
+``core_clk`` insertion delay and    at most 350 ps and      at most 350 ps and
+skew                                80 ps                   80 ps
+``axil_clk`` insertion delay        at most 420 ps          at most 420 ps
+SLVT share of cells                 at most 25%             at most 25%
+Static IR drop per rail             at most 3%, of which    at most 3%, of which
+                                    2% inside the block     2% inside the block
+Assumed power of a 64x256           2.0 mW                  2.25 mW
+Assumed power of a 32x46            0.8 mW                  0.9 mW
+Assumed power of the 20 macros      20.8 mW                 23.4 mW
+Power on the workload               at most 70 mW           at most 70 mW
+=================================== ======================= =======================
 
 10. Scan
 ========
