@@ -823,6 +823,10 @@ release 1.2 accepted a placement only at 66% or below at every cut. Since
 release 1.3 an ECO adds no cell and only its own few nets, which a trial
 ECO counts at the worst cut, so the limit is 70% on the placed and on every
 final DEF.
+Release 1.4 may place the logic or a macro again to close the 900 MHz
+grade. A new placed DEF is then accepted only at 66% or below at every cut,
+as in release 1.2, because it has no final DEF yet to show its rise, and
+70% stays the limit on every final DEF.
 
 With a window of 8 the comparators form one block in each half, so no pair
 of lanes in different halves is compared and no address crosses for the
