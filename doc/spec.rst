@@ -1439,6 +1439,30 @@ buffer ahead of all its loads, which the sign-off's port buffer check
 requires. The base was accepted only after metal-only trials of both
 changes on its final database met their targets (run e04).
 
+12.8 Release 1.4
+----------------
+
+Release 1.4 adds a 900 MHz speed grade to the 800 MHz part. The block is
+laid out once and signed off at both grades, so that parts of both are
+binned from the same masks. The base with its spare pool and the metal-only
+ECO revision on its spares are each signed off against the 800 MHz limits,
+which stay the first configuration, and against the 900 MHz limits, four
+sign-offs in all. Function, pins and their order, outline, the kinds and
+count of the macros, clock structure, modes, scan chains, the spare pool
+and the metal-only ECO flow stay as in release 1.3. The clocks, port
+budgets and limits of both grades are given in sections 5.1 and 9.
+
+The lane columns, the lane banks and their order stay as released, and the
+pins do not move. The ``l1_rsp_`` registers take no earlier clock, so the
+L1 response keeps the whole time left inside of section 9.1. An RTL change
+needs a failing path as its reason and keeps the cycle figures of section
+2, with the first request at most one stage later than the measured 5
+cycles. Beside every target of release 1.3, the global-route overflow stays
+at most 427 tracks and ECO A costs at most 20 ps of setup against its base
+at 900 MHz.
+
+.. closure of the 900 MHz grade: filled from runs t01 and later
+
 13. Verification
 ================
 
