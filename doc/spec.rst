@@ -1456,8 +1456,7 @@ The lane columns, the lane banks and their order stay as released, and the
 pins do not move. The ``l1_rsp_`` registers take no earlier clock, so the
 L1 response keeps the whole time left inside of section 9.1. An RTL change
 needs a failing path as its reason and keeps the cycle figures of section
-2, with the first request at most one stage later than the measured 5
-cycles. Beside every target of release 1.3, the global-route overflow stays
+2, the rule of section 2.1 on an added stage included. Beside every target of release 1.3, the global-route overflow stays
 at most 427 tracks and ECO A costs at most 20 ps of setup against its base
 at 900 MHz.
 
