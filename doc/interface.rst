@@ -21,10 +21,12 @@ the following table.
 ============== ===== ====================================================
 Port           Dir   Description
 ============== ===== ====================================================
-``clk``        in    Core clock, SDC clock ``core_clk``, 1.25 ns (800 MHz)
+``clk``        in    Core clock, SDC clock ``core_clk``, 1.25 ns in the
+                     800 MHz grade and 1.111 ns in the 900 MHz grade
 ``clk_axil``   in    AXI4-Lite clock ``axil_clk``, ``clk`` divided by 2
-                     outside the unit (2.5 ns), rising edges aligned with
-                     ``clk``. In scan shift both clocks run at 10 ns.
+                     outside the unit (2.5 ns or 2.222 ns), rising edges
+                     aligned with ``clk``. In scan shift both clocks run at
+                     10 ns.
 ``rst_n``      in    Core-domain reset, active low, asynchronous at the pin
 ``rst_axil_n`` in    AXI4-Lite-domain reset, active low, asynchronous at
                      the pin
@@ -55,12 +57,13 @@ four cycles of their own clock: two for the synchronizer, one for the
 synchronized reset to act on every flop, and one for metastability in the
 first stage.
 
-================ ============================ ======================
-Reset            Minimum low time             Equivalent in ``clk``
-================ ============================ ======================
-``rst_n``        4 cycles of ``clk``           5 ns
-``rst_axil_n``   4 cycles of ``clk_axil``      8 cycles, 10 ns
-================ ============================ ======================
+================ ============================ ========= =========== ===========
+Reset            Minimum low time             Cycles of At 800 MHz  At 900 MHz
+                                              ``clk``
+================ ============================ ========= =========== ===========
+``rst_n``        4 cycles of ``clk``          4         5 ns        4.444 ns
+``rst_axil_n``   4 cycles of ``clk_axil``     8         10 ns       8.888 ns
+================ ============================ ========= =========== ===========
 
 1.2 What each reset does
 ------------------------
@@ -607,3 +610,61 @@ alone leaves them as they are.
 ID reads 0x4753_0101 in the ECO revision and 0x4753_0100 in the base
 revision, so software can tell whether a clear STATUS bit 2 means a base
 part or an ECO part that has seen no partial fault.
+
+10. Port timing
+===============
+
+The unit is delivered in two speed grades from one layout. The grades
+differ only in the functional clock periods, which are listed in the
+following table. The setup uncertainty is 35 ps and the hold uncertainty
+8 ps at both grades.
+
+=================================== ========== ========== ==========
+Clock                               800 MHz    900 MHz    Scan shift
+=================================== ========== ========== ==========
+``core_clk`` at ``clk``             1.25 ns    1.111 ns   10 ns
+``axil_clk`` at ``clk_axil``        2.5 ns     2.222 ns   10 ns
+=================================== ========== ========== ==========
+
+Every port is registered next to its pin, and its budget counts from the
+mean clock arrival at those registers. An input arrives at the pin no
+earlier than the clock edge and at most its budget outside after it. An
+output is needed its budget outside before the capturing edge, and may
+change from the launching edge on. The time left inside is the period less
+the budget outside and the setup uncertainty. Each input is assumed to be
+driven by a ``BUFx2_ASAP7_75t_R`` and each output to drive 5 fF. The budgets
+of each interface are given in the following table (all figures in ps).
+They are the same in both revisions.
+
+========================== ===== ============== ===== ======= ======= ======= =======
+\                                                     800 MHz         900 MHz
+----------------------------------------------------- --------------- ---------------
+Ports                      Dir   Clock          Share Outside Inside  Outside Inside
+========================== ===== ============== ===== ======= ======= ======= =======
+``l1_rsp_``,               in    ``clk``        48%   600     615     534     542
+``l1_req_credit``
+``l1_req_`` other than     out   ``clk``        44%   550     665     489     587
+the credit
+``sch_`` other than        in    ``clk``        40%   500     715     445     631
+``sch_ready``
+``sch_ready``              out   ``clk``        40%   500     715     444.4   631.6
+``wb_``                    out   ``clk``        50%   625     590     556     520
+``rob_``                   out   ``clk``        36%   450     765     400     676
+``axil_``                  both  ``clk_axil``   40%   1,000   1,465   889     1,298
+``scan_en``, ``scan_in``   both  ``clk``        40%   500     715     444.4   631.6
+and ``scan_out`` 0 to 15
+``scan_in`` and            both  ``clk_axil``   40%   1,000   1,465   888.8   1,298.2
+``scan_out`` 16
+Every port in scan shift   both  both           40%   4,000   5,965   4,000   5,965
+========================== ===== ============== ===== ======= ======= ======= =======
+
+A budget outside is its share of the period. The ports with a budget of
+their own (``l1_``, the ``sch_`` operands, ``wb_``, ``rob_`` and ``axil_``)
+are rounded up to the picosecond, and the others are not rounded.
+``rst_n`` and ``rst_axil_n`` are asynchronous and have no budget.
+
+Paths between ``clk`` and ``clk_axil`` are timed with 20 ps more uncertainty
+in both directions at both grades, for the skew between the two pins that
+the parent may add. The AXI4-Lite readies are gated by the synchronized
+core reset (1.2), so their budget is met on paths from ``clk`` as well as
+from ``clk_axil``.
