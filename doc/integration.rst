@@ -19,14 +19,16 @@ power pins (section 7).
 =========
 
 The block takes two clocks with aligned rising edges, as listed in the
-following table.
+following table. The functional period depends on the speed grade
+(section 11).
 
-============= ============= ========= ========== ===========================
-Pin           Clock         func      shift      Insertion inside the block
-============= ============= ========= ========== ===========================
-``clk``       ``core_clk``  1.25 ns   10 ns      at most 350 ps
-``clk_axil``  ``axil_clk``  2.5 ns    10 ns      at most 420 ps
-============= ============= ========= ========== ===========================
+============= ============= ========== ========== ========== ================
+Pin           Clock         func,      func,      shift      Insertion inside
+                            800 MHz    900 MHz               the block
+============= ============= ========== ========== ========== ================
+``clk``       ``core_clk``  1.25 ns    1.111 ns   10 ns      at most 350 ps
+``clk_axil``  ``axil_clk``  2.5 ns     2.222 ns   10 ns      at most 420 ps
+============= ============= ========== ========== ========== ================
 
 ``clk_axil`` is ``clk`` divided by 2 in the core's clock controller, which
 belongs to the core and not to this block. The controller bypasses the
@@ -73,7 +75,8 @@ The block's supply pins are its top power straps, VDD and VSS on M9, and
 the parent grid feeds them from above. Signals in the block stop at M7. The
 static IR analysis of the block assumes that every M9 strap is held at the
 full supply, and adds 2 mW for each of the four 64x256 SRAMs and 0.8 mW for
-each of the sixteen 32x46 register files.
+each of the sixteen 32x46 register files at 800 MHz. The 900 MHz grade's
+figures are given in section 11.
 
 The static IR limit of 3% per rail covers the drop from the chip's supply to
 every cell, so it is shared between the levels. The block takes 2% from its
@@ -99,14 +102,15 @@ LEF        Abstract with outline, pins on their layers, the M9 supply
 Liberty    Timing model of the routed block with its parasitics, one file
            for each corner, each written with that corner alone loaded
            (``gsu_slow.lib`` SS 0.63 V 100 C, ``gsu_typical.lib`` TT,
-           ``gsu_fast.lib`` FF)
+           ``gsu_fast.lib`` FF), the same set for both speed grades
 Netlist    Final Verilog netlist, with scan chains and without fill
            (``gsu.v``)
 SPEF       Parasitics extracted from the routed block (``gsu.spef``); the
            kit has one set of RC rules, so one file serves every corner
-SDC        Constraints of the ``func`` and ``shift`` modes, with the clocks,
-           port budgets, uncertainties and case analysis (``gsu_func.sdc``,
-           ``gsu_shift.sdc``)
+SDC        Constraints of each mode and speed grade, with the clocks,
+           port budgets, uncertainties and case analysis: ``gsu_func.sdc``
+           and ``gsu_shift.sdc`` for the 800 MHz grade, ``gsu_func_900.sdc``
+           and ``gsu_shift_900.sdc`` for the 900 MHz grade
 Scan       The order of every chain from ``scan_in`` to ``scan_out``, with
            each chain's inversion (``gsu_chains.txt``)
 Spares     Every spare cell: kind, instance, place, orientation, free or
@@ -267,3 +271,38 @@ Timing views        Built again for both revisions; the port budgets are
                     unchanged
 =================== ==========================================================
 
+11. Release 1.4
+===============
+
+Release 1.4 adds a 900 MHz speed grade. One layout of each revision is
+signed off at 800 MHz and at 900 MHz, so that parts of both grades come
+from the same masks and the parent takes either grade into the same place.
+The grade changes only the functional clock periods and what follows from
+them, as listed in the following table.
+
+=================== ==========================================================
+Item                900 MHz grade
+=================== ==========================================================
+Clock periods       ``core_clk`` 1.111 ns and ``axil_clk`` 2.222 ns in
+                    ``func`` (section 1). Scan shift stays at 10 ns, and the
+                    insertion limits and the 20 ps allowed between the clock
+                    pins stay as at 800 MHz
+Port budgets        Each neighbour keeps its share of the cycle, so every
+                    budget outside is shorter at 900 MHz. The budgets of
+                    both grades are given in the interface specification
+                    (section 10, Port timing)
+SDC views           One file for each mode and grade (section 5). The parent
+                    times the block with the pair of its own grade
+Macro power         The IR analysis assumes 2.25 mW for each 64x256 SRAM and
+                    0.9 mW for each 32x46 register file, since their power
+                    scales with the clock. The IR limit and the block's 2%
+                    share of it stay
+Power               At most 70 mW on the workload at 900 MHz
+=================== ==========================================================
+
+The grade changes nothing else that the parent sees. The pins and their
+order, the LEF, the power pins and straps, the outline, the Liberty views
+(one set per corner, slow, typical and fast), the scan chains and their
+order, and the spare-cell list are the same at both grades, and so are the
+netlist, SPEF and GDS of each revision. The ECO revision's obligation on
+the L1 (section 7) holds at both grades.
