@@ -256,3 +256,45 @@ MR-4  The fallback replans a base that  moderate  Metal-only trials of ECO A and
       nothing shows before release that           database are part of the base's    the release runs s09 and
       the pool serves a patch                     acceptance                         s10
 ===== ================================= ========= ================================== ==========================
+
+7. Release 1.4
+==============
+
+A review of the release 1.4 plan (a 900 MHz speed grade, signed off on the
+same layout as the 800 MHz grade) recomputed the port budgets of both
+grades, the time left on the core reset's paths to the AXI4-Lite readies
+and the power at 900 MHz, and found them consistent with the grade's
+limits. It found the cases in the following table. Each held, and each is
+settled in release 1.4.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+GR-1  Swapping two lane columns moves   moderate  Lane columns, lane banks and their floorplan_check (bank order
+      their banks and sends 128                   order stay as released, and a bank and halves) in CI and in
+      ``wb_data`` and index nets                  move comes under the rule for      make signoff, and the
+      across the centre, +0.034 at the            macros                             frozen pins
+      bank-row cut
+GR-2  A new placement accepted at 0.69  moderate  A new placed DEF is accepted at    channel_density with
+      on a bank-row cut can reach                 0.66 or below at every cut, and    --limit 0.66 on the
+      0.729 on its final DEF, seen only           0.70 stays the limit on final      placed DEF, and
+      after routing                               DEFs                               channel_density_final at
+                                                                                     0.70 on every final DEF
+GR-3  An earlier ``l1_rsp_`` clock of   moderate  The ``l1_rsp_`` registers take no  port budgets and skew at
+      60 ps fits the 80 ps skew limit             earlier clock in release 1.4, so   the port registers in the
+      and the 62.5 ps window of the               the L1 response keeps its 542 ps.  900 MHz sign-off of both
+      port registers at 800 MHz, but              One built later is bounded by      revisions
+      not the 55.6 ps window at                   55.6 ps less the tree's spread at
+      900 MHz, and takes 60 ps of the             those registers and charged to
+      542 ps left inside                          the 542 ps
+GR-4  Two first-request latencies (an   minor     The testbench's measured 5 cycles  bench_first_request_cycles
+      estimate of 3 or 4 cycles and               is stated once (design             goal of the locked
+      the measured 5) let a designer              specification, section 2.1): at    testbench, at most 6
+      add two stages and reach 7                  most 6, and at most one stage
+      against the limit of 6                      added on that path
+GR-5  A base placed again at 0.66 with  minor     Global-route overflow at most 427  global route of run t01
+      600 tracks of global-route                  tracks is a target of release      and of every later run of
+      overflow meets every other                  1.4, stated with its place and     release 1.4
+      target of release 1.4                       layer in the README and the run
+                                                  records
+===== ================================= ========= ================================== ==========================
