@@ -434,8 +434,8 @@ an assumption as well (section 8).
 5.1 Clocks and modes
 --------------------
 
-The block is built once and signed off at two speed grades, 800 MHz and
-900 MHz, which differ only in the functional period. The clocks in each mode
+The block has two speed grades, 800 MHz and 900 MHz, built from one layout,
+which differ only in the functional period. The clocks in each mode
 and grade are given in the following table. The mode names are ``func`` and
 ``shift``. Capture runs at functional timing and needs no mode of its own.
 
@@ -455,7 +455,8 @@ their clocks, budgets and derates from one common source, in which the
 grade selects the ``core_clk`` period. Corners, derates and uncertainties
 are the same at both grades. The layout flow times the 900 MHz grade with
 ``scan_en`` left free, so that placement and repair also see the shift
-paths.
+paths, because every budget at 900 MHz is tighter than at 800 MHz (section
+9.1).
 
 The divider belongs to the core's clock controller, so the AXI4-Lite port
 receives its own clock at the boundary. The controller bypasses the divider
