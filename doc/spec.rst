@@ -453,10 +453,9 @@ Clock         Source                             func,     func,     shift,
 Each mode and grade has a constraint file of its own, and all four take
 their clocks, budgets and derates from one common source, in which the
 grade selects the ``core_clk`` period. Corners, derates and uncertainties
-are the same at both grades. The layout flow times the 900 MHz grade with
-``scan_en`` left free, so that placement and repair also see the shift
-paths, because every budget at 900 MHz is tighter than at 800 MHz (section
-9.1).
+are the same at both grades. The layout flow times the 900 MHz grade, whose
+budgets are all tighter than those at 800 MHz (section 9.1). It leaves
+``scan_en`` free, so that placement and repair also see the shift paths.
 
 The divider belongs to the core's clock controller, so the AXI4-Lite port
 receives its own clock at the boundary. The controller bypasses the divider
