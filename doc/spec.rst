@@ -1078,8 +1078,7 @@ included, must be within 5% of the period before routing starts, which is
 
 The limits that do not scale with the period are the same at both grades.
 Jitter and margin do not shrink with the period, so the uncertainties stay,
-and the insertion limits match the data cache's tree, which is the same at
-both grades. The memories' assumed power for the IR analysis scales with
+and the insertion limits still match the data cache's. The memories' assumed power for the IR analysis scales with
 their clock (900/800). The limits are listed in the following table.
 
 =================================== ======================= =======================
@@ -1448,17 +1447,17 @@ binned from the same masks. The base with its spare pool and the metal-only
 ECO revision on its spares are each signed off against the 800 MHz limits,
 which stay the first configuration, and against the 900 MHz limits, four
 sign-offs in all. Function, pins and their order, outline, the kinds and
-count of the macros, clock structure, modes, scan chains, the spare pool
-and the metal-only ECO flow stay as in release 1.3. The clocks, port
+count of the macros, clock structure, modes, scan architecture, the spare
+pool and the metal-only ECO flow stay as in release 1.3. The clocks, port
 budgets and limits of both grades are given in sections 5.1 and 9.
 
 The lane columns, the lane banks and their order stay as released, and the
 pins do not move. The ``l1_rsp_`` registers take no earlier clock, so the
 L1 response keeps the whole time left inside of section 9.1. An RTL change
 needs a failing path as its reason and keeps the cycle figures of section
-2, the rule of section 2.1 on an added stage included. Beside every target of release 1.3, the global-route overflow stays
-at most 427 tracks and ECO A costs at most 20 ps of setup against its base
-at 900 MHz.
+2, the rule of section 2.1 on an added stage included. Beside every target
+of release 1.3, the global-route overflow stays at most 427 tracks and ECO A
+costs at most 20 ps of setup against its base at 900 MHz.
 
 .. closure of the 900 MHz grade: filled from runs t01 and later
 
