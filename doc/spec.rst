@@ -13,8 +13,9 @@ one 64-byte line, sends one line request a cycle to the L1 data cache and
 steers the returned lines into sixteen lane result banks. A finished gather
 is written back to the vector register file, and every operation is reported
 to the reorder buffer. The top module ``gsu`` is hardened as one flat block
-in ASAP7 and closes at 800 MHz at SS (0.63 V, 100 C), with hold also met at
-FF.
+in ASAP7 for two speed grades, 800 MHz and 900 MHz, with setup at SS
+(0.63 V, 100 C) and hold at FF. One layout serves both grades (section
+12.8).
 
 Everything seen at the ports and registers is specified in the
 Figurehead-GSU interface specification, which is cited below by section.
@@ -65,12 +66,14 @@ The main figures of the block are listed in the following table.
 ========================= ===================================================
 Item                      Value
 ========================= ===================================================
-Core clock                ``core_clk``, 1.25 ns (800 MHz)
-AXI4-Lite clock           ``axil_clk``, 2.5 ns, ``core_clk`` divided by 2
-                          outside the block
-Scan shift                10 ns on both clocks
+Core clock                ``core_clk``, 1.25 ns (800 MHz grade) or
+                          1.111 ns (900 MHz grade)
+AXI4-Lite clock           ``axil_clk``, ``core_clk`` divided by 2 outside
+                          the block, 2.5 ns or 2.222 ns
+Scan shift                10 ns on both clocks at both grades
 Line rate                 one request and one returned line a cycle
-First request             5 cycles after an idle unit accepts (limit 6)
+First request             5 cycles after an idle unit accepts, limit 6
+                          (section 2.1)
 Operations held           2 in the input stage, 64 queued, 32 in flight
 Lines in flight           32 request IDs, 16 L1 credits
 Memories                  4 x fakeram7_64x256, 16 x fakeregfile_32x46
@@ -112,6 +115,13 @@ Edge   Unit                 Registered at this edge
 5      ``gsu_request``      Byte enables and mirrored data, in the
                             ``l1_req_`` output flops at the north edge
 ====== ==================== ==============================================
+
+The testbench measures the same 5 cycles from an idle unit
+(``first_request_cycles``), and the sign-off holds it to the limit of 6.
+That measured figure is the base for any change to this path, so at most
+one stage may be added between the accepting edge and the ``l1_req_``
+output flops. No stage may be added inside the issue loop, which must stay
+a one-cycle loop.
 
 2.2 Under load
 --------------
@@ -424,18 +434,28 @@ an assumption as well (section 8).
 5.1 Clocks and modes
 --------------------
 
-The clocks in each mode are given in the following table. The mode names are
-``func`` and ``shift``. Capture runs at functional timing and needs no mode
-of its own.
+The block has two speed grades, 800 MHz and 900 MHz, built from one layout,
+which differ only in the functional period. The clocks in each mode
+and grade are given in the following table. The mode names are ``func`` and
+``shift``. Capture runs at functional timing and needs no mode of its own.
 
-============= ======================================= ========= ==========
-Clock         Source                                  func      shift
-============= ======================================= ========= ==========
-``core_clk``  Port ``clk``                            1.25 ns   10 ns
-``axil_clk``  Port ``clk_axil``, generated from       2.5 ns    10 ns
-              ``core_clk`` at ``clk``, rising edges    (by 2)    (by 1)
-              aligned
-============= ======================================= ========= ==========
+============= ================================== ========= ========= ==========
+Clock         Source                             func,     func,     shift,
+                                                 800 MHz   900 MHz   both
+                                                                     grades
+============= ================================== ========= ========= ==========
+``core_clk``  Port ``clk``                       1.25 ns   1.111 ns  10 ns
+``axil_clk``  Port ``clk_axil``, generated from  2.5 ns    2.222 ns  10 ns
+              ``core_clk`` at ``clk``, rising    (by 2)    (by 2)    (by 1)
+              edges aligned
+============= ================================== ========= ========= ==========
+
+Each mode and grade has a constraint file of its own, and all four take
+their clocks, budgets and derates from one common source, in which the
+grade selects the ``core_clk`` period. Corners, derates and uncertainties
+are the same at both grades. The layout flow times the 900 MHz grade, whose
+budgets are all tighter than those at 800 MHz (section 9.1). It leaves
+``scan_en`` free, so that placement and repair also see the shift paths.
 
 The divider belongs to the core's clock controller, so the AXI4-Lite port
 receives its own clock at the boundary. The controller bypasses the divider
@@ -566,7 +586,8 @@ AXI4-Lite reset                   state that must see the reset, so nothing
 ================================= ===========================================
 
 Both minimums are therefore four cycles: 5 ns for ``rst_n`` and 10 ns for
-``rst_axil_n`` in ``func``, and 40 ns for either in ``shift``. The gating of
+``rst_axil_n`` in ``func`` at 800 MHz, 4.444 ns and 8.888 ns at 900 MHz, and
+40 ns for either in ``shift``. The gating of
 the readies is combinational, so it holds for any length of reset.
 
 6.3 Release
@@ -802,6 +823,10 @@ release 1.2 accepted a placement only at 66% or below at every cut. Since
 release 1.3 an ECO adds no cell and only its own few nets, which a trial
 ECO counts at the worst cut, so the limit is 70% on the placed and on every
 final DEF.
+Release 1.4 may place the logic or a macro again to close the 900 MHz
+grade. A new placed DEF is then accepted only at 66% or below at every cut,
+as in release 1.2, because it has no final DEF yet to show its rise, and
+70% stays the limit on every final DEF.
 
 With a window of 8 the comparators form one block in each half, so no pair
 of lanes in different halves is compared and no address crosses for the
@@ -922,8 +947,9 @@ chip's supply and those pins. The sign-off IR analysis feeds each net at the
 block's pins on their highest layer, which is the same assumption. Its
 figure is held to 2.0% by a goal of the sign-off configuration, below the
 locked ceiling of 3%. The analysis adds 2 mW for each 64x256 and 0.8 mW for
-each 32x46 (20.8 mW for the twenty macros), as the specification's limits
-fix them. These figures and every IR figure that rests on them are
+each 32x46 (20.8 mW for the twenty macros) at 800 MHz, as the
+specification's limits fix them, and the 900 MHz grade's figures are given
+in section 9.3. These figures and every IR figure that rests on them are
 estimates. The strap pitches are the starting point, and are tightened if
 the first IR analysis exceeds the block's share.
 
@@ -954,32 +980,50 @@ Total                               114.53     45.51
 9. Timing budgets
 =================
 
+9.1 Port budgets
+----------------
+
 Every port is registered next to its pin. The port budgets count from the
 mean clock arrival at the registers, so the insertion delay, which matches
-the data cache's, drops out. The time left inside the block is the period
-less the budget outside and the setup uncertainty, as derived in the
-following table (all figures in ps).
+the data cache's, drops out. The data cache, the scheduler, the register
+file and the reorder buffer close the same clock in the same speed grade,
+so each keeps the same share of the cycle at both grades. A budget outside
+is that share of the period, rounded up to the picosecond, which is the
+tighter side for the block. Ports without a budget of their own (the
+scheduler's ready and the scan ports) and every port in shift take 40% of
+the period without rounding. The time left inside the block is the period
+less the budget outside and the setup uncertainty. The periods are 1,250
+and 2,500 ps at 800 MHz and 1,111 and 2,222 ps at 900 MHz (section 5.1).
+The budgets of both grades are derived in the following table (all figures
+in ps).
 
-=============================== ======== ======= ======== ====== =======
-Interface                       Clock    Period  Outside  Unc.   Inside
-=============================== ======== ======= ======== ====== =======
-L1 response and credit in       core     1,250   600      35     615
-Scheduler operands in           core     1,250   500      35     715
-Scheduler ready out (40%)       core     1,250   500      35     715
-L1 request out                  core     1,250   550      35     665
-Writeback out                   core     1,250   625      35     590
-Reorder buffer out              core     1,250   450      35     765
-Scan ports of chains 0 to 15    core     1,250   500      35     715
-(40%)
-AXI4-Lite in and out            axil     2,500   1,000    35     1,465
-Scan ports of chain 16 (40%)    axil     2,500   1,000    35     1,465
-Every port in shift (40%)       both     10,000  4,000    35     5,965
-Paths between the clocks,       both     1,250   0        55     1,195
+================================ ===== ===== ==== ======= ======= ======= =======
+\                                                 800 MHz grade   900 MHz grade
+------------------------------------------------- --------------- ---------------
+Interface                        Clock Share Unc. Outside Inside  Outside Inside
+================================ ===== ===== ==== ======= ======= ======= =======
+L1 response and credit in        core  48%   35   600     615     534     542
+Scheduler operands in            core  40%   35   500     715     445     631
+Scheduler ready out              core  40%   35   500     715     444.4   631.6
+L1 request out                   core  44%   35   550     665     489     587
+Writeback out                    core  50%   35   625     590     556     520
+Reorder buffer out               core  36%   35   450     765     400     676
+Scan ports of chains 0 to 15     core  40%   35   500     715     444.4   631.6
+AXI4-Lite in and out             axil  40%   35   1,000   1,465   889     1,298
+Scan ports of chain 16           axil  40%   35   1,000   1,465   888.8   1,298.2
+Every port in shift              both  40%   35   4,000   5,965   4,000   5,965
+Paths between the clocks,        both        55   0       1,195   0       1,056
 nearest edges
-=============================== ======== ======= ======== ====== =======
+================================ ===== ===== ==== ======= ======= ======= =======
 
 The clock column names ``core_clk`` and ``axil_clk`` by their first word,
 and Unc. is the setup uncertainty of section 5.2.
+
+Every budget of the 900 MHz grade leaves the block less time inside than
+its 800 MHz one, so a layout that closes at 900 MHz has setup room at
+800 MHz. Hold does not depend on the period, except on paths of half a
+period and on the paths between the two clocks, and sign-off checks hold at
+both grades.
 
 Inside the block, 5% on-chip variation applies early and late to cells and
 nets, and 10% to the macros, which have typical views only. Each input is
@@ -987,40 +1031,71 @@ driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The reset
 pins have no clocked budget. The wire from each to its synchronizer's first
 stage is bounded to 40% of its domain's period.
 
-The internal paths that take the largest share of their budget are derived
-in the following table (figures in ps, estimates until the first placed
-timing).
+9.2 Internal paths
+------------------
 
-=============================== ================================= ========
-Path                            Derivation                        Budget
-=============================== ================================= ========
-Issue loop, leader select to    1,250 - 35                        1,215
+The internal paths that take the largest share of their budget are derived
+in the following table, where P is the ``core_clk`` period (figures in ps,
+estimates until the first placed timing).
+
+=============================== ================================= ======= =======
+Path                            Derivation                        800 MHz 900 MHz
+=============================== ================================= ======= =======
+Issue loop, leader select to    P - 35                            1,215   1,076
 request register and leaders
-Queue SRAM read through the     1,250 - 35 - 240 (SRAM, derated)  975
+Queue SRAM read through the     P - 35 - 240 (SRAM, derated)      975     836
 dispatch mux and 48-bit add
-Slot lookup of the word offsets 1,250 - 35                        1,215
+Slot lookup of the word offsets P - 35                            1,215   1,076
 through the element crossbar
-Bank read through the zeroing   1,250 - 35 - 240 (SRAM, derated)  975
+Bank read through the zeroing   P - 35 - 240 (SRAM, derated)      975     836
 to the ``wb_data`` flops
-Synchronized core reset to the  1,250 (``core_clk`` edge to the   195
-AXI4-Lite readies               next ``axil_clk`` edge) - 1,000
-                                outside - 55
-Synchronized core reset to      1,250 - 500 outside - 35          715
+Synchronized core reset to the  P (``core_clk`` edge to the next  195     167
+AXI4-Lite readies               ``axil_clk`` edge) - AXI4-Lite
+                                budget - 55
+Synchronized core reset to      P - ``sch_ready`` budget - 35     715     631.6
 ``sch_ready``
-=============================== ================================= ========
+=============================== ================================= ======= =======
 
 The core reset reaches the AXI4-Lite readies through a gate after their
 flops, because the interface specification requires the readies to be low
-during a core reset (section 1.2, What each reset does). A ``core_clk`` edge
-that falls between two ``axil_clk`` edges leaves that path only 195 ps. The
-core reset synchronizer is therefore placed at the east edge next to the
-AXI4-Lite pins, and the ready gates take the synchronized reset from a
+during a core reset (section 1.2, What each reset does). A ``core_clk``
+edge that falls between two ``axil_clk`` edges leaves that path one
+``core_clk`` period less the AXI4-Lite budget. After the setup uncertainty
+of 35 ps this is 215 ps at 800 MHz (1,250 - 1,000 - 35) and 187 ps at
+900 MHz (1,111 - 889 - 35). The block adds the 20 ps of pin skew of section
+5.2 to every path between the clocks, so the timing sees 195 ps and 167 ps.
+The core reset synchronizer is therefore placed at the east edge next to
+the AXI4-Lite pins, and the ready gates take the synchronized reset from a
 short branch of their own, ahead of the buffer tree that carries it to the
 rest of the block.
 
 Placed timing at SS, with scan flops, clock gates, variation and uncertainty
-included, must be within 5% of the period (62 ps of negative slack at most)
-before routing starts. At most 25% of the cells are SLVT.
+included, must be within 5% of the period before routing starts, which is
+62 ps of negative slack at most at 800 MHz and 55 ps at 900 MHz.
+
+9.3 Limits at both grades
+-------------------------
+
+The limits that do not scale with the period are the same at both grades.
+Jitter and margin do not shrink with the period, so the uncertainties stay,
+and the insertion limits still match the data cache's. The memories' assumed power for the IR analysis scales with
+their clock (900/800). The limits are listed in the following table.
+
+=================================== ======================= =======================
+Limit                               800 MHz grade           900 MHz grade
+=================================== ======================= =======================
+Setup and hold uncertainty          35 ps and 8 ps          35 ps and 8 ps
+``core_clk`` insertion delay and    at most 350 ps and      at most 350 ps and
+skew                                80 ps                   80 ps
+``axil_clk`` insertion delay        at most 420 ps          at most 420 ps
+SLVT share of cells                 at most 25%             at most 25%
+Static IR drop per rail             at most 3%, of which    at most 3%, of which
+                                    2% inside the block     2% inside the block
+Assumed power of a 64x256           2.0 mW                  2.25 mW
+Assumed power of a 32x46            0.8 mW                  0.9 mW
+Assumed power of the 20 macros      20.8 mW                 23.4 mW
+Power on the workload               at most 70 mW           at most 70 mW
+=================================== ======================= =======================
 
 10. Scan
 ========
@@ -1362,6 +1437,29 @@ input port that drives logic after the tree stage's hold repair gets a
 buffer ahead of all its loads, which the sign-off's port buffer check
 requires. The base was accepted only after metal-only trials of both
 changes on its final database met their targets (run e04).
+
+12.8 Release 1.4
+----------------
+
+Release 1.4 adds a 900 MHz speed grade to the 800 MHz part. The block is
+laid out once and signed off at both grades, so that parts of both are
+binned from the same masks. The base with its spare pool and the metal-only
+ECO revision on its spares are each signed off against the 800 MHz limits,
+which stay the first configuration, and against the 900 MHz limits, four
+sign-offs in all. Function, pins and their order, outline, the kinds and
+count of the macros, clock structure, modes, scan architecture, the spare
+pool and the metal-only ECO flow stay as in release 1.3. The clocks, port
+budgets and limits of both grades are given in sections 5.1 and 9.
+
+The lane columns, the lane banks and their order stay as released, and the
+pins do not move. The ``l1_rsp_`` registers take no earlier clock, so the
+L1 response keeps the whole time left inside of section 9.1. An RTL change
+needs a failing path as its reason and keeps the cycle figures of section
+2, the rule of section 2.1 on an added stage included. Beside every target
+of release 1.3, the global-route overflow stays at most 427 tracks and ECO A
+costs at most 20 ps of setup against its base at 900 MHz.
+
+.. closure of the 900 MHz grade: filled from runs t01 and later
 
 13. Verification
 ================
