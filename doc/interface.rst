@@ -420,6 +420,16 @@ Bit   Name              Access Meaning
 31:2  reserved          RO     Read as zero
 ===== ================= ====== ==========================================
 
+A write to STATUS clears ``fault_seen`` only if its ``axil_bvalid`` rises.
+An AXI4-Lite reset that falls in the ``clk_axil`` cycle in which
+``axil_bvalid`` rises, or later, drops a response not yet taken but not
+the clear. A reset that falls earlier can end the write before
+``axil_bvalid`` rises, and the write then clears nothing. Because
+``rst_axil_n`` passes a synchronizer (1.1), the slave can still take and
+answer the write in the cycles after the pin falls, so either outcome is
+allowed for a reset that falls before the rise, and the bit follows
+``axil_bvalid``.
+
 In the ECO revision bit 2 is the sticky bit ``fault_partial`` (9.2).
 
 6.4 Event counters
@@ -491,6 +501,11 @@ Counter read while the counter counts        A value that the counter held at on
 LO and HI reads of a counter around a carry  Consistent pair (6.1)
 CTRL written while operations are in flight  Operations keep the bits captured at acceptance
 STATUS clear and a new fault in one cycle    The bit stays set
+STATUS clear and ``rst_axil_n`` falling      The bit is cleared if the write's
+during the write                             ``axil_bvalid`` rises, also when the reset
+                                             falls in the ``clk_axil`` cycle of the rise,
+                                             and kept if it never rises. A reset that
+                                             falls before the rise may allow either (6.3)
 COUNT_CLEAR and an event in one cycle        The counter is cleared
 Credit pulse before edge 3 after reset       May be lost; the L1 must not send one
 ECO revision: one credit counted and a       The scatter is held until a second credit is
@@ -506,9 +521,12 @@ while bit 2 is set
 ECO revision: STATUS clear of bit 2 and a    Bit 2 stays set (9.2)
 gather that sets it, reported in either
 ``clk`` cycle of the clear
-ECO revision: STATUS clear of bits 1 and 2   Bit 1 stays set and bit 2 is cleared
-and a faulting scatter reported in one
-cycle
+ECO revision: STATUS clear of bits 1 and 2   Bit 1 stays set and bit 2 is cleared (9.2)
+and a faulting scatter reported in either
+``clk`` cycle of the clear
+ECO revision: STATUS clear of bits 1 and 2   Both bits stay set (9.2)
+and a gather that sets both, reported in
+either ``clk`` cycle of the clear
 ============================================ ================================================
 
 9. ECO revision
@@ -592,11 +610,16 @@ bit is zero is left as it is. The clear acts once for each write, at the
 first ``clk`` edge after the ``clk_axil`` edge at which the write's
 ``axil_bvalid`` rises, and clears both bits at that edge when both data
 bits are set. A write whose ``axil_bvalid`` never rises, because
-``rst_axil_n`` ends it, clears nothing. A report that sets a bit wins over
-the clear. An operation that sets a bit and is reported on ``rob_`` in
-either ``clk`` cycle of the ``clk_axil`` cycle in which ``axil_bvalid``
-rises, or later, leaves the bit set, and one reported earlier has it
-cleared. These rules hold for both sticky bits.
+``rst_axil_n`` ends it, clears nothing. One whose ``axil_bvalid`` rises
+clears at that edge, also when ``rst_axil_n`` has fallen before the rise
+or falls in the ``clk_axil`` cycle of the rise (6.3). A report that sets a
+bit wins over the clear. An operation that sets a bit and is reported on
+``rob_`` in either ``clk`` cycle of the ``clk_axil`` cycle in which
+``axil_bvalid`` rises, or later, leaves the bit set, and one reported
+earlier has it cleared. These rules hold for both sticky bits. A report
+wins only for the bits that it sets, so a faulting scatter reported in
+either cycle of a clear of both bits leaves ``fault_seen`` set and
+``fault_partial`` cleared.
 
 Both sticky bits are cleared by ``rst_n``. A reset of the AXI4-Lite domain
 alone leaves them as they are.
