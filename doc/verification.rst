@@ -635,9 +635,17 @@ eco_credits    ``+test=eco_credits``      Exactly two credits granted after rese
 eco_status     ``+test=eco_status``       ``fault_partial`` set and left clear as the
                                           model gives; a report in each ``clk`` cycle
                                           of the clear; clear of bit 1 alone and of bit
-                                          2 alone; ``rst_axil_n`` alone keeping both
+                                          2 alone; clear of both bits swept over a
+                                          faulting scatter; ``rst_axil_n`` falling in
+                                          each half of each ``clk`` cycle around a
+                                          clear; ``rst_axil_n`` alone keeping both
                                           sticky bits and ``rst_n`` clearing them; ID
 ============== ========================== =================================================
+
+The scatter sweep and the reset sweep of eco_status offer the first gather
+of the case's fourth phase and the case's last scatter again for every
+trial. A gather reads the same memory each time, and no scatter follows the
+last one, so the model's requests and completions hold for every repeat.
 
 The workload run on the ECO revision measures ``line_rate_pct`` and
 ``first_request_cycles`` as on the base, with 16 credits. Their goals are
@@ -669,6 +677,16 @@ Clear against a report            A report that sets bit 2 in either ``clk`` cyc
                                   of the ``clk_axil`` cycle in which the clear's
                                   ``axil_bvalid`` rises, or later, leaves it set,
                                   and one in the cycle before is cleared
+Clear against a scatter           A faulting scatter reported in either ``clk``
+                                  cycle of a clear of both bits, or later, leaves
+                                  STATUS at 0x2, and one in the cycle before at 0x0.
+                                  Reports in the cycle before and in both cycles
+                                  of the clear must occur
+Clear cut by ``rst_axil_n``       STATUS reads 0x0 after the reset when the
+                                  clear's ``axil_bvalid`` rose at the port, at any
+                                  level of the pin, and 0x6 otherwise. A clear cut
+                                  before the rise and falls in both ``clk`` cycles
+                                  of the rise must occur
 ID                                0x4753_0101
 ================================= ==================================================
 
@@ -687,7 +705,9 @@ ER-1  eco_credits, workload, model   Two credits exactly, the held scatter and t
                                      models and two or three do not (model-checking
                                      report, section 5)
 ER-2  eco_status                     A report in the first and in the second ``clk``
-                                     cycle of the clear; each reset alone
+                                     cycle of the clear, from a gather and from a
+                                     scatter; ``rst_axil_n`` falling in each cycle
+                                     around a clear; each reset alone
 ER-3  model runs                     The issue-pipeline model with the RTL's slot
                                      allocation and arbiter priority
 ER-4  eco_status, faults             First active element (clear), a later one
@@ -728,16 +748,104 @@ Scatter needs three credits                   Watchdog; reset_core count
 Reservation inverted                          Scatter credits
 Scatter leaves one cycle late                 Held scatter (5 edges for 4)
 Case grants one credit, or three              Credits held after reset
+A set keeps every bit from the clear          Clear against a scatter, report one edge
+                                              after the rise (11.6)
+Clear dropped while the ``rst_axil_n`` pin    Clear cut by ``rst_axil_n``, falls from 2
+is low                                        edges before the rise to 1 after (11.6)
 ============================================= ===========================================
 
-Not covered: a clear of both bits meeting a faulting scatter in the same
-cycle, ``rst_axil_n`` falling inside the clear's own ``clk_axil`` cycle, and
-a one-credit deadlock on the RTL, which the interface forbids and the Murphi
-models show. The scatter-credit assertion counts every credit pulse received
+Not covered: a one-credit deadlock on the RTL, which the interface forbids
+and the Murphi models show. The scatter-credit assertion counts every credit pulse received
 before the line, so it is looser than the unit's own count; the exact timing
 is checked by the held-scatter check on three scatter lines. The bench
 patches apply with no fuzz, so a later edit of the base bench near their
 hunks breaks them, which ``make eco-src`` then reports.
+
+11.6 STATUS clears against a scatter and a reset
+------------------------------------------------
+
+Two meetings of a STATUS clear were left untested up to release 1.3: a
+clear of both bits against a faulting scatter, and ``rst_axil_n`` falling
+while the clear is taken and answered. eco_status now covers both, with the
+outcomes of the interface specification (sections 6.3, 8 and 9.2).
+
+The scatter sweep sets both bits with a gather that faults above its first
+active element. It then offers the scatter with mask 0x0201, which faults
+on element 9, and writes 0x6 to STATUS 4 to 38 ``clk`` edges later, from
+both phases of ``clk_axil``, with the L1 latency fixed at 3 cycles. The
+reset sweep sets both bits, starts the same write and lets ``rst_axil_n``
+fall 0.3 or 0.8 of a ``clk`` period after each of 10 successive ``clk``
+edges, for 8 ``clk`` cycles. An offset counts from the edge at which
+``axil_bvalid`` rose to the edge that samples the report, or to the first
+edge that samples the pin low, so offsets 1 and 2 are the two ``clk``
+cycles of the clear's ``clk_axil`` cycle.
+
+Both sweeps passed on the ECO RTL in Verilator, with the results in the
+following table.
+
+=========================== ============================= ========== ======
+Sweep                       Offset (trials)               Bits 2, 1  Result
+=========================== ============================= ========== ======
+Scatter against a clear of  -6 to 0 (7)                   00         PASS
+both bits                   1 and 2, in the clear (2)     01         PASS
+                            3 to 11 (9)                   01         PASS
+``rst_axil_n`` during a     Cut before the rise (5)       11         PASS
+clear of both bits          -2 to 0, answered (5)         00         PASS
+                            1 and 2, in the clear (4)     00         PASS
+                            3 to 5 (6)                    00         PASS
+=========================== ============================= ========== ======
+
+In the four trials with the fall in the clear's own ``clk_axil`` cycle the
+master never took the response, and the clear still acted. One answered
+write had its data taken after the pin fell. The run printed::
+
+  eco_status: 18 clears of both bits swept over a faulting scatter, reports
+  in both clk cycles of the clk_axil cycle in which axil_bvalid rose kept
+  bit 1 and lost bit 2, one a cycle earlier lost both
+  eco_status: 20 clears cut by rst_axil_n, 5 before axil_bvalid rose kept
+  both bits, 5 answered although the reset fell before the rise, 2 and 2
+  with the fall in the first and second clk cycle of the rise and 6 later
+  cleared both; write data taken after the fall 1 times, 1 of them answered
+
+The clear of both bits against a gather that sets both is the existing
+sweep of eco_status (both bits kept at offsets 1 to 11, both cleared at 0
+and below).
+
+Each new check was seen to fail in a scratch copy of the patched tree. With
+bit 2 expected kept in the scatter sweep and the cleared and kept values
+swapped in the reset sweep, eco_status ended in BENCH FAIL with 38 errors,
+one for each of the 38 trials. With one ``clk_axil`` phase in the scatter
+sweep and 4 delays in the reset sweep, each coverage assertion failed
+(``reports 0, 1 and 0 times`` and ``0 and 0 with rst_axil_n falling in the
+first and second clk cycle``). The two faults of the ECO RTL in the table of
+section 11.5 failed eco_status, and the testbench of release 1.3 passed
+both. With a set keeping every bit from the clear, only the report one edge
+after the rise failed (``left bits 2 and 1 at 11, expected 01``), because
+the clear acts at that edge alone. With the clear dropped while the pin is
+low, 7 trials failed, from a fall 2 edges before the rise to one in the
+first ``clk`` cycle of the rise.
+
+The eleven runs passed again in Verilator (``make eco-src`` and the bench's
+targets in ``build/eco/src``), eco_status in 0.10 s. Sign-off's lock, design
+and bench checks were run on ``signoff/gsu_eco.toml`` with three jobs:
+design passed 14 of 14 items and bench 15 of 15 in 39 s. The lock check
+failed, because one locked limits file is not held in this tree. Coverage,
+mutants and the four-state simulator were not run on the new sweeps.
+
+The sweeps have the following limits:
+
+- The reset sweep checks what the clear leaves after the reset, not the
+  edge at which it acts. That edge is checked only by the sweeps without a
+  reset.
+- The master drops its valids at its first drive point after the pin falls,
+  so no write was taken and then ended by the reset before ``axil_bvalid``
+  rose. The one write taken after the fall was answered.
+- Which outcome a fall shortly before the rise gives is free, and the run
+  only counts it. The simulators model no metastability, so a synchronizer
+  that takes one edge longer is not seen.
+- The base revision states the same rule for bit 1 (section 6.3 of the
+  interface specification), but its testbench is locked, so the rule is
+  tested only on the ECO revision, where it holds for both bits.
 
 12. Release 1.1
 ===============
