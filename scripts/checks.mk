@@ -234,6 +234,10 @@ check_cases:
 	@$(foreach case,good moved grid clock,\
 	    $(call expect_$(if $(filter good,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/metal_diff.py \
 	        --start $(CASES)/metal_start.def --final $(CASES)/metal_$(case).def,metal_$(case));)
+	@$(foreach case,goal goal_stale,\
+	    $(call expect_$(if $(filter goal,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/metal_diff.py \
+	        --start $(CASES)/metal_start.def --final $(CASES)/metal_good.def --nets $(CASES)/metal_good.nets \
+	        --count $(CASES)/metal_good.count --goals $(CASES)/metal_$(case).toml,metal_$(case));)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/congestion_map.py $(CASES)/congestion_bad.rpt,congestion_bad)
 	@$(call expect_fail,$(CHECK_PYTHON) flow/def_splice.py --patched $(CASES)/def_splice_missing_net.patched.def \
 	    --routed $(CASES)/def_splice_missing_net.routed.def --nets $(CASES)/def_splice_missing_net.nets \

@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 SPARE = re.compile(r"^spare_")
@@ -23,7 +24,12 @@ def parse_arguments():
     parser.add_argument("--final", required=True, help="DEF of the changed revision")
     parser.add_argument("--nets", help="list of the nets that the patch touches")
     parser.add_argument("--max-spares", type=int, default=149)
-    return parser.parse_args()
+    parser.add_argument("--count", help="count of the touched nets that the ECO stage wrote")
+    parser.add_argument("--goals", help="sign-off configuration whose goal nets_rerouted the count must equal")
+    arguments = parser.parse_args()
+    if bool(arguments.count) != bool(arguments.goals) or (arguments.count and not arguments.nets):
+        parser.error("--count and --goals go together, with --nets")
+    return arguments
 
 
 def unescape(name):
@@ -120,6 +126,30 @@ def changed_layers(before, after):
     return layers
 
 
+def read_goal(path, figure):
+    """The bound of one goal of a sign-off configuration."""
+    try:
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ParseError(f"cannot read {path}: {error}")
+    bounds = [goal for goal in configuration.get("goal", []) if goal.get("figure") == figure]
+    if len(bounds) != 1 or "max" not in bounds[0]:
+        raise ParseError(f"{path}: no single goal {figure} with a max")
+    return bounds[0]["max"]
+
+
+def read_count(path):
+    try:
+        with open(path) as handle:
+            words = [word for line in handle if not line.startswith("#") for word in line.split()]
+    except OSError as error:
+        raise ParseError(f"cannot read {path}: {error}")
+    if len(words) != 1 or not words[0].isdigit():
+        raise ParseError(f"{path}: not a single count")
+    return int(words[0])
+
+
 def net_use(words):
     return words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
 
@@ -136,7 +166,10 @@ def main():
         touched = None
         if arguments.nets:
             with open(arguments.nets) as handle:
-                touched = {line.strip() for line in handle if line.strip()}
+                touched = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+        if arguments.count:
+            count = read_count(arguments.count)
+            goal = read_goal(arguments.goals, "nets_rerouted")
     except (OSError, ParseError) as error:
         print(f"metal_diff: cannot run: {error}")
         return 2
@@ -214,6 +247,14 @@ def main():
             failed.append(f"{len(outside)} nets changed outside the patch: {outside[:5]}")
         if missing:
             print(f"  touched but unchanged: {len(missing)}")
+
+    # Touched count against the sign-off's goal
+    if arguments.count:
+        print(f"touched nets counted by the stage: {count}, listed: {len(touched)}, goal nets_rerouted: {goal}")
+        if count != len(touched):
+            failed.append(f"the count {count} differs from the {len(touched)} nets listed")
+        if count != goal:
+            failed.append(f"the goal nets_rerouted is {goal}, but the patch touches {count} nets")
 
     for reason in failed:
         print(f"metal_diff: FAIL: {reason}")
