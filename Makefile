@@ -254,17 +254,19 @@ $(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb
 	$(call eco_finish,eco_a,$(ECO_A_RESULTS))
 
 # ECO B's cones come from the changed RTL's synthesis with only the pool's
-# kinds, gate for gate, and its read terms from a patch module.
+# kinds, gate for gate, and its read terms from a patch module. The cones
+# are grouped by the base's register places, which no ECO moves.
 ECO_B_REGISTERS := u_counters.sticky[0]$$_DFF_P_ u_counters.sticky[1]$$_DFF_P_ u_csr.status_fault_clear$$_DFF_P_
 
-$(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(call stamps,flow/eco_cones.py)
+$(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,flow/eco_cones.py)
 	@mkdir -p $(ECO_B_RESULTS)
 	$(MAKE) --no-print-directory eco-pool
 	python3 flow/eco_cones.py --netlist $(ECO_POOL_DIR)/gsu.v \
 	    $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 	    $(foreach register,$(ECO_B_REGISTERS),--register '$(register)') \
 	    --rename 'u_counters.sticky[0]$$_DFF_P_=u_counters.sticky$$_DFF_P_' \
-	    --created 'u_counters.sticky[1]$$_DFF_P_' --prefix eco_b --out $@
+	    --created 'u_counters.sticky[1]$$_DFF_P_@u_counters.sticky[0]$$_DFF_P_' \
+	    --def $(RESULTS)/6_final.def --prefix eco_b --out $@
 
 ECO_B_NEAR := @$$read_flops
 ECO_B_BINDINGS := $(foreach port,word_n:word_n read_pending_n:pending_n partial_n:partial_n old_d0:old_d0 \

@@ -211,8 +211,9 @@ proc eco_free_spare {master_name near} {
 }
 
 # The cluster nearest the given instances that holds a free spare of every
-# given kind
-proc eco_nearest_cluster {near kinds} {
+# given kind. With a reach in um, a cluster farther away is not taken, and
+# none is an empty name.
+proc eco_nearest_cluster {near kinds {reach ""}} {
     lassign [eco_centre $near] x y
     set free [dict create]
     set places [dict create]
@@ -228,6 +229,9 @@ proc eco_nearest_cluster {near kinds} {
     dict for {cluster masters} $free {
         set missing 0
         foreach kind $kinds {
+            if {[dict exists $::eco_kind_map $kind]} {
+                set kind [dict get $::eco_kind_map $kind]
+            }
             set index [lsearch -exact $masters $kind]
             if {$index < 0} {
                 set missing 1
@@ -246,9 +250,16 @@ proc eco_nearest_cluster {near kinds} {
         }
         set count [llength [dict get $places $cluster]]
         set distance [expr {hypot($cluster_x / $count - $x, $cluster_y / $count - $y)}]
+        if {$reach ne "" && $distance > $reach * $::eco_unit} {
+            continue
+        }
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $cluster]
         }
+    }
+    if {$best eq "" && $reach ne ""} {
+        puts "eco: no cluster within $reach um holds all [llength $kinds] cells, each takes the nearest spare"
+        return ""
     }
     if {$best eq ""} {
         error "eco: no cluster holds $kinds"

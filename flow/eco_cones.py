@@ -9,6 +9,12 @@
 # inputs are found in the routed database by register and pin. Gate and net
 # names do not match, so every gate of a cone is a new instance.
 #
+# The gates of a cone are placed as one group, at the centre of the
+# registers that the cone reads and feeds, so that they take spares of one
+# or a few neighbouring clusters. A fan-in tree that joins the rest of its
+# cone by one net and reads registers far from the rest becomes a group of
+# its own, so that only that net runs between the two places.
+#
 # With --patch the netlist is a patch module synthesized alone, and all its
 # gates are written. Its ports are bound to Tcl variables of the stage: an
 # input to a variable that holds an existing net, an output to one that holds
@@ -28,6 +34,7 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 ASSIGN = re.compile(r"^\s*assign\b")
 BINDING = re.compile(r"^([A-Za-z_]\w*(?:\[\d+\])?)=([A-Za-z_]\w*)(?:@(.+))?$")
+SOURCE = re.compile(r"^(.+)/(\w+)=([A-Za-z_]\w*)$")
 
 
 class ConeError(Exception):
@@ -43,7 +50,8 @@ def parse_arguments():
     parser.add_argument("--rename", action="append", default=[],
                         help="NEW=OLD for a register whose name differs in the routed database")
     parser.add_argument("--created", action="append", default=[],
-                        help="register that the stage creates, not used to place gates")
+                        help="NAME[@NEAR]: register that the stage creates, placed for grouping at the "
+                             "existing register NEAR, else not used to place gates")
     parser.add_argument("--patch", action="store_true",
                         help="write every gate of a patch module instead of register cones")
     parser.add_argument("--bind", action="append", default=[],
@@ -52,6 +60,15 @@ def parse_arguments():
                              "$NAME is a Tcl variable that holds a list of instance names")
     parser.add_argument("--near", action="append", default=[],
                         help="instance near which a patch gate without anchors of its own is placed")
+    parser.add_argument("--source", action="append", default=[],
+                        help="REGISTER/PIN=VARIABLE: a cone input taken from the net in a Tcl variable of the "
+                             "stage instead of the register's pin")
+    parser.add_argument("--def", dest="def_file",
+                        help="placed DEF of the routed database, whose register places split far fan-in trees "
+                             "into groups of their own")
+    parser.add_argument("--split-distance", type=float, default=40.0,
+                        help="um between the centres of a fan-in tree and the rest of its cone above which "
+                             "the tree is placed on its own")
     parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -132,6 +149,42 @@ def read_netlist(path):
     if not instances:
         raise ConeError(f"no instance in {path}")
     return instances, inputs, ports, assigns
+
+
+def read_places(path, names):
+    """Places in um of the named components of a DEF."""
+    places = {}
+    units = None
+    inside = False
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = component.match(line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                if name in names:
+                    places[name] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if units is None:
+        raise ConeError(f"{path} has no UNITS DISTANCE MICRONS")
+    missing = sorted(names - set(places))
+    if missing:
+        raise ConeError(f"{path} does not place {missing[:5]}")
+    return places
+
+
+def centre(places, names):
+    points = [places[name] for name in names]
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
 def is_boundary(master):
@@ -305,6 +358,7 @@ def main():
     cone = []
     boundary = {}
     targets = {}
+    owner = {}
     seen = set()
     for register in arguments.register:
         if register not in instances:
@@ -335,29 +389,133 @@ def main():
                 continue
             cone.append(name)
             targets[name] = {register}
+            owner[name] = register
             for input_pin, input_net in instances[name]["pins"].items():
                 if directions[master].get(input_pin) == "input":
                     stack.append(input_net)
 
-    # Registers that feed each gate, for its first place
+    # Inputs that the stage gives in a variable
     sources = {}
+    for text in arguments.source:
+        match = SOURCE.match(text)
+        if not match:
+            print(f"eco_cones: cannot run: source {text} is not REGISTER/PIN=VARIABLE")
+            return 2
+        sources[(match.group(1), match.group(2))] = match.group(3)
+    used = {(name, pin) for kind, name, pin in boundary.values() if kind == "register"}
+    unused = sorted(f"{name}/{pin}" for name, pin in set(sources) - used)
+    if unused:
+        print(f"eco_cones: FAIL: no cone reads {unused}")
+        return 1
 
-    def source_registers(name):
-        if name not in sources:
-            found = set()
-            sources[name] = found
+    # Registers that each gate reads or feeds, by routed name. A created
+    # register has no place yet, and a given source is not the register's pin.
+    readers = {}
+    for name in cone:
+        for pin, net in instances[name]["pins"].items():
+            if directions[instances[name]["master"]].get(pin) == "input":
+                readers.setdefault(net, []).append(name)
+    feeds = {instances[register]["pins"]["D"]: register for register in arguments.register}
+    created = dict((text.split("@", 1) + [None])[:2] for text in arguments.created)
+    unplaced = {name for name, near in created.items() if near is None}
+
+    def gate_registers(name):
+        found = set()
+        master = instances[name]["master"]
+        for pin, net in instances[name]["pins"].items():
+            kind, driver, driver_pin = boundary.get(net, (None, None, None))
+            if directions[master].get(pin) == "input" and kind == "register" \
+                    and (driver, driver_pin) not in sources:
+                found.add(driver)
+            elif directions[master].get(pin) == "output" and net in feeds:
+                found.add(feeds[net])
+        return {routed(register) for register in found - unplaced}
+
+    registers = {name: gate_registers(name) for name in cone}
+
+    def group_registers(gates):
+        return set().union(*(registers[name] for name in gates))
+
+    # Groups: the cones, those that share a gate together, less their far
+    # fan-in trees. A tree is split off only where it reads two registers or
+    # more, because one net then joins it to its cone in place of a net from
+    # each register.
+    joined = {register: register for register in arguments.register}
+
+    def root(register):
+        while joined[register] != register:
+            register = joined[register]
+        return register
+
+    for name in cone:
+        first, *others = sorted(targets[name])
+        for other in others:
+            joined[root(other)] = root(first)
+    groups = [[name for name in cone if root(owner[name]) == register]
+              for register in arguments.register if root(register) == register]
+    groups = [group for group in groups if group]
+    places = {}
+    if arguments.def_file:
+        stand_ins = {name: routed(near) for name, near in created.items() if near}
+        wanted = {stand_ins.get(name, name) for name in group_registers(cone)}
+        try:
+            places = read_places(arguments.def_file, wanted)
+        except (OSError, ConeError) as error:
+            print(f"eco_cones: cannot run: {error}")
+            return 2
+        places.update({name: places[near] for name, near in stand_ins.items()})
+
+    def fan_in_tree(root, group):
+        tree = {root}
+        stack = [root]
+        while stack:
+            name = stack.pop()
             master = instances[name]["master"]
             for pin, net in instances[name]["pins"].items():
-                if directions[master].get(pin) != "input":
+                if directions[master].get(pin) != "input" or net not in drivers:
                     continue
-                kind, driver, _ = boundary.get(net, (None, None, None))
-                if kind == "register":
-                    found.add(driver)
-                elif net in drivers and drivers[net][0] in targets:
-                    found |= source_registers(drivers[net][0])
-        return sources[name]
+                driver = drivers[net][0]
+                if driver in group and driver not in tree and len(readers.get(net, [])) == 1:
+                    tree.add(driver)
+                    stack.append(driver)
+        return tree
 
-    # Nets: existing ones by register pin or port, new ones for the rest
+    def far_tree(group):
+        best = None
+        for root in group:
+            output = [net for pin, net in instances[root]["pins"].items()
+                      if directions[instances[root]["master"]].get(pin) == "output"][0]
+            if output in feeds or len(readers.get(output, [])) != 1:
+                continue
+            tree = fan_in_tree(root, set(group))
+            rest = [name for name in group if name not in tree]
+            inside = group_registers(tree)
+            outside = group_registers(rest)
+            if not rest or len(inside) < 2 or not outside:
+                continue
+            read_outside = set().union(*(gate_registers(name) for name in rest))
+            if inside & read_outside:
+                continue
+            (x, y), (other_x, other_y) = centre(places, inside), centre(places, outside)
+            distance = abs(x - other_x) + abs(y - other_y)
+            if distance > arguments.split_distance and (best is None or len(tree) > len(best[0])):
+                best = (tree, distance)
+        return best
+
+    while places:
+        for index, group in enumerate(groups):
+            found = far_tree(group)
+            if found:
+                tree, distance = found
+                groups[index] = [name for name in group if name not in tree]
+                groups.append([name for name in group if name in tree])
+                print(f"eco_cones: a fan-in tree of {len(tree)} gates reads registers {distance:.0f} um "
+                      f"from the rest of its cone and is placed on its own")
+                break
+        else:
+            break
+
+    # Nets: existing ones by register pin, port or variable, new ones for the rest
     lines = [f"# {len(cone)} gates copied from {Path(arguments.netlist).name}", ""]
     net_names = {}
     for net, (kind, name, pin) in sorted(boundary.items()):
@@ -369,6 +527,8 @@ def main():
             # A constant comes from the nearest existing tie of its level
             level = 1 if pin.startswith("TIEHI") else 0
             lines.append(f"set {variable} [eco_tie_net {level} [list {{{routed(arguments.register[0])}}}]]")
+        elif (name, pin) in sources:
+            lines.append(f"set {variable} ${sources[(name, pin)]}")
         else:
             lines.append(f"set {variable} [eco_pin_net {{{routed(name)}}} {pin}]")
     lines.append("")
@@ -380,22 +540,45 @@ def main():
                 lines.append(f"set {variable} [eco_net {arguments.prefix}_net_{number}_{pin}]")
     lines.append("")
 
-    # Gates, each put at the centre of the registers that it reads and feeds
-    for number, name in enumerate(cone):
-        instance = instances[name]
-        connections = " ".join(f"{pin} ${net_names[net]}" for pin, net in instance["pins"].items()
-                               if net in net_names)
-        unconnected = [pin for pin, net in instance["pins"].items() if net not in net_names]
-        if unconnected:
-            print(f"eco_cones: FAIL: {name} pins {unconnected} have no net")
-            return 1
-        anchors = sorted({routed(register) for register in source_registers(name) | targets[name]}
-                         - set(arguments.created))
+    # Registers of each group, whose centre its gates are placed at
+    group_of = {}
+    for index, group in enumerate(groups):
+        anchors = sorted(group_registers(group)) or sorted({routed(owner[group[0]])} - unplaced)
         if not anchors:
-            anchors = sorted({routed(register) for register in targets[name]})
+            print(f"eco_cones: cannot run: the group of {group[0]} reads and feeds no placed register")
+            return 2
         anchor_list = " ".join(f"{{{anchor}}}" for anchor in anchors)
-        lines.append(f"eco_cell {instance['master']} {arguments.prefix}_cell_{number} "
-                     f"[list {connections}] [list {anchor_list}]")
+        lines.append(f"set {arguments.prefix}_group_{index} [list {anchor_list}]")
+        for name in group:
+            group_of[name] = index
+        where = ""
+        if places:
+            x, y = centre(places, anchors)
+            where = f" at {x:.1f} {y:.1f}"
+        print(f"eco_cones: group {index}: {len(group)} gates, {len(anchors)} registers{where}")
+    lines.append("")
+
+    # Gates by group. A group takes the cluster that holds all its kinds
+    # where one lies within half the drive reach of its registers' centre, so
+    # that no register's net to it needs a buffer, else each gate the spare
+    # nearest that centre.
+    for index, group in enumerate(groups):
+        kinds = " ".join(sorted(instances[name]["master"] for name in group))
+        lines.append(f"set ::eco_cluster [eco_nearest_cluster ${arguments.prefix}_group_{index} {{{kinds}}} 20]")
+        for number, name in enumerate(cone):
+            if group_of[name] != index:
+                continue
+            instance = instances[name]
+            connections = " ".join(f"{pin} ${net_names[net]}" for pin, net in instance["pins"].items()
+                                   if net in net_names)
+            unconnected = [pin for pin, net in instance["pins"].items() if net not in net_names]
+            if unconnected:
+                print(f"eco_cones: FAIL: {name} pins {unconnected} have no net")
+                return 1
+            lines.append(f"eco_cell {instance['master']} {arguments.prefix}_cell_{number} "
+                         f"[list {connections}] ${arguments.prefix}_group_{index}")
+        lines.append("")
+    lines.append("set ::eco_cluster \"\"")
     lines.append("")
 
     # D pins of the registers move to the new cones
