@@ -255,7 +255,8 @@ $(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb
 
 # ECO B's cones come from the changed RTL's synthesis with only the pool's
 # kinds, gate for gate, and its read terms from a patch module. The cones
-# are grouped by the base's register places, which no ECO moves.
+# are grouped by the base's register places, which no ECO moves, and take
+# the core reset from the branch that the stage finds.
 ECO_B_REGISTERS := u_counters.sticky[0]$$_DFF_P_ u_counters.sticky[1]$$_DFF_P_ u_csr.status_fault_clear$$_DFF_P_
 
 $(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,flow/eco_cones.py)
@@ -266,6 +267,7 @@ $(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,
 	    $(foreach register,$(ECO_B_REGISTERS),--register '$(register)') \
 	    --rename 'u_counters.sticky[0]$$_DFF_P_=u_counters.sticky$$_DFF_P_' \
 	    --created 'u_counters.sticky[1]$$_DFF_P_@u_counters.sticky[0]$$_DFF_P_' \
+	    --source 'u_core_reset_sync.second_stage_n$$_DFF_P_/QN=core_reset' \
 	    --def $(RESULTS)/6_final.def --prefix eco_b --out $@
 
 ECO_B_NEAR := @$$read_flops

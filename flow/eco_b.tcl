@@ -15,10 +15,57 @@ set sticky_flop {u_counters.sticky$_DFF_P_}
 set partial [eco_cell DFFHQNx1_ASAP7_75t_R {u_counters.sticky[1]$_DFF_P_} {} [list $sticky_flop]]
 
 # ----------------------------------------------------------------------------
+# Core reset of the cones
+# ----------------------------------------------------------------------------
+# The synchronizer's output also drives the AXI4-Lite readies on a
+# half-period path, and a load there costs that path its slack. The cones
+# take the same reset from a net of its buffer tree instead: one of the
+# output's polarity, outside the fan-in of every output port, nearest the
+# sticky flop.
+
+set sync_output [eco_pin_net {u_core_reset_sync.second_stage_n$_DFF_P_} QN]
+set port_drivers [lmap cell [get_fanin -to [all_outputs] -flat -only_cells] {get_full_name $cell}]
+lassign [[eco_inst $sticky_flop] getLocation] sticky_x sticky_y
+set core_reset ""
+set best_distance 0
+set tree [list [list $sync_output 0]]
+while {[llength $tree]} {
+    set tree [lassign $tree entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set branch [[$inst findITerm Y] getNet]
+        if {$branch eq "NULL"} {
+            continue
+        }
+        set branch_inverted [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]
+        lappend tree [list $branch $branch_inverted]
+        if {$branch_inverted || [lsearch -exact $port_drivers [$inst getName]] >= 0} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $sticky_x) + abs($y - $sticky_y)}]
+        if {$core_reset eq "" || $distance < $best_distance} {
+            set core_reset $branch
+            set best_distance $distance
+        }
+    }
+}
+if {$core_reset eq ""} {
+    error "eco: no branch of the core reset lies outside the output ports' fan-in"
+}
+puts [format "eco: core reset from %s, %.1f um from the sticky flop" [$core_reset getName] \
+    [expr {double($best_distance) / $::eco_unit}]]
+
+# ----------------------------------------------------------------------------
 # Cones of the sticky bits and the STATUS clear pulse
 # ----------------------------------------------------------------------------
 # Copied gate for gate from the changed RTL's synthesis on the pool's kinds
-# by eco_cones.py. The old cones stay placed with their outputs open.
+# by eco_cones.py, each cone or far fan-in tree as a group. The old cones
+# stay placed with their outputs open.
 
 source $::env(ECO_CONES)
 
