@@ -188,6 +188,102 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held, [dict size $touched] to route"
 
 # ----------------------------------------------------------------------------
+# Clock neighbours
+# ----------------------------------------------------------------------------
+# A patch wire on the track beside a clock wire couples into the clock and
+# takes hold margin. For this session only, a strip one track pitch wide is
+# blocked along each side of every clock wire on M2 to M7, so that the patch
+# keeps at least one free track from any clock wire. A strip is cut short
+# around each cell that a touched net connects, whose pins must stay
+# reachable.
+
+set reserved {}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Pieces of the span from low to high along one axis, less the reserved
+# boxes that overlap the strip across it
+proc free_spans {low high across_low across_high reserved horizontal} {
+    set cuts {}
+    foreach box $reserved {
+        lassign $box x1 y1 x2 y2
+        if {$horizontal} {
+            lassign [list $x1 $x2 $y1 $y2] along_low along_high box_low box_high
+        } else {
+            lassign [list $y1 $y2 $x1 $x2] along_low along_high box_low box_high
+        }
+        if {$box_high <= $across_low || $box_low >= $across_high || $along_high <= $low || $along_low >= $high} {
+            continue
+        }
+        lappend cuts [list $along_low $along_high]
+    }
+    set spans {}
+    set start $low
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_low cut_high
+        if {$cut_low > $start} {
+            lappend spans [list $start $cut_low]
+        }
+        set start [expr {max($start, $cut_high)}]
+    }
+    if {$start < $high} {
+        lappend spans [list $start $high]
+    }
+    return $spans
+}
+
+set routing_layers {M2 M3 M4 M5 M6 M7}
+set blocked 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {[$layer getName] ni $routing_layers} {
+                continue
+            }
+            set pitch [$layer getPitch]
+            set x1 [$shape xMin]
+            set y1 [$shape yMin]
+            set x2 [$shape xMax]
+            set y2 [$shape yMax]
+            set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+            if {$horizontal} {
+                set strips [list [list [expr {$y1 - $pitch}] $y1] [list $y2 [expr {$y2 + $pitch}]]]
+                set low $x1
+                set high $x2
+            } else {
+                set strips [list [list [expr {$x1 - $pitch}] $x1] [list $x2 [expr {$x2 + $pitch}]]]
+                set low $y1
+                set high $y2
+            }
+            foreach strip $strips {
+                lassign $strip across_low across_high
+                foreach span [free_spans $low $high $across_low $across_high $reserved $horizontal] {
+                    lassign $span along_low along_high
+                    if {$horizontal} {
+                        odb::dbObstruction_create $block $layer $along_low $across_low $along_high $across_high
+                    } else {
+                        odb::dbObstruction_create $block $layer $across_low $along_low $across_high $along_high
+                    }
+                    incr blocked
+                }
+            }
+        }
+    }
+}
+puts "eco_route: $blocked strips blocked beside clock wires"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
@@ -213,12 +309,34 @@ if {[llength $unrouted] > 0} {
     error "eco_route: [llength $unrouted] nets unrouted: $unrouted"
 }
 
+# A held wire that already runs beside a clock wire meets the strip there.
+# Such a violation exists only in this session, whose strips are not
+# spliced, and is left out unless it names a touched net.
 set drc_file [open ${report_stem}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+set report [read $drc_file]
 close $drc_file
+set violations 0
+set session_only 0
+foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $report] {
+    set patch 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {[dict exists $touched $name]} {
+            set patch 1
+        }
+    }
+    if {!$patch && [string match *obstruction:* $sources]} {
+        incr session_only
+    } else {
+        incr violations
+    }
+}
+if {$violations + $session_only != [regexp -all -line {^\s*violation type} $report]} {
+    error "eco_route: a violation of ${report_stem}_drc.rpt names no source"
+}
 if {$violations > 0} {
     error "eco_route: $violations routing violations in ${report_stem}_drc.rpt"
 }
+puts "eco_route: $session_only violations of held wires against the clock strips, left out"
 
 set antenna_violations [check_antennas -report_file ${report_stem}_antenna.rpt]
 puts "eco_route: [dict size $touched] nets routed, 0 routing violations, antenna check $antenna_violations"
