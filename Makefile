@@ -284,7 +284,7 @@ $(ECO_B_RESULTS)/read.tcl: $(call stamps,eco/eco_b_read.sv flow/eco_cones.py) $(
 $(ECO_B_RESULTS)/6_1_patch.odb: $(ECO_A_RESULTS)/6_final.gds $(ECO_B_RESULTS)/cones.tcl $(ECO_B_RESULTS)/read.tcl \
                                 $(ECO_ROUTE_INPUTS) $(call stamps,flow/eco_b.tcl)
 	$(call eco_stage,eco_b,$(ECO_A_RESULTS),ECO_CONES=$(CURDIR)/$(ECO_B_RESULTS)/cones.tcl \
-	    ECO_READ=$(CURDIR)/$(ECO_B_RESULTS)/read.tcl)
+	    ECO_READ=$(CURDIR)/$(ECO_B_RESULTS)/read.tcl ECO_PREVIOUS=$(CURDIR)/$(ECO_A_RESULTS)/eco_revision.txt)
 	cp $(CHECK_CHAINS) $(ECO_B_RESULTS)/chains.txt
 
 $(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_1_patch.odb
@@ -294,19 +294,17 @@ $(ECO_B_RESULTS)/6_final.gds: $(ECO_B_RESULTS)/6_1_fill.odb
 	$(call eco_finish,eco_b,$(ECO_B_RESULTS))
 
 # Cells, supply wiring, layers and nets of each stage against its start, and
-# of the revision against the base
-# The nets that a stage touches are those it routes again and those it
-# removes behind an output left open.
+# of the revision against the base. The nets that a stage touches are those
+# it routes again and those it removes behind an output left open; the
+# revision's count of them must equal the sign-off's goal.
 eco-diff: $(ECO_B_RESULTS)/6_final.gds
-	cat $(ECO_A_RESULTS)/eco_nets.txt $(ECO_A_RESULTS)/eco_removed.txt > $(ECO_A_RESULTS)/eco_touched.txt
-	cat $(ECO_B_RESULTS)/eco_nets.txt $(ECO_B_RESULTS)/eco_removed.txt > $(ECO_B_RESULTS)/eco_touched.txt
-	sort -u $(ECO_A_RESULTS)/eco_touched.txt $(ECO_B_RESULTS)/eco_touched.txt > $(ECO_B_RESULTS)/eco_touched_all.txt
 	$(call check_run,python3 scripts/metal_diff.py --start $(RESULTS)/6_final.def \
 	    --final $(ECO_A_RESULTS)/6_final.def --nets $(ECO_A_RESULTS)/eco_touched.txt,metal_diff_a)
 	$(call check_run,python3 scripts/metal_diff.py --start $(ECO_A_RESULTS)/6_final.def \
 	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_touched.txt,metal_diff_b)
 	$(call check_run,python3 scripts/metal_diff.py --start $(RESULTS)/6_final.def \
-	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_touched_all.txt,metal_diff)
+	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_revision.txt \
+	    --count $(ECO_B_RESULTS)/eco_revision_count.txt --goals signoff/gsu_eco.toml,metal_diff)
 
 ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl

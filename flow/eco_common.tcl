@@ -469,7 +469,7 @@ proc eco_repair_drive {} {
 
 proc eco_save {} {
     eco_open_outputs
-    eco_repair_drive
+    set buffered [eco_repair_drive]
     set listing [open $::env(RESULTS_DIR)/eco_nets.txt w]
     foreach net $::eco_touched {
         if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -486,6 +486,25 @@ proc eco_save {} {
         puts $listing $name
     }
     close $listing
+
+    # Touched nets of the stage and of the revision so far. The revision's
+    # count is what the sign-off counts as nets routed again against the base.
+    set names [concat [lmap net $::eco_touched {$net getName}] $::eco_removed_nets]
+    set listing [open $::env(RESULTS_DIR)/eco_touched.txt w]
+    puts -nonewline $listing [join [lmap name $names {string cat $name \n}] ""]
+    close $listing
+    if {[info exists ::env(ECO_PREVIOUS)]} {
+        set previous [open $::env(ECO_PREVIOUS)]
+        lappend names {*}[split [string trim [read $previous]] \n]
+        close $previous
+    }
+    set names [lsort -unique $names]
+    set listing [open $::env(RESULTS_DIR)/eco_revision.txt w]
+    puts -nonewline $listing [join [lmap name $names {string cat $name \n}] ""]
+    close $listing
+    set listing [open $::env(RESULTS_DIR)/eco_revision_count.txt w]
+    puts $listing [llength $names]
+    close $listing
     set listing [open $::env(RESULTS_DIR)/eco_spares.txt w]
     foreach name [lsort [array names ::eco_alias]] {
         set inst [$::eco_block findInst $::eco_alias($name)]
@@ -498,6 +517,7 @@ proc eco_save {} {
     write_def $::env(RESULTS_DIR)/6_1_patch.def
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
-    puts "eco: [llength $::eco_used] spares used, [llength $::eco_touched] nets to route,\
-        [llength $::eco_removed_nets] nets removed, [llength $::eco_opened] outputs left open"
+    puts "eco: [llength $::eco_used] spares used ($buffered for drive), [llength $::eco_touched] nets to route,\
+        [llength $::eco_removed_nets] nets removed, [llength $::eco_opened] outputs left open,\
+        [llength $names] nets touched by the revision"
 }

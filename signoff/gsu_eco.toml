@@ -113,8 +113,9 @@ reason = "element addresses are 48 bits wide, so base bits 63 to 48 are ignored"
 # Goals of the ECO revision
 # ----------------------------------------------------------------------------
 # No cell is added, removed, resized or moved, and only the nets that the
-# two patches touch are routed again: NETS_TOUCHED is the count of the
-# stages' net lists (eco_nets.txt of ECO A and ECO B).
+# two patches touch are routed again. nets_rerouted is the count that the
+# ECO B stage writes for the revision (eco_revision_count.txt: nets routed
+# again or removed by either stage), which make eco-diff holds it to.
 
 [[goal]]
 figure = "cells_added"
@@ -134,7 +135,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 195
+max = 179
 
 [[goal]]
 figure = "power_mw"
