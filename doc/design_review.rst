@@ -242,6 +242,7 @@ MR-1  An incremental route does not     serious   The patch is routed in a scrat
       trunks, and a few ps take the               (``flow/eco_route.tcl``,           nets_rerouted and frozen
       base's 5 ps hold margin                     ``flow/def_splice.py``)            clock_tree in run s10;
                                                                                      case def_splice_missing_net
+                                                                                     and metal_goal_stale
 MR-2  The placement gate of 0.66        moderate  The gate is 0.70 on the placed     channel_density and
       rejects the placement that 1.3              and the final DEF; spares come     channel_density_final on
       keeps, although a metal-only                after global placement, and the    both revisions (runs r20,

@@ -1260,20 +1260,47 @@ of section 7.6, because the base's masks are released before either change
 is approved. Each patch is synthesized with only the pool's kinds: ECO B's
 cones from the patched RTL, register by register, and the terms that join
 existing nets (ECO A's gate, ECO B's read data terms) from small patch
-modules in ``eco/``. Each patch cell takes the free spare of its kind
-nearest the pins that it connects, the timing-critical cells first, and a
-patch whose cells drive each other takes them from one cluster. Where a
-patch net reaches a spare more than 40 um from its driver, the free spare
-BUFx4 nearest the driver takes the far spare loads. Logic that a change
-replaces stays placed with its output open. No cell is added,
-removed, moved or resized, and fill stays. The touched nets alone are
-routed again: in a scratch session from the patched DEF every other net is
-held as special wiring, and the routed nets are spliced into the patched
-DEF, so no neighbouring net or clock trunk moves. The sign-off's frozen
-table holds the base's layers (the same cells in the same places, fill
-too), ports, pins and their order, the outline and the clock tree, with no
-exception, and its count of nets routed again is bounded by the nets that
-the patches touch.
+modules in ``eco/``. ECO A's gate takes its cells from the one cluster
+nearest the issue condition, and each read data term of ECO B the free
+spare of its kind nearest the read data flops.
+
+ECO B's cones are placed as groups. The cones of the two sticky bits share
+gates and form one group, and the STATUS clear pulse's cone another. A
+fan-in tree that reads two registers or more, joins its cone by one net and
+reads registers more than 40 um from the rest of the cone is a group of its
+own, so that one net runs between the two places instead of one from each
+register: this is the reduction over the 16 ``wb_elem_en`` flops, which lie
+some 125 um west of the sticky flops. A group takes its spares from the
+cluster nearest the centre of the registers that it reads and feeds which
+holds all its kinds, where one lies within 20 um of that centre, and else
+each gate takes the free spare of its kind nearest that centre. Where a
+patch net still reaches a spare more than 40 um from its driver, the free
+spare BUFx4 nearest the driver takes the far spare loads.
+
+The cones' core reset is taken from a branch of the reset buffer tree, not
+from the synchronizer's output, which also drives the AXI4-Lite readies on
+a half-period path. The stage takes the net nearest the sticky flop that
+carries the output's polarity and lies outside the fan-in of every output
+port, so the readies' load is the base's.
+
+Logic that a change replaces stays placed with its output open. No cell is
+added, removed, moved or resized, and fill stays. The touched nets alone
+are routed again: in a scratch session from the patched DEF every other net
+is held as special wiring, and the routed nets are spliced into the
+patched DEF, so no neighbouring net or clock trunk moves. In that session a
+strip one track pitch wide is blocked on M2 to M7 along each side of every
+clock wire, except over the cells that the patch connects, so that no patch
+wire runs on a track next to a clock wire. Held wires that already run
+there meet the strips, and those violations, which exist only in the
+session, are left out of its count.
+
+Each stage writes the nets that it touches (routed again, or removed behind
+an open output) and the revision's count of them. The ECO comparison
+(``make eco-diff``) fails when that count differs from the goal
+``nets_rerouted`` of the revision's sign-off configuration. The sign-off's
+frozen table holds the base's layers (the same cells in the same places,
+fill too), ports, pins and their order, the outline and the clock tree,
+with no exception.
 
 The place of each change in the floorplan, clock and scan is given in the
 following table.
@@ -1296,17 +1323,17 @@ ECO B  The new flop is the spare flop     The spare flop's own ``core_clk``
 ====== ================================== ====================================
 
 The figures of each stage on the release 1.3 base are given in the
-following table, from the trial of run e04.
+following table, from run e05.
 
 ================================== ============= =============
 Figure                             ECO A         ECO B
 ================================== ============= =============
-Spares used (limit 150)            2             73: 63 patch cells
-                                                 (one flop) and 9 BUFx4
+Spares used (limit 150)            2             67: 63 gates, one
+                                                 flop and 3 BUFx4
                                                  for drive
 Cells added, removed, moved,       0             0
 resized
-Nets routed again                  8             185
+Nets routed again                  8             169
 Nets removed behind an open output 0             2
 Scan chains and clock tree         unchanged     unchanged
 ================================== ============= =============
