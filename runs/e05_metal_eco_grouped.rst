@@ -89,7 +89,13 @@ Worst setup, flow report              +8.23 ps     -2.12 ps     +8.36 ps
 Worst hold, flow report               +3.51 ps     +3.26 ps     +3.50 ps
 ``axil_wready``, routed parasitics    +7.16 ps     not measured +7.37 ps
 Slew and capacitance violations       0            0            0
+Setup, SS, sign-off slack check       +47.3 ps     +36.3 ps     +47.1 ps
+Hold, FF, sign-off slack check        +3.8 ps      +3.0 ps      +3.8 ps
 ===================================== ============ ============ ============
+
+The sign-off figures of e05 come from ``signoff run signoff/gsu_eco.toml
+--only frozen,routing,slack``, whose frozen and slack checks passed; its
+routing check had not finished when this record was written.
 
 The flow's report of the e04 revision failed setup by 2.12 ps on the
 synchronizer to ``axil_wready`` path, which the sign-off read as +36.3 ps
@@ -105,7 +111,8 @@ What was not checked
 ====================
 
 The sign-off command was run with ``--only frozen,routing,slack`` and not
-in full, so equivalence of the revision's netlist to the patched RTL, the
+in full, and its routing check, which counts the nets routed again against
+the goal, had not finished, so equivalence of the revision's netlist to the patched RTL, the
 testbench on the netlist and the scan shift were not run on this layout.
 The reset branch is the synchronizer's output through four inverters and a
 buffer, so the function is unchanged, but no proof of it was run here.

@@ -35,3 +35,4 @@ r20_spare_pool,2026-12-24,828b811,finish,,,,312,0,13638.2,82663
 e04_metal_eco_1_3,2026-12-24,83e1e0a,eco,36.3,0,3.0,,0,13638.2,82663
 s09_signoff_1_3,2026-12-24,ce2bea1,signoff,47.3,0,3.8,312,0,13638.2,82663
 s10_signoff_eco_1_3,2026-12-24,ce2bea1,signoff,36.3,0,3.0,,0,13638.2,82663
+e05_metal_eco_grouped,2026-12-24,77cfcbb,eco,47.1,0,3.8,,0,13638.2,82663
