@@ -211,8 +211,9 @@ proc eco_free_spare {master_name near} {
 }
 
 # The cluster nearest the given instances that holds a free spare of every
-# given kind
-proc eco_nearest_cluster {near kinds} {
+# given kind. With a reach in um, a cluster farther away is not taken, and
+# none is an empty name.
+proc eco_nearest_cluster {near kinds {reach ""}} {
     lassign [eco_centre $near] x y
     set free [dict create]
     set places [dict create]
@@ -228,6 +229,9 @@ proc eco_nearest_cluster {near kinds} {
     dict for {cluster masters} $free {
         set missing 0
         foreach kind $kinds {
+            if {[dict exists $::eco_kind_map $kind]} {
+                set kind [dict get $::eco_kind_map $kind]
+            }
             set index [lsearch -exact $masters $kind]
             if {$index < 0} {
                 set missing 1
@@ -246,9 +250,16 @@ proc eco_nearest_cluster {near kinds} {
         }
         set count [llength [dict get $places $cluster]]
         set distance [expr {hypot($cluster_x / $count - $x, $cluster_y / $count - $y)}]
+        if {$reach ne "" && $distance > $reach * $::eco_unit} {
+            continue
+        }
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $cluster]
         }
+    }
+    if {$best eq "" && $reach ne ""} {
+        puts "eco: no cluster within $reach um holds all [llength $kinds] cells, each takes the nearest spare"
+        return ""
     }
     if {$best eq ""} {
         error "eco: no cluster holds $kinds"
@@ -458,7 +469,7 @@ proc eco_repair_drive {} {
 
 proc eco_save {} {
     eco_open_outputs
-    eco_repair_drive
+    set buffered [eco_repair_drive]
     set listing [open $::env(RESULTS_DIR)/eco_nets.txt w]
     foreach net $::eco_touched {
         if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -475,6 +486,25 @@ proc eco_save {} {
         puts $listing $name
     }
     close $listing
+
+    # Touched nets of the stage and of the revision so far. The revision's
+    # count is what the sign-off counts as nets routed again against the base.
+    set names [concat [lmap net $::eco_touched {$net getName}] $::eco_removed_nets]
+    set listing [open $::env(RESULTS_DIR)/eco_touched.txt w]
+    puts -nonewline $listing [join [lmap name $names {string cat $name \n}] ""]
+    close $listing
+    if {[info exists ::env(ECO_PREVIOUS)]} {
+        set previous [open $::env(ECO_PREVIOUS)]
+        lappend names {*}[split [string trim [read $previous]] \n]
+        close $previous
+    }
+    set names [lsort -unique $names]
+    set listing [open $::env(RESULTS_DIR)/eco_revision.txt w]
+    puts -nonewline $listing [join [lmap name $names {string cat $name \n}] ""]
+    close $listing
+    set listing [open $::env(RESULTS_DIR)/eco_revision_count.txt w]
+    puts $listing [llength $names]
+    close $listing
     set listing [open $::env(RESULTS_DIR)/eco_spares.txt w]
     foreach name [lsort [array names ::eco_alias]] {
         set inst [$::eco_block findInst $::eco_alias($name)]
@@ -487,6 +517,7 @@ proc eco_save {} {
     write_def $::env(RESULTS_DIR)/6_1_patch.def
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
-    puts "eco: [llength $::eco_used] spares used, [llength $::eco_touched] nets to route,\
-        [llength $::eco_removed_nets] nets removed, [llength $::eco_opened] outputs left open"
+    puts "eco: [llength $::eco_used] spares used ($buffered for drive), [llength $::eco_touched] nets to route,\
+        [llength $::eco_removed_nets] nets removed, [llength $::eco_opened] outputs left open,\
+        [llength $names] nets touched by the revision"
 }
