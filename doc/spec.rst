@@ -699,9 +699,13 @@ The placer keeps every other cell out of a region, whatever its type, so a
 region would keep out the cells that the tree, hold repair and the ECOs add
 beside their loads. The regions therefore hold for one global placement
 only, which leaves the netlist alone, and are removed before a second
-global placement from those places with timing repair and routability.
-During both, the column of the two centre banks is held to a cell density
-of 35%.
+global placement from those places with routability. During both, the
+column of the two centre banks is held to a cell density of 35%. Neither
+placement weights nets by timing. Against the 900 MHz constraints, the net
+weights of the unbuffered netlist pulled lane-sliced cells out of their
+columns and raised the placed channel density from 0.646 to 0.686 (run
+t02), while the clock tree stage and its repair close timing from a
+wire-length placement as well.
 
 7.3 Macro placement
 -------------------

@@ -110,8 +110,12 @@ if {$::env(PLACE_MEMORY_GATES_FIXED)} {
 # Buffers that the placer would add here fall outside every region, far from
 # their loads, so the netlist is left alone until the regions are gone. Cells
 # swollen for routes inside a region only crowd its edges, so this placement
-# looks at wire length and timing alone.
-global_placement -density $density -pad_left $pad -pad_right $pad -timing_driven \
+# looks at wire length alone.
+# Neither placement is timing-driven. At the 900 MHz grade the net weights
+# of the unbuffered netlist pulled lane-sliced cells out of their columns,
+# and the placed channel density rose from 0.646 to 0.686, while the tree
+# and repair close timing from a wire-length placement as well.
+global_placement -density $density -pad_left $pad -pad_right $pad \
     -keep_resize_below_overflow 0 -force_center_initial_place {*}$steps
 
 # The spare pool's larger clusters go into three of the regions later
@@ -139,7 +143,7 @@ foreach inst $held_reads {
     $inst setPlacementStatus FIRM
 }
 
-global_placement -density $density -pad_left $pad -pad_right $pad -timing_driven -routability_driven \
+global_placement -density $density -pad_left $pad -pad_right $pad -routability_driven \
     -incremental {*}$steps
 
 foreach inst [concat $fixed_gates $held_reads] {
