@@ -142,6 +142,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	STAGE=6_final $(SAVE)
 
+# Setup endpoints of a saved stage by path class, at a grade's constraints
+CLASS_STAGE  ?= 5_1_grt
+CLASS_SDC    ?= flow/constraints/gsu_func_900.sdc
+CLASS_MARGIN ?= 150
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(FLOW_DIR)/classes
+	STAGE=$(CLASS_STAGE) RESULTS_DIR_REPO=$(RESULTS) CLASS_SDC=$(CLASS_SDC) CLASS_MARGIN=$(CLASS_MARGIN) \
+	    $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/path_classes.tcl \
+	    | tee $(FLOW_DIR)/classes/$(CLASS_STAGE)_$(notdir $(basename $(CLASS_SDC))).txt
+
 picture: doc/gsu_layout.png
 
 doc/gsu_layout.png: $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl

@@ -25,10 +25,10 @@ unless the interface specification is named.
 ===================== ===================================== ======================= ===============
 Check                 Measures                              Limit                   Source
 ===================== ===================================== ======================= ===============
-``channel_density``   Nets crossing every cut of the        70% of the usable       7.5
-                      placed design against the tracks      tracks at every cut
-                      left there, and of the final design
-                      (``channel_density_final``)
+``channel_density``   Nets crossing every cut of the        66% of the usable       7.2, 7.5
+                      placed design against the tracks      tracks at every cut of
+                      left there, and of the final design   a placed DEF, 70% of a
+                      (``channel_density_final``)           final DEF
 ``floorplan_check``   Outline, utilization, macros, bank    See section 3           1.2, 7, 10
                       keep-outs, pin edges, routing layers
                       and scan chains
@@ -47,8 +47,9 @@ Check                 Measures                              Limit               
                       ECO stage, supply nets' special       supply wiring equal; no
                       wiring, clock nets, nets changed      clock net changed; nets
                       against the stage's list, metal and   changed only in the
-                      via layers changed, spares used       patch's list; fewer than
-                                                            150 spares
+                      via layers changed, spares used,      patch's list; fewer than
+                      touched nets against the sign-off's   150 spares; touched nets
+                      goal ``nets_rerouted``                equal to the goal
 ``spare_pool``        Spares by kind and region, used and   Area 3%; 60 spares and  7.6
                       free, area and share, farthest free   4 flops in each large
                       point, tie loads, spare flops' clock  cluster's box and 15 um
@@ -257,7 +258,10 @@ Target                Runs
                       ``channel_density_final`` on ``CHECK_FINAL_DEF``
 ``floorplan_check``   On ``CHECK_PLACED``, ``CHECK_CONFIG`` and ``CHECK_CHAINS``
 ``clock_tree``        On ``CHECK_FINAL_DEF`` with ``CHECK_SPEF_slow``,
-                      ``_typical`` and ``_fast`` and ``CHECK_SDC``
+                      ``_typical`` and ``_fast`` and ``CHECK_SDC``; the 900 MHz
+                      targets of ``make signoff`` run it again with the
+                      grade's constraints, since no other check depends on
+                      the grade
 ``slvt_share``        On ``CHECK_FINAL_V`` (``6_final.v``)
 ``scan_shift``        On ``CHECK_FINAL_V`` and ``CHECK_CHAINS``
 ``x_check``           On the RTL (``CHECK_RTL``)
@@ -328,6 +332,9 @@ Check                Bad input                        Result
                      ``metal_start.def``: a filler    moved onto a net, passes
                      moved, a rail shortened, a
                      clock wire moved
+``metal_diff``       ``metal_goal_stale.toml``: a     the goal nets_rerouted is 3, but the
+                     goal one net above the count     patch touches 2 nets (FAIL);
+                     of ``metal_good.nets``           ``metal_goal.toml`` passes
 ``congestion_map.py`` ``congestion_bad.rpt``: a       unparsed line (FAIL)
                      marker with a cut comment
 ``def_splice.py``    ``def_splice_missing_net.*``: a  routed DEF lacks a touched net (FAIL)

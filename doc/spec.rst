@@ -1068,10 +1068,17 @@ edge that falls between two ``axil_clk`` edges leaves that path one
 of 35 ps this is 215 ps at 800 MHz (1,250 - 1,000 - 35) and 187 ps at
 900 MHz (1,111 - 889 - 35). The block adds the 20 ps of pin skew of section
 5.2 to every path between the clocks, so the timing sees 195 ps and 167 ps.
-The core reset synchronizer is therefore placed at the east edge next to
-the AXI4-Lite pins, and the ready gates take the synchronized reset from a
-short branch of their own, ahead of the buffer tree that carries it to the
-rest of the block.
+The ready gates therefore take the synchronized reset from a short branch
+of their own, ahead of the buffer tree that carries it to the rest of the
+block. The ``core_clk`` and ``axil_clk`` trees share no buffer, so the 5%
+derates part the launch from the ``axil_clk`` reference by some 30 ps. The
+synchronizer's second stage is therefore clocked one tree buffer ahead of
+its leaf, from the net that drives the leaf's buffer, which gives the path
+some 23 ps. Its offset from the mean ``core_clk`` arrival stays inside the
+sign-off's window for port registers (5% of the period), and its other
+loads are the reset tree, whose hold gains the same delay. ECO B's cones
+take their reset from a branch outside every output port's fan-in, so no
+metal-only change loads this path.
 
 Placed timing at SS, with scan flops, clock gates, variation and uncertainty
 included, must be within 5% of the period before routing starts, which is
@@ -1490,7 +1497,32 @@ needs a failing path as its reason and keeps the cycle figures of section
 of release 1.3, the global-route overflow stays at most 427 tracks and ECO A
 costs at most 20 ps of setup against its base at 900 MHz.
 
-.. closure of the 900 MHz grade: filled from runs t01 and later
+The grade was read before anything changed, with the netlist and flow of
+release 1.3 and the 900 MHz constraints (run t01). At global route one
+class failed, the half-period path from the core reset synchronizer to the
+AXI4-Lite readies (-0.7 ps), while the issue loop kept +175 ps and every
+other class +70 ps or more. The placed channel density read 0.673, above
+the 0.66 that a new placement must meet. Two layout changes closed both
+(run t02), and no RTL, macro or pin changed.
+
+- The synchronizer's second stage takes its clock from the net that drives
+  its leaf buffer, so the reset launches one tree buffer earlier (section
+  9.2). The readies' path went from -0.7 to +10.0 ps at global route. Moving
+  the whole ``axil_clk`` tree later instead gained 3.8 ps, because the core
+  reset's own sample in ``axil_clk`` then needed hold delay on the shared
+  net.
+- Neither global placement weights nets by timing (section 7.2). The
+  weights of the unbuffered netlist at 900 MHz had pulled lane-sliced cells
+  across the cuts east of the centre (0.686 at 174.16 um). Placed by wire
+  length and the regions, the density is 0.646 at 160.16 um and the
+  global route's overflow 334 tracks.
+
+The netlist is synthesized against the 900 MHz constraints of the flow,
+which gave 64,099 cells against 63,332 at 800 MHz. The ECO revision is
+made on the new base's spares by the release 1.3 stages, with each of ECO
+B's cones taken as a group from the spares nearest its registers and its
+core reset taken from a branch of the reset tree outside every output
+port's fan-in (section 12.4).
 
 13. Verification
 ================
