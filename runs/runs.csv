@@ -36,3 +36,5 @@ e04_metal_eco_1_3,2026-12-24,83e1e0a,eco,36.3,0,3.0,,0,13638.2,82663
 s09_signoff_1_3,2026-12-24,ce2bea1,signoff,47.3,0,3.8,312,0,13638.2,82663
 s10_signoff_eco_1_3,2026-12-24,ce2bea1,signoff,36.3,0,3.0,,0,13638.2,82663
 e05_metal_eco_grouped,2026-12-24,77cfcbb,eco,47.1,0,3.8,,0,13638.2,82663
+t01_trial_900,2026-12-24,b4b742a,grt,-0.6,-1.1,1.2,318,,,
+t02_closure_900,2026-12-24,196037f,grt,10.0,0,1.2,334,,,
