@@ -228,7 +228,12 @@ ECO_VIEWS_DIR := $(FLOW_DIR)/views_eco
 
 eco_stage = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=6_0_patch \
             ECO_START=$(CURDIR)/$(2)/6_final.odb ECO_SDC=$(CURDIR)/$(2)/6_final.sdc $(3) run
+# The held route runs at a fixed thread count, since the router's result
+# depends on it: at 8 threads two of ECO B's wires met the corner of a clock
+# strip, at 12 none did.
+ECO_ROUTE_THREADS := 12
 eco_route = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route \
+            NUM_CORES=$(ECO_ROUTE_THREADS) \
             ECO_DEF=$(CURDIR)/$(2)/6_1_patch.def ECO_NETS=$(CURDIR)/$(2)/eco_nets.txt \
             ECO_ROUTED_DEF=$(CURDIR)/$(2)/6_1_routed.def run && \
             python3 flow/def_splice.py --patched $(2)/6_1_patch.def --routed $(2)/6_1_routed.def \

@@ -487,8 +487,9 @@ Inside ``core_clk`` or ``axil_clk``    35 ps     8 ps
 Both clock pins enter at the south end of the east edge, where the core's
 clock spine taps in. The ``core_clk`` tree runs a trunk from there along the
 middle of the block towards the lane banks and the queue SRAMs, on M5 and
-above, with clock wire parasitics set for M5. Insertion delay is at most
-350 ps, to match the data cache, and skew at most 80 ps. The ``axil_clk``
+above, with clock wire parasitics set for M5, from a BUFx16f at its root
+(run t03). Insertion delay is at most 350 ps, to match the data cache, and
+skew at most 80 ps. The ``axil_clk``
 tree is small and local to the east edge. Its insertion delay is at most
 420 ps, and its registers on paths to and from ``core_clk`` are balanced
 against the ``core_clk`` tree. The memory clock gates hang on the register
@@ -1516,6 +1517,10 @@ the 0.66 that a new placement must meet. Two layout changes closed both
   across the cuts east of the centre (0.686 at 174.16 um). Placed by wire
   length and the regions, the density is 0.646 at 160.16 um and the
   global route's overflow 334 tracks.
+
+On the routed base the wire-length placement's tree reached 361.5 ps of
+``core_clk`` insertion at SS behind the builder's BUFx4 root. A BUFx16f at
+the root brought it to 333.7 ps (run t03).
 
 The netlist is synthesized against the 900 MHz constraints of the flow,
 which gave 64,099 cells against 63,332 at 800 MHz. The ECO revision is
