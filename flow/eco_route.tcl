@@ -238,6 +238,7 @@ proc free_spans {low high across_low across_high reserved horizontal} {
 
 set routing_layers {M2 M3 M4 M5 M6 M7}
 set blocked 0
+set strip_boxes {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -271,10 +272,12 @@ foreach net [$block getNets] {
                 foreach span [free_spans $low $high $across_low $across_high $reserved $horizontal] {
                     lassign $span along_low along_high
                     if {$horizontal} {
-                        odb::dbObstruction_create $block $layer $along_low $across_low $along_high $across_high
+                        set box [list $along_low $across_low $along_high $across_high]
                     } else {
-                        odb::dbObstruction_create $block $layer $across_low $along_low $across_high $along_high
+                        set box [list $across_low $along_low $across_high $along_high]
                     }
+                    odb::dbObstruction_create $block $layer {*}$box
+                    dict lappend strip_boxes [$layer getName] $box
                     incr blocked
                 }
             }
@@ -309,22 +312,41 @@ if {[llength $unrouted] > 0} {
     error "eco_route: [llength $unrouted] nets unrouted: $unrouted"
 }
 
-# A held wire that already runs beside a clock wire meets the strip there.
-# Such a violation exists only in this session, whose strips are not
-# spliced, and is left out unless it names a touched net.
+# A held wire that already runs beside a clock wire meets the strip there,
+# and a patch wire can come within spacing of a strip's corner. Such a
+# violation is against a strip of this session alone, which is not spliced,
+# and is left out. Any other violation of a touched net counts.
+proc on_strip {layer box strip_boxes margin} {
+    if {![dict exists $strip_boxes $layer]} {
+        return 0
+    }
+    lassign $box x1 y1 x2 y2
+    foreach strip [dict get $strip_boxes $layer] {
+        lassign $strip sx1 sy1 sx2 sy2
+        if {$x1 <= $sx2 + $margin && $x2 >= $sx1 - $margin && $y1 <= $sy2 + $margin && $y2 >= $sy1 - $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unit [$block getDbUnitsPerMicron]
 set drc_file [open ${report_stem}_drc.rpt]
 set report [read $drc_file]
 close $drc_file
 set violations 0
 set session_only 0
-foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $report] {
+foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $unit)}}]
     set patch 0
     foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
         if {[dict exists $touched $name]} {
             set patch 1
         }
     }
-    if {!$patch && [string match *obstruction:* $sources]} {
+    set strip [expr {[string match *obstruction:* $sources] && [on_strip $layer $box $strip_boxes [expr {$unit / 10}]]}]
+    if {$strip || !$patch && [string match *obstruction:* $sources]} {
         incr session_only
     } else {
         incr violations
