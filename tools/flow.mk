@@ -2,7 +2,7 @@
 # flow.mk: tool settings and rules of synthesis and equivalence
 # ============================================================================
 # Included by the top Makefile, which defines FLOW_DIR, RESULTS, NUM_CORES,
-# RTL_FILES, SDC_FLOW and the content stamps (stamps).
+# RTL_FILES, SDC_FLOW, SDC_SYNTH and the content stamps (stamps).
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -35,7 +35,7 @@ export SYNTH_NETLIST    := $(SYNTH_DIR)/gsu.v
 export SYNTH_REPORTS    := $(SYNTH_DIR)/reports
 export SYNTH_STAGES     := $(SYNTH_DIR)/stages
 export SYNTH_TOP        := gsu
-export SYNTH_SDC        := $(SDC_FLOW)
+export SYNTH_SDC        := $(SDC_SYNTH)
 export SYNTH_EFFORT     ?= medium
 export SYNTH_LEAK_PRICE ?= 0.04
 export SYNTH_RC_TCL     := $(ASAP7)/setRC.tcl
@@ -73,7 +73,7 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(SDC_ALL))
 POOL_DIR     ?= $(SYNTH_DIR)/pool
 POOL_TOP     ?= gsu
 POOL_FILES   ?= $(RTL_FILES)
-POOL_SDC     ?= $(if $(filter gsu,$(POOL_TOP)),$(SDC_FLOW))
+POOL_SDC     ?= $(if $(filter gsu,$(POOL_TOP)),$(SDC_SYNTH))
 POOL_FIXED   := DFFHQNx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
 POOL_INPUTS  := $(POOL_DIR)/$(POOL_TOP).inputs
 POOL_WORK    := $(POOL_DIR)/$(POOL_TOP)
