@@ -17,6 +17,7 @@ PLAN_DIR  := $(FLOW_DIR)/floorplan
 
 RTL_FILES ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FLOW  := flow/constraints/gsu_flow.sdc
+SDC_SYNTH := flow/constraints/gsu_synth.sdc
 SDC_ALL   := $(wildcard flow/constraints/*.sdc)
 
 # Each committed input has a checksum stamp that is rewritten only when the
@@ -229,8 +230,7 @@ ECO_VIEWS_DIR := $(FLOW_DIR)/views_eco
 eco_stage = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=6_0_patch \
             ECO_START=$(CURDIR)/$(2)/6_final.odb ECO_SDC=$(CURDIR)/$(2)/6_final.sdc $(3) run
 # The held route runs at a fixed thread count, since the router's result
-# depends on it: at 8 threads two of ECO B's wires met the corner of a clock
-# strip, at 12 none did.
+# depends on it.
 ECO_ROUTE_THREADS := 12
 eco_route = $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route \
             NUM_CORES=$(ECO_ROUTE_THREADS) \

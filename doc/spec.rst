@@ -1378,8 +1378,11 @@ patched DEF, so no neighbouring net or clock trunk moves. In that session a
 strip one track pitch wide is blocked on M2 to M7 along each side of every
 clock wire, except over the cells that the patch connects, so that no patch
 wire runs on a track next to a clock wire. Held wires that already run
-there meet the strips, and those violations, which exist only in the
-session, are left out of its count.
+there meet the strips, and a patch wire can pass within corner spacing of
+a strip's end. Those violations lie on a strip, which exists only in the
+session and is never spliced, and are left out of its count. Every other
+violation of a touched net fails the stage. The router's result depends on
+its thread count, so the held route always runs at 12 threads.
 
 Each stage writes the nets that it touches (routed again, or removed behind
 an open output) and the revision's count of them. The ECO comparison
