@@ -416,7 +416,7 @@ test: grade-designs
 # constraints, so the 900 MHz targets repeat only that one.
 signoff:
 	$(MAKE) --no-print-directory finish views picture eco eco-views eco-src grade-designs
-	$(MAKE) --no-print-directory -j$(SIGNOFF_RUNS) -k signoff-base signoff-eco signoff-base-900 signoff-eco-900
+	$(MAKE) --no-print-directory -j$(SIGNOFF_RUNS) -k signoff-base signoff-base-900 signoff-eco signoff-eco-900
 
 signoff-base: finish views picture
 	status=0; \
