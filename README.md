@@ -5,167 +5,131 @@ out-of-order server CPU. It takes gathers and scatters from the vector
 scheduler, forms sixteen element addresses, groups the elements that share a
 64-byte line, sends one line request a cycle to the L1 data cache, steers the
 returned lines into sixteen lane result banks and writes finished gathers back
-to the register file. The block `gsu` is hardened flat in ASAP7 at 800 MHz,
-with 63,312 synthesized cells, 20 SRAMs and an AXI4-Lite port for chicken
-bits, status and event counters. It is delivered in two revisions: the base,
-with a pool of spare cells, and the ECO revision, which makes two late
-changes on those spares in metal only (ECO A, a scatter's line request waits
-for two credits; ECO B, a sticky status bit for a gather that faults above
-its first active element).
+to the register file. The block `gsu` is hardened flat in ASAP7 with 63,312
+synthesized cells, 20 SRAMs and an AXI4-Lite port for chicken bits, status
+and event counters. One layout serves two speed grades, 800 MHz and 900 MHz,
+so that parts of both are binned from the same masks. It is delivered in two
+revisions: the base, with a pool of spare cells, and the ECO revision, which
+makes two late changes on those spares in metal only (ECO A, a scatter's line
+request waits for two credits; ECO B, a sticky status bit for a gather that
+faults above its first active element).
 
-![Layout of the release 1.3 base, run s09: macros, pins, clock trees, the placement regions and the spare clusters](doc/gsu_layout.png)
+![Layout of the release 1.4 base, commit 02453c6: macros, pins, clock trees, the placement regions and the spare clusters](doc/gsu_layout.png)
 
-The layout above is the release 1.3 base (run s09): four queue SRAMs in
+The layout above is the release 1.4 base (clean build of commit 02453c6): four queue SRAMs in
 facing pairs along the south edge, sixteen lane banks across the middle, the
 L1 pins on the north edge and the clock trees from the south end of the east
-edge. The large boxes are the placement regions: each half's lanes, the
-operation queue low and wide in the west middle band, the issue loop beside
-it, the tracker at the east end of the south band and the registers at the
-east edge. The small boxes are the 117 clusters of spare cells, one on each
-point of a 20 um grid and three larger ones in the issue, tracker and east
-edge regions. The ECO revision reconnects 75 of the spares and changes
-only metal and via layers.
+edge. The large boxes are the placement regions, the small ones the 117
+clusters of spare cells. The ECO revision reconnects spares of this pool and
+changes only metal and via layers.
 
 ## Releases
 
-Release 1.3 puts a pool of 3,828 spare cells into the base and makes the
-ECO revision in metal only, on those spares: both changes add, remove,
-move and resize no cell, and route again only the 195 nets that they
-touch, with every other wire held. It keeps the function, frozen RTL, pins,
-outline, macros and their places, clocks, constraints, limits and testbench
-of release 1.2. The west queue pair's read registers get a placement
-region above the pair's pin channel, which takes most of the global
-route's overflow off SRAM 1, and every input port keeps a buffer after the
-tree stage's hold repair. Release 1.3 is commit ce2bea1 in RTL, patches,
-scripts and sign-off configurations; the commits after it change documents
-and run records. Its figures come from one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty build
-folder, placed beside the locked limits so that the command's lock check
-ran (runs s09 and s10), and from `signoff run --release` on both
-configurations of the same build.
+Release 1.4 adds the 900 MHz grade. The constraints of both grades come
+from one source (`flow/constraints/gsu_common.sdc`), in which each neighbour
+keeps its 800 MHz share of the cycle; the layout flow runs at 900 MHz and
+synthesis at 800 MHz, which keeps the released outline. Function, pins,
+outline, macros, clock structure, modes, scan, the spare pool and the
+metal-only ECO revision are those of release 1.3. The layout changes are
+three (runs t01 to t04): the core reset synchronizer's second stage is
+clocked one tree buffer early for the AXI4-Lite readies' half-period path,
+global placement no longer weights nets by timing (placed channel density
+0.686 with the weights at 900 MHz), and the clock tree has a BUFx16f at its
+root (`core_clk` insertion 361.5 to 333.7 ps on one base). ECO B's cones are
+placed as groups, take their reset from a branch outside every output's
+fan-in, and their held route keeps off the tracks beside clock wires (run
+e05). Release 1.4 is commit 02453c6 in RTL, patches, scripts and sign-off
+configurations; the commits after it change documents and run records.
 
-Release 1.2 is commit 0a9542d (runs s07 and s08), release 1.1 commit
-f93e3fd (runs s05 and s06) and release 1.0 commit fe8ecb4 (runs s03 and
-s04); their ECO stages add new cells. Each is rebuilt and signed off again
-by `make signoff` in a clean checkout of its commit.
+Release 1.3 is commit ce2bea1 (runs s09 and s10), release 1.2 commit
+0a9542d (runs s07 and s08), release 1.1 commit f93e3fd (runs s05 and s06)
+and release 1.0 commit fe8ecb4 (runs s03 and s04). Each is rebuilt and
+signed off again by `make signoff` in a clean checkout of its commit.
 
 ## Targets and results
 
-Sign-off figures come from the sign-off command's runs named in each column;
-the rest from the project's own checks on the same build. Power figures rest
-on the SRAMs' typical-only views and the limits' assumed macro powers, so
-they are estimates.
+The figures of release 1.4 come from the clean build of commit 02453c6
+(`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked
+limits) and the project's own checks on it; sign-off figures are given where
+its run had ended when these documents landed. Power and IR drop rest on the
+SRAMs' typical-only views and assumed macro powers, so they are estimates.
 
-| Target | Limit | Base 1.2 (s07) | Base 1.3 (s09) | ECO 1.2 (s08) | ECO 1.3 (s10) |
-|---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, OCV 5%, 35 ps uncertainty, both modes | slack >= 0 | +66.4 ps | +47.3 ps | +57.3 ps | +36.3 ps |
-| Hold, FF, 8 ps uncertainty, both modes | slack >= 0 | +5.0 ps | +3.8 ps | +5.0 ps | +3.0 ps |
-| ECO A's cost in setup against its base | <= 20 ps | | | none on its paths (+146.7 ps) | none on its paths (+115.4 ps) |
-| `core_clk` insertion / skew (SS), memory pins and spare flops among the sinks | <= 350 ps / 80 ps | 342 / 30 ps | 336 / 38 ps | 342 / 30 ps | 336 / 38 ps |
-| `axil_clk` insertion / skew (SS) | <= 420 ps / 80 ps | 331 / 2 ps | 321 / 3 ps | 331 / 2 ps | 322 / 3 ps |
-| Power on the workload, TT | <= 70 mW | 45.4 mW | 45.6 mW | 45.4 mW | 45.6 mW |
-| Hold buffers | <= 9,110 | 4,054 | 3,925 | 4,054 (none added) | 3,925 (none added) |
-| Placed cells without taps, spares counted | < 93,024 | 78,934 | 82,663 | 78,969 | 82,663 |
-| Cell area without macros | none | 13,280 um2 | 13,638 um2 | 13,283 um2 | 13,638 um2 |
-| Spare pool: cells / area | <= 3% of the cell area | none | 3,828 / 330.6 um2 (2.42%) | none | 75 used |
-| Farthest free point from a spare cluster | about 15 um | | 14.4 um | | |
-| Global-route overflow | <= 427 tracks (1.3) | 427 tracks | 312 tracks | n/a | n/a (held routing) |
-| Routed wire length | none | 992 mm | 995 mm | 993 mm | 996 mm |
-| Cells added / removed / resized / moved by the ECOs | 1.3: 0 / 0 / 0 / 0 | | | 39 / 4 / 0 / 0 | 0 / 0 / 0 / 0 |
-| Spares used by the ECOs | < 150 | | | | 75 (A 2, B 73) |
-| Nets routed again by the ECOs | nets the patches touch | | | n/a | 195 of 195 |
-| Supply wiring, clock tree, scan chains of the ECO revision | unchanged | | | chain 1 grew by one flop | unchanged |
-| Port budgets, clock slew, capacitance | sign-off limits | met | met | met | met |
-| SLVT share of cells | <= 25% | 5.70% | 5.79% | 5.69% | 5.79% |
-| Outline: die area, starting utilization 2:1 | <= 45,070 um2, 46% | 45,069.7 um2, 46.04% | same | same | same |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Static IR drop per rail (estimate) | <= 3% | 0.53% | 0.63% | 0.53% | 0.63% |
-| Line rate / first request | 100% / <= 6 cycles | 100% / 5 | 100% / 5 | 100% / 5 | 100% / 5 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean |
-| Equivalence of the final netlist | proved | proved | proved | proved | proved |
-| Channel density, worst vertical cut, placed DEF | <= 0.70 | 0.662 | 0.655 | | |
-| Channel density, worst vertical cut, final DEF | <= 0.70 | 0.681 | 0.670 | 0.681 | 0.670 |
-| Scan shift through 17 chains | no mismatch | 21,040 flops | 21,174 flops | 21,041 flops | 21,174 flops |
-| Memory clock pulses on the workload | each pin exactly in its enabled cycles | 36 pins | 36 pins | 36 pins | 36 pins |
-| Mutants caught (sign-off bars 26/30, 14/20) | | 30 / 19 | 30 / 19 | 30 / 19 | 30 / 19 |
-| Verdict of the sign-off command | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Target | Limit | 1.3 base (s09) | 1.3 ECO (s10) | 1.4 base, flow and own checks |
+|---|---|---|---|---|
+| Setup, SS, OCV 5%, 35 ps uncertainty | slack >= 0 at 800 and 900 MHz | +47.3 ps (800) | +36.3 ps (800) | flow's final report +14.1 ps at 900 MHz |
+| `core_clk` insertion / skew (SS), memory pins and spare flops among the sinks | <= 350 ps / 80 ps | 336 / 38 ps | 336 / 38 ps | 345.8 / 69.3 ps |
+| `axil_clk` insertion (SS) | <= 420 ps | 321 ps | 322 ps | 345.8 ps |
+| Hold buffers | <= 9,110 | 3,925 | 3,925 | 4,211 |
+| Placed cells without taps, spares counted | < 93,024 | 82,663 | 82,663 | 82,376 |
+| Spare pool | <= 3% of cell area, ~15 um | 3,828, 2.42%, 14.4 um | 75 used | 3,828 spares |
+| Global-route overflow | <= 427 tracks | 312 | held routing | 503 (missed, run t04) |
+| Channel density, placed DEF | <= 0.66 (1.4) | 0.655 | | 0.627 at 138.16 um |
+| Channel density, final DEF | <= 0.70 | 0.670 | 0.670 | 0.663 at 138.16 um |
+| SLVT share of cells | <= 25% | 5.79% | 5.79% | 7.13% |
+| Die area, starting utilization 2:1 | <= 45,070 um2, 46% | 45,069.7 um2 | same | 45,069.7 um2 |
+| ECO revision nets routed again / touched, goal | equal | | 195 / 195 | 184 touched, goal 196 (stale, see below) |
+| Line rate / first request | 100% / <= 6 cycles | 100% / 5 | 100% / 5 | 100% / 5 at both grades (bench runs at 1.25 and 1.111 ns) |
+| Verdict of the sign-off command | SIGNOFF PASS | PASS | PASS | see below |
 
 ## What is closed and what is open
 
-The sign-off command gives SIGNOFF PASS on both revisions of release 1.3
-from one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
-ce2bea1 beside the locked limits: the base in run s09 (28 checks passed,
-the lock check among them) and the ECO revision in run s10 (29 passed,
-with its frozen table of the base's layers and 195 of 195 nets routed
-again). Each passed again with the release bars (`signoff run --release`) on the same build (base: 29 passed; ECO revision: 30 passed; each record within 2%, 20 of 20). `runs/signoff.csv` holds their figures, `signoff
-lock` passes in the project checkout, and CI (`.ci/run`) passes in about 13
-minutes. Every project check passes on both revisions: channel density on
-the placed and the final DEF, the spare pool, the metal-only comparisons,
-scan shift through all 17 chains, the memory clock check, the four-state
-reset check, clock insertion and skew at three corners, SLVT share,
-floorplan and utilization, the counter carry bench and the placed
-breakdown. The design is therefore signed off by the command and by the
-project's own checks, and no row stands in `signoff/pending`.
+Release 1.4 is not signed off. At landing, the recorded sign-off runs of
+the base at 800 MHz and at 900 MHz (`signoff/gsu.toml`, `signoff/gsu_900.toml`)
+on the clean build of commit 02453c6 had passed every check that had
+finished (design, bench, coverage, equivalence, RTL, structure, crossings,
+placement, grid, LVS, parasitics, electrical, slack, corners, macros, power,
+IR, routing, gate simulation, DRC, mutants) and were still in their timing
+audits; the ECO revision's two runs had not started, and no run with the
+release bars (`--release`) was made. The lock check passed in each.
 
-Every target of release 1.3 is met: the pool within 2.42% of the cell
-area, both changes in metal only on 75 spares with the clock tree and the
-chains unchanged, ECO A without setup cost, setup and hold positive in both
-modes on both revisions, channel density 0.655 and 0.670 on the base's
-placed and final DEFs and 0.670 on the ECO revision's, power 45.6 mW,
-3,925 hold buffers, 82,663 placed cells, clock insertion and skew within
-350 ps and 80 ps with the 36 memory pins and 132 spare flops among the
-`core_clk` sinks, and global-route overflow 312 tracks against 427.
+Closed in this release:
 
-The frozen table of the ECO revision up to release 1.2 held only the
-ports, pins, pin order, outline and clock tree (the run record s08 also
-named the SRAMs, the power grid and the placement, which its keep list did
-not name; ECO B of 1.2 removed four cells). Since release 1.3 the table
-also holds the base's layers (every cell in its place at its size, fill
-and SRAMs included), and the project's `metal_diff` shows the supply nets'
-special wiring equal in both DEFs and lists the metal and via layers that
-changed: M1 to M7 and VIA12 to VIA67, on the 195 touched nets only
-(run e04).
+- Both grades' constraints from one source, four sign-off configurations on
+  one build, the 900 MHz early run in CI and the views per mode and grade.
+- The 900 MHz grade's paths were read by class before any change (run t01):
+  one class failed, the half-period path from the core reset synchronizer
+  to the AXI4-Lite readies (-0.7 ps at global route); the issue loop kept
+  +175 ps. Fixed in the layout alone (runs t02, t03): no RTL, macro or pin
+  changed and no stage was added.
+- A new placed DEF at 0.66 or below (0.627), `core_clk` insertion within
+  350 ps (345.8 ps), the released outline (45,069.7 um2; run t04).
+- The ECO bench's two meeting cases (a clear of both STATUS bits with a
+  faulting scatter in either cycle of the clear, and `rst_axil_n` falling
+  in the clear's own `clk_axil` cycle) are specified in the interface
+  specification and pass in the ECO revision's bench.
+- ECO B's cones as groups with their reset off the readies' path, held
+  routes off the clock wires' neighbouring tracks, and the touched count
+  held to the goal by `make eco-diff` (run e05, on the 1.3 base: drive
+  buffers 9 to 3, setup back to the base's, hold +3.0 to +3.8 ps).
 
-Still open, or listed as weaknesses:
+Open, or listed as weaknesses:
 
-- ECO B's cones take the core reset synchronizer's output as their
-  synchronous reset, which adds load to that net and lowers the revision's
-  worst setup, on the half-period path to `axil_wready`, by 11.0 ps to
-  +36.3 ps. The new wires beside the clock nets move the mean clock arrival
-  by 1.1 ps, and hold on input-port paths falls from +3.8 to +3.0 ps (run
-  e04).
-- The patch cells are assigned to spares by distance; ECO B's cone gates
-  stand near the registers that they connect, which lie far apart, so nine
-  of its nets need a spare BUFx4 for drive.
-- Base setup fell from +66.4 to +47.3 ps with the new placement of the
-  queue's read path; every corner stays positive.
-- The spare pool is 4.63% of the placed cells (plan: about 2%), because
-  every gate input has its own tie within four inputs; its area share is
-  2.42%.
-- The global route's overflow depends on the router's thread count at its
-  stop (425 tracks at 4 threads, 487 at 8 on one placement, record m03);
-  the release figure is the flow's, at 8 threads.
-- An earlier clock at the `l1_rsp_` registers, which have the setup room
-  and, for 399 of them, 20 ps of hold slack on the paths that they launch,
-  was measured and not built (run r18).
-- One mutant survives in the sign-off command's check: the capture of a
-  counter's bits 47 to 32 at a read of EVENT_n_LO, which needs a count above
-  2**32. `make bench-carry` presets a counter below the carry through the RTL
-  hierarchy and kills it, but the command's mutant runs flatten the
-  hierarchy and cannot use that bench.
-- The power, the IR drop and the SRAM path delays rest on the SRAMs'
-  typical-only Liberty views and assumed macro powers, so they are estimates.
-- The equivalence checker named in `tools/README.rst` left the routed ECO
-  netlist of release 1.0 undecided; the sign-off command's equivalence and
-  RTL checks prove both revisions.
-- The simulators model no metastability, so the edge-3 case of a metastable
-  reset synchronizer is not simulated; the Murphi models are cut down (two
-  lanes, two tags in the pipeline model, at most three credits); the AXI
-  readies' core-reset gating is a half-period path that depends on the reset
-  synchronizer sitting near the east edge.
-- The ECO bench does not cover a clear of both STATUS bits meeting a
-  faulting scatter in the same cycle, nor `rst_axil_n` falling inside the
-  clear's own `clk_axil` cycle.
+- The four recorded runs and the four release-bar runs of release 1.4 are
+  not complete (above). The dev build's runs at 800 and 900 MHz were lost to
+  the kernel's memory limit when more than two sign-off runs overlapped;
+  two runs of seven threads each use up to 44 GB.
+- Global-route overflow 503 tracks against 427 (run t04): over queue
+  SRAM 1 on M6 and in the channels beside the queue SRAM pairs on M3 and
+  M5. It depends on the router's thread count at its stop (1,563 tracks at
+  8 threads and 347 at 7 on one placement). Detailed routing is clean.
+- The ECO stages on the final base touch 184 nets; the goal `nets_rerouted`
+  typed in `signoff/gsu_eco_revision.toml` is 196 (the count on an earlier
+  base of this release), so `make eco-diff` fails on the release build until
+  the goal is typed again.
+- ECO A's cost at 900 MHz was measured on an earlier base of this release
+  with the sign-off's parasitics: its path from `cur_scatter_q` to the
+  tracker's slot-free flags kept +29.1 ps against the base's worst +45.5 ps,
+  a cost of 16.4 ps against the limit of 20 ps. It is not measured on the
+  release build.
+- The held route's filter of violations against the clock strips takes
+  some 15 minutes on the base's 484,655 held-wire violations.
+- `core_clk` insertion keeps 4.2 ps to its limit, and the readies' path a
+  few tens of picoseconds at 900 MHz; both rest on clock tree placement
+  that is not fixed by script.
+- Older items: the `l1_rsp_` earlier clock is not built, one carry mutant
+  survives the sign-off command's mutant check, the SRAM views are typical
+  only, the equivalence checker left the 1.0 ECO netlist undecided, no
+  metastability simulation, cut-down Murphi models.
 
 ## Building and testing
 
@@ -177,16 +141,17 @@ It runs the sign-off command's function checks on both revisions (lock,
 design description, bench, and for the base coverage and mutants), the
 counter carry bench, the flow through global placement with its placement
 checks and the equivalence proof of the placed netlist, the sign-off
-command's early run on the placed design, the floorplan check, and the
-memory clock check on the placed netlist with its bad case (about 13
-minutes in all).
+command's early runs on the placed design at both grades, the floorplan
+check, and the memory clock check on the placed netlist with its bad case
+(about 18 minutes in all).
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | Both revisions from a clean checkout to GDS and views, then the sign-off command and the project's own checks on the two side by side; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
-| `make finish`, `make views` | Base GDS; its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chain order, spare-cell list) in `build/flow/views/` |
+| `make signoff` | Both revisions from a clean checkout to GDS and views, then the sign-off command on four configurations (each revision at 800 and 900 MHz), `SIGNOFF_RUNS` side by side with `SIGNOFF_THREADS` threads each, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make path-classes` | Setup endpoints of a saved stage by path class at a grade's constraints (`CLASS_STAGE`, `CLASS_SDC`) |
+| `make finish`, `make views` | Base GDS; its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and grade, scan chain order, spare-cell list) in `build/flow/views/` |
 | `make eco`, `make eco-views` | ECO stages A and B in metal only on the base's spares, each routed with every other wire held; the ECO revision's views in `build/flow/views_eco/` |
 | `make eco-src`, `eco-synth` | The patched copy of RTL, bench and model in `build/eco/src`, and its synthesis |
 | `make eco-diff`, `eco-checks` | Cells, supply wiring, clock nets, nets and layers changed by each ECO stage; the own checks on the ECO revision |
@@ -198,10 +163,16 @@ Other targets:
 | `make power_groups`, `hold_paths`, `memory_timing`, `input_registers` | Measurements: sign-off power by group, hold paths by class, the gated memory clocks' timing, room for an earlier clock at input registers |
 
 The sign-off configurations are `signoff/gsu.toml` (base) and
-`signoff/gsu_eco.toml` (ECO revision, with its frozen table of the base's
-layers, ports, pins, pin order, outline and clock tree against the base's
-final DEF); both include the locked `signoff/gsu.limits.toml`. The
-ECO patches are in `eco/`.
+`signoff/gsu_eco.toml` (ECO revision) on the locked 800 MHz limits
+`signoff/gsu.limits.toml`, and `signoff/gsu_900.toml` and
+`signoff/gsu_eco_900.toml` on the locked 900 MHz limits
+`signoff/gsu_900.limits.toml`. All four judge the same build and share
+`signoff/gsu_block.toml`; the ECO revision's two share its frozen table
+(the base's layers, ports, pins, pin order, outline and clock tree against
+the base's final DEF) and goals in `signoff/gsu_eco_revision.toml`. The
+900 MHz configurations read the design description with the grade's
+periods, written from `design.json` by `scripts/grade_design.py`. The ECO
+patches are in `eco/`.
 
 ## Tools
 
