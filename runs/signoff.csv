@@ -4,19 +4,37 @@ gsu,bench_first_request_cycles,5
 gsu,bench_line_rate_pct,100
 gsu,bench_workload_end_ns,889.375
 gsu,bench_workload_start_ns,40.625
-gsu,cell_area_um2,13638.2
+gsu,cell_area_um2,13720.2
 gsu,core_area_um2,43147.5
 gsu,die_area_um2,45069.7
 gsu,excepted_endpoints,8
 gsu,exceptions,6
-gsu,hold_slack_ns,0.003807
+gsu,hold_slack_ns,0.004185
 gsu,max_delays_ns,5.5
 gsu,period_ns,1.25
-gsu,power_mw,45.6208
-gsu,setup_slack_ns,0.047285
+gsu,power_mw,45.8762
+gsu,setup_slack_ns,0.079338
 gsu,synth_cells,63312
 gsu,timed_endpoints,90834
-gsu,wire_length_um,994570
+gsu,wire_length_um,995720
+gsu_900,bench_cycles,663
+gsu_900,bench_first_request_cycles,5
+gsu_900,bench_line_rate_pct,100
+gsu_900,bench_workload_end_ns,790.476
+gsu_900,bench_workload_start_ns,36.108
+gsu_900,cell_area_um2,13720.2
+gsu_900,core_area_um2,43147.5
+gsu_900,die_area_um2,45069.7
+gsu_900,excepted_endpoints,8
+gsu_900,exceptions,6
+gsu_900,hold_slack_ns,0.004185
+gsu_900,max_delays_ns,5.3332
+gsu_900,period_ns,1.111
+gsu_900,power_mw,51.2535
+gsu_900,setup_slack_ns,0.033883
+gsu_900,synth_cells,63312
+gsu_900,timed_endpoints,90834
+gsu_900,wire_length_um,995720
 gsu_eco,bench_cycles,663
 gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100

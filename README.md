@@ -50,37 +50,42 @@ signed off again by `make signoff` in a clean checkout of its commit.
 
 The figures of release 1.4 come from the clean build of commit 02453c6
 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked
-limits) and the project's own checks on it; sign-off figures are given where
-its run had ended when these documents landed. Power and IR drop rest on the
+limits): the base's recorded sign-off runs at 800 MHz (s11, `signoff/gsu.toml`)
+and 900 MHz (s12, `signoff/gsu_900.toml`) and the project's own checks on the
+same build. Layout figures are the same at both grades. Power and IR drop rest on the
 SRAMs' typical-only views and assumed macro powers, so they are estimates.
 
-| Target | Limit | 1.3 base (s09) | 1.3 ECO (s10) | 1.4 base, flow and own checks |
-|---|---|---|---|---|
-| Setup, SS, OCV 5%, 35 ps uncertainty | slack >= 0 at 800 and 900 MHz | +47.3 ps (800) | +36.3 ps (800) | flow's final report +14.1 ps at 900 MHz |
-| `core_clk` insertion / skew (SS), memory pins and spare flops among the sinks | <= 350 ps / 80 ps | 336 / 38 ps | 336 / 38 ps | 345.8 / 69.3 ps |
-| `axil_clk` insertion (SS) | <= 420 ps | 321 ps | 322 ps | 345.8 ps |
-| Hold buffers | <= 9,110 | 3,925 | 3,925 | 4,211 |
-| Placed cells without taps, spares counted | < 93,024 | 82,663 | 82,663 | 82,376 |
-| Spare pool | <= 3% of cell area, ~15 um | 3,828, 2.42%, 14.4 um | 75 used | 3,828 spares |
-| Global-route overflow | <= 427 tracks | 312 | held routing | 503 (missed, run t04) |
-| Channel density, placed DEF | <= 0.66 (1.4) | 0.655 | | 0.627 at 138.16 um |
-| Channel density, final DEF | <= 0.70 | 0.670 | 0.670 | 0.663 at 138.16 um |
-| SLVT share of cells | <= 25% | 5.79% | 5.79% | 7.13% |
-| Die area, starting utilization 2:1 | <= 45,070 um2, 46% | 45,069.7 um2 | same | 45,069.7 um2 |
-| ECO revision nets routed again / touched, goal | equal | | 195 / 195 | 184 touched, goal 196 (stale, see below) |
-| Line rate / first request | 100% / <= 6 cycles | 100% / 5 | 100% / 5 | 100% / 5 at both grades (bench runs at 1.25 and 1.111 ns) |
-| Verdict of the sign-off command | SIGNOFF PASS | PASS | PASS | see below |
+| Target | Limit | 1.3 base (s09) | 1.3 ECO (s10) | 1.4 base, 800 MHz (s11) | 1.4 base, 900 MHz (s12) |
+|---|---|---|---|---|---|
+| Setup, SS, OCV 5%, 35 ps uncertainty, both modes | slack >= 0 | +47.3 ps | +36.3 ps | +79.3 ps | +33.9 ps |
+| Hold, FF, 8 ps uncertainty, both modes | slack >= 0 | +3.8 ps | +3.0 ps | +4.2 ps | +4.2 ps |
+| Power on the workload (estimate) | <= 70 mW | 45.6 mW | 45.6 mW | 45.9 mW | 51.3 mW |
+| Static IR drop per rail (estimate) | <= 3% | 0.63% | 0.63% | 0.59% | 0.67% |
+| `core_clk` insertion / skew (SS), memory pins and spare flops among the sinks | <= 350 ps / 80 ps | 336 / 38 ps | 336 / 38 ps | 345.8 / 69.3 ps | 345.8 / 69.3 ps |
+| `axil_clk` insertion (SS) | <= 420 ps | 321 ps | 322 ps | 345.8 ps | 345.8 ps |
+| Hold buffers | <= 9,110 | 3,925 | 3,925 | 4,211 | 4,211 |
+| Placed cells without taps, spares counted | < 93,024 | 82,663 | 82,663 | 82,376 | 82,376 |
+| Spare pool | <= 3% of cell area, ~15 um | 3,828, 2.42%, 14.4 um | 75 used | 3,828 spares | 3,828 spares |
+| Global-route overflow | <= 427 tracks | 312 | held routing | 503 (missed, run t04) | 503 (missed, run t04) |
+| Channel density, placed DEF | <= 0.66 (1.4) | 0.655 | | 0.627 at 138.16 um | 0.627 at 138.16 um |
+| Channel density, final DEF | <= 0.70 | 0.670 | 0.670 | 0.663 at 138.16 um | 0.663 at 138.16 um |
+| SLVT share of cells | <= 25% | 5.79% | 5.79% | 7.13% | 7.13% |
+| Die area, starting utilization 2:1 | <= 45,070 um2, 46% | 45,069.7 um2 | same | 45,069.7 um2 | 45,069.7 um2 |
+| ECO revision nets routed again / touched, goal | equal | | 195 / 195 | 184 touched, goal 196 (stale, see below) | 184 touched, goal 196 (stale, see below) |
+| Line rate / first request | 100% / <= 6 cycles | 100% / 5 | 100% / 5 | 100% / 5 (bench at 1.25 ns) | 100% / 5 (bench at 1.111 ns) |
+| Verdict of the sign-off command (recorded run) | SIGNOFF PASS | PASS | PASS | PASS (28 passed) | PASS (28 passed) |
 
 ## What is closed and what is open
 
-Release 1.4 is not signed off. At landing, the recorded sign-off runs of
-the base at 800 MHz and at 900 MHz (`signoff/gsu.toml`, `signoff/gsu_900.toml`)
-on the clean build of commit 02453c6 had passed every check that had
-finished (design, bench, coverage, equivalence, RTL, structure, crossings,
-placement, grid, LVS, parasitics, electrical, slack, corners, macros, power,
-IR, routing, gate simulation, DRC, mutants) and were still in their timing
-audits; the ECO revision's two runs had not started, and no run with the
-release bars (`--release`) was made. The lock check passed in each.
+Release 1.4 is signed off for the base at both grades and not for the ECO
+revision. On the clean build of commit 02453c6 the sign-off command gave
+SIGNOFF PASS on the base at 800 MHz (run s11, 28 checks passed, the lock
+check among them) and at 900 MHz (run s12, 28 passed), each with `--record`
+(`runs/signoff.csv`), and the project's checks passed on the base (channel
+density placed and final, floorplan, clock tree at three corners and at
+both grades, SLVT share, scan shift, four-state reset, memory clock, spare
+pool). The ECO revision's two recorded runs had not ended at landing, and
+no run with the release bars (`--release`) was made.
 
 Closed in this release:
 
@@ -104,8 +109,8 @@ Closed in this release:
 
 Open, or listed as weaknesses:
 
-- The four recorded runs and the four release-bar runs of release 1.4 are
-  not complete (above). The dev build's runs at 800 and 900 MHz were lost to
+- The ECO revision's recorded runs at both grades and all four release-bar
+  runs of release 1.4 were not completed (above). The dev build's runs at 800 and 900 MHz were lost to
   the kernel's memory limit when more than two sign-off runs overlapped;
   two runs of seven threads each use up to 44 GB.
 - Global-route overflow 503 tracks against 427 (run t04): over queue
