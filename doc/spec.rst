@@ -708,6 +708,16 @@ columns and raised the placed channel density from 0.646 to 0.686 (run
 t02), while the clock tree stage and its repair close timing from a
 wire-length placement as well.
 
+The queue pairs' registers keep two places of the first placement through
+the second. Each pair's read registers, the flops on its SRAMs' read data,
+stand in a region of their own just above its pin channel, so that the
+read data climbs the channel and crosses no macro. The flops that write a
+pair's SRAMs (the input stage's entry 0, one half to each pair) stay where
+the queue region puts them, north of the pair. Left free, they follow their
+scheduler pins along the south edge, and the write data of those east of a
+pair crosses its eastern SRAM on M6, the one horizontal layer open over it,
+and converges on the tracks beside the pin edge (run t05).
+
 7.3 Macro placement
 -------------------
 
@@ -1525,8 +1535,22 @@ On the routed base the wire-length placement's tree reached 361.5 ps of
 ``core_clk`` insertion at SS behind the builder's BUFx4 root. A BUFx16f at
 the root brought it to 333.7 ps (run t03).
 
-The netlist is synthesized against the 900 MHz constraints of the flow,
-which gave 64,099 cells against 63,332 at 800 MHz. The ECO revision is
+The global route of that base ended with 503 tracks over the adjusted
+capacity, against the 427 of the target: over queue SRAM 1 on M6 beside its
+pin edge, and in the queue pairs' pin channels on M3 and M5 (run t05). The
+input stage's entry 0, whose halves write the queue SRAMs, followed its
+scheduler pins along the south edge, so half of the west pair's write data
+crossed SRAM 1 from the east and converged on the M6 tracks beside its
+pins, and the east pair's read registers had no region above their
+channel. Both pairs' read registers now stand above their channels, and
+the write registers keep the places north of each pair that the queue
+region gives them in the first placement (section 7.2): 365 tracks, placed
+density 0.621. Write registers inside the pin channel overflowed it (900
+tracks), as in run r09.
+
+Synthesis keeps the 800 MHz constraints (run t04): against the 900 MHz
+ones it gave 64,079 cells and 1.2% more area, which grew the outline past
+the die goal. The layout flow alone runs at 900 MHz. The ECO revision is
 made on the new base's spares by the release 1.3 stages, with each of ECO
 B's cones taken as a group from the spares nearest its registers and its
 core reset taken from a branch of the reset tree outside every output

@@ -57,6 +57,13 @@ export SETUP_SLACK_MARGIN              = 0
 # abut at the centre line, during global placement
 export PLACE_CENTRE_DENSITY            = 35
 
+# Queue pairs whose read registers stand in a region above the pair's pin
+# channel during global placement, and where the registers that drive the
+# pairs' write data stand: 0 where the placer puts them, 1 in the pin
+# channel, 2 at the places of the first placement (see place_global.tcl)
+export PLACE_QUEUE_READ_PAIRS          = west east
+export PLACE_QUEUE_WRITES              = 2
+
 # Robustness trial only: memory clock gates fixed beside their macros
 # before global placement, where the tree stage puts them later
 export PLACE_MEMORY_GATES_FIXED       ?= 0

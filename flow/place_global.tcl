@@ -25,39 +25,154 @@ set steps [list -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(M
 
 source $::env(PLACE_REGIONS_TCL)
 
-# The read registers of the west queue pair get a region of their own just
+# The read registers of each queue pair get a region of their own just
 # above the pair's pin channel. Anywhere else in the queue region they pull
-# the read data of SRAM 1 across that macro on M6, the one horizontal layer
-# open over it, where the global route overflows.
+# the read data of the pair's SRAMs across the macros on M6, the one
+# horizontal layer open over them, where the global route overflows.
+# The registers that drive a pair's write data (PLACE_QUEUE_WRITES):
+#   0  go where the second placement puts them. Many follow their scheduler
+#      pins along the south edge, east of the pair, and their write data
+#      then crosses queue SRAM 1 on M6 and converges on the tracks beside
+#      its pin edge (run t05: 503 tracks over).
+#   1  stand in the pin channel itself. The channel then carries their
+#      inputs, clock and chain besides the pins' nets and overflows
+#      (run t05: 900 tracks; as in run r09).
+#   2  keep the places that the floorplan's queue region gives them in the
+#      first placement, north of the pair, so that their write data comes
+#      down beside the read data and none crosses a macro from the south
+#      edge (run t05: 365 tracks).
 set unit [$block getDbUnitsPerMicron]
-set west_pair {u_op_queue.u_queue_ram_0.u_ram u_op_queue.u_queue_ram_1.u_ram}
-set channel_left [[[$block findInst [lindex $west_pair 0]] getBBox] xMax]
-set channel_right [[[$block findInst [lindex $west_pair 1]] getBBox] xMin]
-set pair_top [[[$block findInst [lindex $west_pair 1]] getBBox] yMax]
-set channel_mid [expr {($channel_left + $channel_right) / 2}]
-set read_region [odb::dbRegion_create $block queue_read]
-odb::dbBox_create $read_region [expr {$channel_mid - 21 * $unit}] [expr {$pair_top + 2 * $unit}] \
-    [expr {$channel_mid + 21 * $unit}] [expr {$pair_top + 10 * $unit}]
-set read_group [odb::dbGroup_create $read_region queue_read]
-set held_reads {}
-foreach ram $west_pair {
+# the macros keep a placement halo of 2 um (MACRO_PLACE_HALO)
+set halo [expr {2 * $unit}]
+set pairs [dict create \
+    west {u_op_queue.u_queue_ram_0.u_ram u_op_queue.u_queue_ram_1.u_ram} \
+    east {u_op_queue.u_queue_ram_2.u_ram u_op_queue.u_queue_ram_3.u_ram}]
+
+# Registers on a macro's pins: the flops loaded by its outputs, or the flops
+# that drive its inputs through inverters and buffers.
+proc pin_registers {block ram pattern} {
+    set found {}
     foreach iterm [[$block findInst $ram] getITerms] {
-        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            set inst [$load getInst]
-            if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $held_reads $inst] < 0} {
-                if {[$inst getGroup] ne "NULL"} {
-                    [$inst getGroup] removeInst $inst
+        if {[$iterm isOutputSignal]} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend found [$load getInst]
                 }
-                $read_group addInst $inst
-                lappend held_reads $inst
+            }
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend found $driver
+                break
+            }
+            if {![regexp {^(INV|BUF|HB)} $master]} {
+                break
+            }
+            set net "NULL"
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set net [$input getNet]
+                }
             }
         }
     }
+    set unique {}
+    foreach inst $found {
+        if {[lsearch -exact $unique $inst] < 0} {
+            lappend unique $inst
+        }
+    }
+    return $unique
 }
-puts "place: [llength $held_reads] read registers of the west queue pair above its pin channel"
+
+proc hold_in_region {block name box insts} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+    }
+}
+
+set held_reads {}
+set ::channel_blockages {}
+foreach side $::env(PLACE_QUEUE_READ_PAIRS) {
+    set pair [dict get $pairs $side]
+    set bbox0 [[$block findInst [lindex $pair 0]] getBBox]
+    set bbox1 [[$block findInst [lindex $pair 1]] getBBox]
+    set channel_left [expr {min([$bbox0 xMax], [$bbox1 xMax])}]
+    set channel_right [expr {max([$bbox0 xMin], [$bbox1 xMin])}]
+    set pair_top [expr {max([$bbox0 yMax], [$bbox1 yMax])}]
+    set pair_bottom [expr {min([$bbox0 yMin], [$bbox1 yMin])}]
+    set channel_mid [expr {($channel_left + $channel_right) / 2}]
+    set reads {}
+    foreach ram $pair {
+        foreach inst [pin_registers $block $ram rd_out*] {
+            if {[lsearch -exact $reads $inst] < 0} {
+                lappend reads $inst
+            }
+        }
+    }
+    set name [expr {$side eq "west" ? "queue_read" : "queue_read_$side"}]
+    hold_in_region $block $name [list [expr {$channel_mid - 21 * $unit}] \
+        [expr {$pair_top + 2 * $unit}] [expr {$channel_mid + 21 * $unit}] [expr {$pair_top + 10 * $unit}]] $reads
+    lappend held_reads {*}$reads
+    puts "place: [llength $reads] read registers of the $side queue pair above its pin channel"
+    if {$::env(PLACE_QUEUE_WRITES) == 2} {
+        # The write registers keep the places that the floorplan's regions
+        # give them in the first placement.
+        set writes {}
+        foreach ram $pair {
+            foreach inst [pin_registers $block $ram wd_in*] {
+                if {[lsearch -exact $writes $inst] < 0 && [lsearch -exact $held_reads $inst] < 0} {
+                    lappend writes $inst
+                }
+            }
+        }
+        lappend held_reads {*}$writes
+        puts "place: [llength $writes] write registers of the $side queue pair held at their regions' places"
+    } elseif {$::env(PLACE_QUEUE_WRITES)} {
+        set writes {}
+        foreach ram $pair {
+            foreach inst [pin_registers $block $ram wd_in*] {
+                if {[lsearch -exact $writes $inst] < 0 && [lsearch -exact $held_reads $inst] < 0} {
+                    lappend writes $inst
+                }
+            }
+        }
+        # The channel's soft blockage keeps other cells out of it; it is lifted
+        # for the first placement, which the region holds to these registers.
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right && [$box yMax] <= $pair_top} {
+                lappend ::channel_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbBlockage_destroy $blockage
+            }
+        }
+        hold_in_region $block queue_write_$side [list [expr {$channel_left + $halo}] \
+            [expr {$pair_bottom + $halo}] [expr {$channel_right - $halo}] [expr {$pair_top - $halo}]] $writes
+        lappend held_reads {*}$writes
+        puts "place: [llength $writes] write registers of the $side queue pair in its pin channel"
+    }
+}
 
 # The two abutting banks nearest the centre line leave the cuts through them
 # 263 tracks short, and both halves' traffic crosses there. Their column is
@@ -126,6 +241,9 @@ foreach region [$block getRegions] {
     }
 }
 
+foreach box $::channel_blockages {
+    [odb::dbBlockage_create $block {*}$box] setSoft
+}
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }

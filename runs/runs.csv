@@ -40,3 +40,4 @@ t01_trial_900,2026-12-24,b4b742a,grt,-0.6,-1.1,1.2,318,,,
 t02_closure_900,2026-12-24,196037f,grt,10.0,0,1.2,334,,,
 t03_clock_root,2026-12-24,da0170f,finish,14.9,0,0.8,347,0,,
 t04_outline_900,2026-12-24,02453c6,finish,14.1,0,,503,0,,82376
+t05_queue_pair_registers,2026-12-24,02453c6,grt,3.2,0,,365,,,
