@@ -105,3 +105,22 @@ sign-off command (below).
 Attempt D is the flow's setting (``PLACE_QUEUE_READ_PAIRS = west east``,
 ``PLACE_QUEUE_WRITES = 2`` in ``flow/config.mk``); the other modes stay in
 ``flow/place_global.tcl`` to repeat attempts B and C.
+
+Attempt D to the end
+====================
+
+Attempt D was taken through routing, the ECO stages and two partial runs
+of the sign-off command (``--only slack,electrical``; no sign-off) on its
+own build. Both passed:
+
+================================= ============ ============
+Figure                            800 MHz      900 MHz
+================================= ============ ============
+Setup, SS, both modes             +74.5 ps     +46.5 ps
+Hold, FF, both modes              +4.0 ps      +4.0 ps
+================================= ============ ============
+
+The ECO stages touched 182 nets in all (8 by ECO A, with 2 spares). ECO A
+costs 17.1 ps at 900 MHz by the project's ``eco_a_cost`` check (the base's
+worst +41.3 ps against +24.2 ps through ECO A's nets to
+``u_tracker.slot_free_q[0]``, with the flow's extraction).
