@@ -345,8 +345,10 @@ foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
             set patch 1
         }
     }
-    set strip [expr {[string match *obstruction:* $sources] && [on_strip $layer $box $strip_boxes [expr {$unit / 10}]]}]
-    if {$strip || !$patch && [string match *obstruction:* $sources]} {
+    # An obstruction's violation of a held wire is the session's alone; one of
+    # a patch net is so only against a strip, which is looked up only then.
+    set obstruction [string match *obstruction:* $sources]
+    if {$obstruction && (!$patch || [on_strip $layer $box $strip_boxes [expr {$unit / 10}]])} {
         incr session_only
     } else {
         incr violations
