@@ -349,6 +349,25 @@ $(ECO_VIEWS_DIR)/gsu_%.lib: $(ECO_VIEWS_DIR)/gsu.lef
 $(ECO_VIEWS_DIR)/%.sdc: $(ECO_VIEWS_DIR)/gsu.lef
 	VIEW=constraints:$* $(ECO_VIEW)
 
+# Setup that ECO A costs against its base at the 900 MHz grade: the worst
+# path through the nets that ECO A touched, on its stage's layout, against
+# the base's worst slack, both at SS with the flow's extracted parasitics.
+ECO_COST_SDC   ?= flow/constraints/gsu_func_900.sdc
+ECO_COST_LIMIT ?= 20
+setup_slack     = SLACK_DESIGN=$(1)/6_final.def SLACK_SPEF=$(1)/6_final.spef SLACK_SDC=$(ECO_COST_SDC) \
+                  SLACK_LEFS="$(CHECK_LEFS)" SLACK_LIBS="$(call check_libs,SS)" SLACK_NETS=$(2) \
+                  $(CHECK_OPENROAD) scripts/setup_slack.tcl
+
+.PHONY: eco-a-cost
+eco-a-cost: $(ECO_A_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	@mkdir -p build/checks_eco
+	$(call setup_slack,$(RESULTS),) 2>&1 | tee build/checks_eco/eco_a_slack_base.txt
+	$(call setup_slack,$(ECO_A_RESULTS),$(ECO_A_RESULTS)/eco_touched.txt) 2>&1 \
+	    | tee build/checks_eco/eco_a_slack_stage.txt
+	python3 scripts/eco_cost.py --base build/checks_eco/eco_a_slack_base.txt \
+	    --eco build/checks_eco/eco_a_slack_stage.txt --limit-ps $(ECO_COST_LIMIT) --name eco_a_cost \
+	    2>&1 | tee build/checks_eco/eco_a_cost.log
+
 # The project's checks on the ECO revision's database, chains and RTL
 # The outline and floorplan are the base's, so the starting utilization is
 # measured on the base's placed DEF and every other item on the ECO database.
@@ -442,4 +461,5 @@ signoff-eco-900: eco eco-views eco-src grade-designs
 	signoff run $(SIGNOFF_ECO_900_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco_900 || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=build/checks_eco_900 \
 	    CHECK_SDC=flow/constraints/gsu_func_900.sdc clock_tree || status=1; \
+	$(MAKE) --no-print-directory eco-a-cost || status=1; \
 	exit $$status

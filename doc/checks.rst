@@ -50,6 +50,11 @@ Check                 Measures                              Limit               
                       via layers changed, spares used,      patch's list; fewer than
                       touched nets against the sign-off's   150 spares; touched nets
                       goal ``nets_rerouted``                equal to the goal
+``eco_a_cost``        Setup that ECO A costs against its    20 ps                   12.8
+                      base at 900 MHz: the base's worst
+                      slack less the worst path through
+                      ECO A's touched nets on its stage,
+                      at SS with the flow's extraction
 ``spare_pool``        Spares by kind and region, used and   Area 3%; 60 spares and  7.6
                       free, area and share, farthest free   4 flops in each large
                       point, tie loads, spare flops' clock  cluster's box and 15 um
@@ -271,6 +276,9 @@ Target                Runs
                       limits hold on the base only (``CHECK_SPARE_BASE``)
 ``eco-diff``          ``metal_diff`` on each ECO stage and on the revision
                       against the base (top Makefile)
+``eco-a-cost``        ``scripts/setup_slack.tcl`` on the base's and on ECO A's
+                      final DEF and SPEF with ``gsu_func_900.sdc``, then
+                      ``eco_cost.py``; run by ``make signoff-eco-900``
 ``eco-checks``        Every check above on the ECO revision, with its chains
                       and patched RTL; the starting utilization is read from
                       the base's placed DEF (``CHECK_START_DEF``), since the
@@ -335,6 +343,10 @@ Check                Bad input                        Result
 ``metal_diff``       ``metal_goal_stale.toml``: a     the goal nets_rerouted is 3, but the
                      goal one net above the count     patch touches 2 nets (FAIL);
                      of ``metal_good.nets``           ``metal_goal.toml`` passes
+``eco_cost.py``       ``eco_cost_far.txt``: a path     cost 25.5 ps, limit 20 ps (FAIL);
+                     through the touched nets at      ``eco_cost_near.txt`` (29.1 ps) passes
+                     20.0 ps against a base worst     at 16.4 ps
+                     of 45.5 ps (``eco_cost_base``)
 ``congestion_map.py`` ``congestion_bad.rpt``: a       unparsed line (FAIL)
                      marker with a cut comment
 ``def_splice.py``    ``def_splice_missing_net.*``: a  routed DEF lacks a touched net (FAIL)

@@ -243,6 +243,9 @@ check_cases:
 	        --start $(CASES)/metal_start.def --final $(CASES)/metal_good.def --nets $(CASES)/metal_good.nets \
 	        --count $(CASES)/metal_good.count --goals $(CASES)/metal_$(case).toml,metal_$(case));)
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/congestion_map.py $(CASES)/congestion_bad.rpt,congestion_bad)
+	@$(foreach case,near far,\
+	    $(call expect_$(if $(filter near,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/eco_cost.py \
+	        --base $(CASES)/eco_cost_base.txt --eco $(CASES)/eco_cost_$(case).txt --limit-ps 20,eco_cost_$(case));)
 	@$(call expect_fail,$(CHECK_PYTHON) flow/def_splice.py --patched $(CASES)/def_splice_missing_net.patched.def \
 	    --routed $(CASES)/def_splice_missing_net.routed.def --nets $(CASES)/def_splice_missing_net.nets \
 	    --lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef --out $(CASES_DIR)/def_splice_missing_net.def,def_splice_missing_net)
