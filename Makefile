@@ -147,11 +147,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 CLASS_STAGE  ?= 5_1_grt
 CLASS_SDC    ?= flow/constraints/gsu_func_900.sdc
 CLASS_MARGIN ?= 150
+# Extracted parasitics of a routed stage (optional); estimated without
+CLASS_SPEF   ?=
 
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(FLOW_DIR)/classes
 	STAGE=$(CLASS_STAGE) RESULTS_DIR_REPO=$(RESULTS) CLASS_SDC=$(CLASS_SDC) CLASS_MARGIN=$(CLASS_MARGIN) \
+	    CLASS_SPEF=$(CLASS_SPEF) \
 	    $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/path_classes.tcl \
 	    | tee $(FLOW_DIR)/classes/$(CLASS_STAGE)_$(notdir $(basename $(CLASS_SDC))).txt
 

@@ -19,7 +19,9 @@ source $platform/setRC.tcl
 
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $sdc
-if {[string index $stage 0] >= 5} {
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+    read_spef $::env(CLASS_SPEF)
+} elseif {[string index $stage 0] >= 5} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
