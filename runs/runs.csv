@@ -41,3 +41,7 @@ t02_closure_900,2026-12-24,196037f,grt,10.0,0,1.2,334,,,
 t03_clock_root,2026-12-24,da0170f,finish,14.9,0,0.8,347,0,,
 t04_outline_900,2026-12-24,02453c6,finish,14.1,0,,503,0,,82376
 t05_queue_pair_registers,2026-12-24,02453c6,grt,3.2,0,,365,,,
+s13_signoff_1_4,2026-12-25,d915b85,signoff,74.5,0,4.0,365,0,13664.6,82329
+s14_signoff_1_4_900,2026-12-25,d915b85,signoff,46.5,0,4.0,365,0,13664.6,82329
+s15_signoff_eco_1_4,2026-12-25,d915b85,signoff,73.6,0,4.5,,0,13664.6,82329
+s16_signoff_eco_1_4_900,2026-12-25,d915b85,signoff,39.6,0,4.5,,0,13664.6,82329

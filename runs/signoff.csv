@@ -4,52 +4,70 @@ gsu,bench_first_request_cycles,5
 gsu,bench_line_rate_pct,100
 gsu,bench_workload_end_ns,889.375
 gsu,bench_workload_start_ns,40.625
-gsu,cell_area_um2,13720.2
+gsu,cell_area_um2,13664.6
 gsu,core_area_um2,43147.5
 gsu,die_area_um2,45069.7
 gsu,excepted_endpoints,8
 gsu,exceptions,6
-gsu,hold_slack_ns,0.004185
+gsu,hold_slack_ns,0.004034
 gsu,max_delays_ns,5.5
 gsu,period_ns,1.25
-gsu,power_mw,45.8762
-gsu,setup_slack_ns,0.079338
+gsu,power_mw,45.9005
+gsu,setup_slack_ns,0.074474
 gsu,synth_cells,63312
 gsu,timed_endpoints,90834
-gsu,wire_length_um,995720
+gsu,wire_length_um,1.01501e+06
 gsu_900,bench_cycles,663
 gsu_900,bench_first_request_cycles,5
 gsu_900,bench_line_rate_pct,100
 gsu_900,bench_workload_end_ns,790.476
 gsu_900,bench_workload_start_ns,36.108
-gsu_900,cell_area_um2,13720.2
+gsu_900,cell_area_um2,13664.6
 gsu_900,core_area_um2,43147.5
 gsu_900,die_area_um2,45069.7
 gsu_900,excepted_endpoints,8
 gsu_900,exceptions,6
-gsu_900,hold_slack_ns,0.004185
+gsu_900,hold_slack_ns,0.004034
 gsu_900,max_delays_ns,5.3332
 gsu_900,period_ns,1.111
-gsu_900,power_mw,51.2535
-gsu_900,setup_slack_ns,0.033883
+gsu_900,power_mw,51.2764
+gsu_900,setup_slack_ns,0.046474
 gsu_900,synth_cells,63312
 gsu_900,timed_endpoints,90834
-gsu_900,wire_length_um,995720
+gsu_900,wire_length_um,1.01501e+06
 gsu_eco,bench_cycles,663
 gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100
 gsu_eco,bench_workload_end_ns,889.375
 gsu_eco,bench_workload_start_ns,40.625
-gsu_eco,cell_area_um2,13638.2
+gsu_eco,cell_area_um2,13664.6
 gsu_eco,core_area_um2,43147.5
 gsu_eco,die_area_um2,45069.7
 gsu_eco,excepted_endpoints,8
 gsu_eco,exceptions,6
-gsu_eco,hold_slack_ns,0.002959
+gsu_eco,hold_slack_ns,0.004539
 gsu_eco,max_delays_ns,5.5
 gsu_eco,period_ns,1.25
-gsu_eco,power_mw,45.6238
-gsu_eco,setup_slack_ns,0.036293
+gsu_eco,power_mw,45.9027
+gsu_eco,setup_slack_ns,0.073642
 gsu_eco,synth_cells,63585
 gsu_eco,timed_endpoints,90836
-gsu_eco,wire_length_um,996404
+gsu_eco,wire_length_um,1.01666e+06
+gsu_eco_900,bench_cycles,663
+gsu_eco_900,bench_first_request_cycles,5
+gsu_eco_900,bench_line_rate_pct,100
+gsu_eco_900,bench_workload_end_ns,790.476
+gsu_eco_900,bench_workload_start_ns,36.108
+gsu_eco_900,cell_area_um2,13664.6
+gsu_eco_900,core_area_um2,43147.5
+gsu_eco_900,die_area_um2,45069.7
+gsu_eco_900,excepted_endpoints,8
+gsu_eco_900,exceptions,6
+gsu_eco_900,hold_slack_ns,0.004539
+gsu_eco_900,max_delays_ns,5.3332
+gsu_eco_900,period_ns,1.111
+gsu_eco_900,power_mw,51.2789
+gsu_eco_900,setup_slack_ns,0.039585
+gsu_eco_900,synth_cells,63585
+gsu_eco_900,timed_endpoints,90836
+gsu_eco_900,wire_length_um,1.01666e+06
