@@ -68,4 +68,12 @@ Each configuration then ran once more on the same build with ``signoff run
 CONFIG --release -j 7 --out build/signoff/rel_NAME``, at most two at a time
 and fifteen minutes apart, so that their first checks did not overlap.
 
-The four runs were running when this record was first written.
+All four passed, each with its recorded run's figures, the record check
+comparing them with ``runs/signoff.csv``::
+
+    s17  SIGNOFF PASS gsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    s18  SIGNOFF PASS gsu_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    s19  SIGNOFF PASS gsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    s20  SIGNOFF PASS gsu_eco_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+No run was lost to memory with the starts spread so.

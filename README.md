@@ -95,7 +95,7 @@ so they are estimates.
 | ECO A's setup cost against its base | <= 20 ps at 900 MHz | | | | | | 17.1 ps (6.9 ps by the sign-off's worst slacks) |
 | Scan shift, memory clock check and every other project check | pass | pass | pass | pass | pass | pass | pass |
 | Verdict of the sign-off command (recorded run) | SIGNOFF PASS | PASS | PASS | PASS (28 passed) | PASS (29 passed) | PASS (28 passed; run again, see s13-s20) | PASS (29 passed) |
-| Verdict with the release bars (`--release`) | SIGNOFF PASS | PASS | PASS | running | running | running | running |
+| Verdict with the release bars (`--release`) | SIGNOFF PASS | PASS | PASS | PASS (29 passed, s17) | PASS (30 passed, s19) | PASS (29 passed, s18) | PASS (30 passed, s20) |
 
 The global-route figure is the first route's final congestion report, as
 in releases 1.2 and 1.3; the flow routes again after its repairs, and the
@@ -129,8 +129,9 @@ failing; the trial's table is in run t01):
 
 Release 1.4 is signed off: both revisions at both grades gave SIGNOFF PASS
 in their recorded runs on one clean build of commit d915b85 (s13 to s16),
-and the four runs with the release bars (s17 to s20) were running on the same build when this commit landed. Every target of the release is met on both revisions, and
-the project's checks passed on both. Nothing is listed in `signoff/pending`.
+and SIGNOFF PASS again with the release bars on the same build (s17 to
+s20). Every target of the release is met on both revisions, and the
+project's checks passed on both. Nothing is listed in `signoff/pending`.
 
 Closed in this release:
 
