@@ -29,7 +29,7 @@ export HOLD_REPAIR_ARGS := -hold_missed_only
 
 ASAP7        := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB    := $(ASAP7)/lib/NLDM
-SYNTH_DIR    := $(FLOW_DIR)/synth
+SYNTH_DIR    ?= $(FLOW_DIR)/synth
 
 export SYNTH_NETLIST    := $(SYNTH_DIR)/gsu.v
 export SYNTH_REPORTS    := $(SYNTH_DIR)/reports
