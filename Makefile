@@ -8,7 +8,16 @@ SHELL       := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-FLOW_DIR  := build/flow
+# The part selects the outline: gsu, the 2:1 part of release 1.4, or
+# gsu_dense, the dense-server derivative. Each part builds in its own folder
+# from one netlist, so synthesis and the content stamps are shared.
+PART ?= gsu
+export PART
+include flow/part_$(PART).mk
+
+BUILD     := $(PART_BUILD)
+FLOW_DIR  := $(BUILD)/flow
+SYNTH_DIR := build/flow/synth
 NUM_CORES ?= 8
 RESULTS   := $(FLOW_DIR)/results/asap7/gsu/base
 LOGS      := $(FLOW_DIR)/logs/asap7/gsu/base
@@ -24,7 +33,7 @@ SDC_ALL   := $(wildcard flow/constraints/*.sdc)
 # sum changes, so a stage is redone for new content and never for a new date.
 # A dry run (make -n) computes no sums, so it also lists the stages behind a
 # file that was only touched.
-STAMP_DIR := $(FLOW_DIR)/stamps
+STAMP_DIR := build/flow/stamps
 stamps     = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
 $(STAMP_DIR)/%.sha256: %
@@ -38,7 +47,7 @@ include tools/flow.mk
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PART=$(PART) \
         PLAN_DIR=$(CURDIR)/$(PLAN_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST)
 
 # Every stage leaves its database, a DEF and a netlist.
@@ -65,11 +74,13 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamps,$(SDC_ALL)) $(PLAN_DIR)/o
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl $(PLAN_DIR)/pins.tcl &: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.py)
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(PLAN_DIR)
+$(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl $(PLAN_DIR)/pins.tcl &: $(SYNTH_NETLIST) \
+        $(call stamps,flow/floorplan.py flow/part_$(PART).mk)
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(PLAN_DIR) $(PART_FLOORPLAN)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN_DIR)/outline.mk $(PLAN_DIR)/macros.tcl \
-                            $(PLAN_DIR)/pins.tcl $(call stamps,flow/config.mk flow/pdn.tcl flow/scan_swap.tcl)
+                            $(PLAN_DIR)/pins.tcl $(call stamps,flow/config.mk flow/part_$(PART).mk flow/pdn.tcl \
+                            flow/scan_swap.tcl)
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	        do-2_floorplan do-2_floorplan.sdc
 	STAGE=2_floorplan $(SAVE)
@@ -145,7 +156,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 # Setup endpoints of a saved stage by path class, at a grade's constraints
 CLASS_STAGE  ?= 5_1_grt
-CLASS_SDC    ?= flow/constraints/gsu_func_900.sdc
+CLASS_SDC    ?= $(PART_CLASS_SDC)
 CLASS_MARGIN ?= 150
 # Extracted parasitics of a routed stage (optional); estimated without
 CLASS_SPEF   ?=
@@ -158,9 +169,10 @@ path-classes:
 	    $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/path_classes.tcl \
 	    | tee $(FLOW_DIR)/classes/$(CLASS_STAGE)_$(notdir $(basename $(CLASS_SDC))).txt
 
-picture: doc/gsu_layout.png
+PICTURE := doc/$(PART)_layout.png
+picture: $(PICTURE)
 
-doc/gsu_layout.png: $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl
+$(PICTURE): $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def REGIONS=$(PLAN_DIR)/regions.tcl IMAGE=$@ \
 	    $(OPENROAD_VIEW) -exit -no_splash flow/picture.tcl
 
@@ -173,7 +185,7 @@ doc/gsu_layout.png: $(RESULTS)/6_final.gds $(PLAN_DIR)/regions.tcl
 
 VIEWS_DIR    := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEW_SDC     := gsu_func gsu_shift gsu_func_900 gsu_shift_900
+VIEW_SDC     := $(PART_VIEW_SDC)
 VIEW = RESULTS_DIR_REPO=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
        $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
 
@@ -210,9 +222,30 @@ clean:
 # Testbench, models and own checks
 # ----------------------------------------------------------------------------
 
+# The project's checks read the part's own build.
+CHECKS_DIR    ?= $(BUILD)/checks
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_CHAINS  ?= $(FLOW_DIR)/scan/chains.txt
+CHECK_LOGS    ?= $(LOGS)
+CHECK_REGIONS ?= $(PLAN_DIR)/regions.rpt
+CHECK_SIGNOFF ?= $(BUILD)/signoff/$(PART)
+CHECK_OUTLINE ?= $(PART_OUTLINE_CHECK)
+
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+
+# The 2:1 part of release 1.4 from its own commit, at the flow's thread
+# count, for the comparison of its masks with the 2:1 part built here
+RELEASE_1_4      := d915b85
+REFERENCE_DIR    := build/release_1_4
+LAYOUT_REFERENCE ?= $(REFERENCE_DIR)/build/flow/results/asap7/gsu
+include scripts/compare.mk
+
+.PHONY: layout-reference
+layout-reference:
+	test -d $(REFERENCE_DIR) || git worktree add --detach $(REFERENCE_DIR) $(RELEASE_1_4)
+	$(MAKE) --no-print-directory -C $(REFERENCE_DIR) NUM_CORES=8 finish eco
 
 # ----------------------------------------------------------------------------
 # ECO revision
@@ -327,7 +360,7 @@ eco-diff: $(ECO_B_RESULTS)/6_final.gds
 	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_touched.txt,metal_diff_b)
 	$(call check_run,python3 scripts/metal_diff.py --start $(RESULTS)/6_final.def \
 	    --final $(ECO_B_RESULTS)/6_final.def --nets $(ECO_B_RESULTS)/eco_revision.txt \
-	    --count $(ECO_B_RESULTS)/eco_revision_count.txt --goals signoff/gsu_eco.toml,metal_diff)
+	    --count $(ECO_B_RESULTS)/eco_revision_count.txt --goals $(SIGNOFF_ECO_CONFIG),metal_diff)
 
 ECO_VIEW = RESULTS_DIR_REPO=$(ECO_B_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
            $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
@@ -352,10 +385,11 @@ $(ECO_VIEWS_DIR)/gsu_%.lib: $(ECO_VIEWS_DIR)/gsu.lef
 $(ECO_VIEWS_DIR)/%.sdc: $(ECO_VIEWS_DIR)/gsu.lef
 	VIEW=constraints:$* $(ECO_VIEW)
 
-# Setup that ECO A costs against its base at the 900 MHz grade: the worst
-# path through the nets that ECO A touched, on its stage's layout, against
-# the base's worst slack, both at SS with the flow's extracted parasitics.
-ECO_COST_SDC   ?= flow/constraints/gsu_func_900.sdc
+# Setup that ECO A costs against its base at the part's fastest grade: the
+# worst path through the nets that ECO A touched, on its stage's layout,
+# against the base's worst slack, both at SS with the flow's extracted
+# parasitics.
+ECO_COST_SDC   ?= $(PART_CLASS_SDC)
 ECO_COST_LIMIT ?= 20
 setup_slack     = SLACK_DESIGN=$(1)/6_final.def SLACK_SPEF=$(1)/6_final.spef SLACK_SDC=$(ECO_COST_SDC) \
                   SLACK_LEFS="$(CHECK_LEFS)" SLACK_LIBS="$(call check_libs,SS)" SLACK_NETS=$(2) \
@@ -363,18 +397,18 @@ setup_slack     = SLACK_DESIGN=$(1)/6_final.def SLACK_SPEF=$(1)/6_final.spef SLA
 
 .PHONY: eco-a-cost
 eco-a-cost: $(ECO_A_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
-	@mkdir -p build/checks_eco
-	$(call setup_slack,$(RESULTS),) 2>&1 | tee build/checks_eco/eco_a_slack_base.txt
+	@mkdir -p $(BUILD)/checks_eco
+	$(call setup_slack,$(RESULTS),) 2>&1 | tee $(BUILD)/checks_eco/eco_a_slack_base.txt
 	$(call setup_slack,$(ECO_A_RESULTS),$(ECO_A_RESULTS)/eco_touched.txt) 2>&1 \
-	    | tee build/checks_eco/eco_a_slack_stage.txt
-	python3 scripts/eco_cost.py --base build/checks_eco/eco_a_slack_base.txt \
-	    --eco build/checks_eco/eco_a_slack_stage.txt --limit-ps $(ECO_COST_LIMIT) --name eco_a_cost \
-	    2>&1 | tee build/checks_eco/eco_a_cost.log
+	    | tee $(BUILD)/checks_eco/eco_a_slack_stage.txt
+	python3 scripts/eco_cost.py --base $(BUILD)/checks_eco/eco_a_slack_base.txt \
+	    --eco $(BUILD)/checks_eco/eco_a_slack_stage.txt --limit-ps $(ECO_COST_LIMIT) --name eco_a_cost \
+	    2>&1 | tee $(BUILD)/checks_eco/eco_a_cost.log
 
 # The project's checks on the ECO revision's database, chains and RTL
 # The outline and floorplan are the base's, so the starting utilization is
 # measured on the base's placed DEF and every other item on the ECO database.
-ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
+ECO_CHECKS = CHECKS_DIR=$(BUILD)/checks_eco CHECK_RESULTS=$(ECO_B_RESULTS) \
              CHECK_PLACED=$(ECO_B_RESULTS)/6_final.def CHECK_PLACED_LIMIT=0.70 \
              CHECK_START_DEF=$(RESULTS)/3_3_place_gp.def \
              CHECK_CHAINS=$(ECO_B_RESULTS)/chains.txt \
@@ -387,8 +421,8 @@ eco-checks: $(ECO_B_RESULTS)/6_final.gds eco-src
 # Test and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG         := signoff/gsu.toml
-SIGNOFF_ECO_CONFIG     := signoff/gsu_eco.toml
+SIGNOFF_CONFIG         := signoff/$(PART).toml
+SIGNOFF_ECO_CONFIG     := signoff/$(PART)_eco.toml
 SIGNOFF_900_CONFIG     := signoff/gsu_900.toml
 SIGNOFF_ECO_900_CONFIG := signoff/gsu_eco_900.toml
 SIGNOFF_FLAGS          ?=
@@ -413,43 +447,57 @@ $(GRADE_DIR)/gsu_eco.json: $(call stamps,eco/gsu_eco.json signoff/gsu_900.limits
 .PHONY: test signoff signoff-base signoff-eco signoff-base-900 signoff-eco-900 grade-designs
 grade-designs: $(GRADE_DESIGNS)
 
-# The checks of every landing: function of both revisions, the flow through global placement
-# with its own checks and the equivalence proof, the early sign-off runs on
-# the placed design at both grades, and the floorplan check.
+# The checks of every landing: function of both revisions, then for each
+# part the flow through global placement with its own checks and the
+# equivalence proof, the early sign-off runs on the placed design and the
+# floorplan check.
 test: grade-designs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory bench-carry
 	$(MAKE) --no-print-directory eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci-eco-function
+	$(MAKE) --no-print-directory PART=gsu ci-layout
+	$(MAKE) --no-print-directory PART=gsu_dense ci-layout
+
+PART_BASES := $(filter-out %_eco %_eco_900,$(PART_SIGNOFF))
+
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) --no-print-directory ci
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early
-	signoff run $(SIGNOFF_900_CONFIG) --early $(RESULTS)/3_3_place_gp.def -j $(NUM_CORES) --out build/signoff/ci-early-900
+	$(foreach config,$(PART_BASES),signoff run signoff/$(config).toml --early $(RESULTS)/3_3_place_gp.def \
+	    -j $(NUM_CORES) --out $(BUILD)/signoff/ci-early-$(config) &&) true
 	$(MAKE) --no-print-directory floorplan_check CHECK_PLACED=$(RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory memory_clock memory_clock_open CHECK_FINAL_V=$(RESULTS)/3_3_place_gp.v
 
-# Both revisions from a clean checkout to GDS and views, then the sign-off
-# command and the project's own checks on each revision at each grade; every
-# step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
-# or --release. Every configuration is judged even when another misses, and
-# every check runs even when one before it fails.
-# The layouts and views are built first, one stage at a time; then
+# Both revisions of the part from a clean checkout to GDS and views, then
+# the sign-off command and the project's own checks on each revision at each
+# of the part's grades; every step runs, and any failure fails the target.
+# SIGNOFF_FLAGS passes --record or --release. Every configuration is judged
+# even when another misses, and every check runs even when one before it
+# fails. The layouts and views are built first, one stage at a time; then
 # SIGNOFF_RUNS sign-off runs of SIGNOFF_THREADS threads each go side by side.
 # The project's checks do not depend on the grade, except the clock tree's
-# constraints, so the 900 MHz targets repeat only that one.
+# constraints, so the 900 MHz targets repeat only that one, and ECO A's cost
+# is judged at the part's fastest grade.
+SIGNOFF_TARGETS := $(if $(filter gsu,$(PART)),signoff-base signoff-base-900 signoff-eco signoff-eco-900,\
+                     signoff-base signoff-eco)
+SIGNOFF_ECO_COST := $(if $(filter gsu,$(PART)),,eco-a-cost)
+
 signoff:
 	$(MAKE) --no-print-directory finish views picture eco eco-views eco-src grade-designs
-	$(MAKE) --no-print-directory -j$(SIGNOFF_RUNS) -k signoff-base signoff-base-900 signoff-eco signoff-eco-900
+	$(MAKE) --no-print-directory -j$(SIGNOFF_RUNS) -k $(SIGNOFF_TARGETS)
 
 signoff-base: finish views picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART) || status=1; \
 	$(MAKE) --no-print-directory -k checks bench-carry placed_breakdown || status=1; \
 	exit $$status
 
 signoff-eco: eco eco-views eco-src
 	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco || status=1; \
-	$(MAKE) --no-print-directory -k eco-diff eco-checks || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART)_eco \
+	    || status=1; \
+	$(MAKE) --no-print-directory -k eco-diff eco-checks $(SIGNOFF_ECO_COST) || status=1; \
 	exit $$status
 
 signoff-base-900: finish views picture grade-designs
@@ -462,7 +510,7 @@ signoff-base-900: finish views picture grade-designs
 signoff-eco-900: eco eco-views eco-src grade-designs
 	status=0; \
 	signoff run $(SIGNOFF_ECO_900_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gsu_eco_900 || status=1; \
-	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=build/checks_eco_900 \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=$(BUILD)/checks_eco_900 \
 	    CHECK_SDC=flow/constraints/gsu_func_900.sdc clock_tree || status=1; \
 	$(MAKE) --no-print-directory eco-a-cost || status=1; \
 	exit $$status

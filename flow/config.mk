@@ -30,7 +30,9 @@ export GDS_ALLOW_EMPTY  = fake.*
 # ----------------------------------------------------------------------------
 # The outline, macro places and pins come from floorplan.py.
 
-PLAN_DIR ?= $(abspath $(FLOW_DIR_REPO)/../build/flow/floorplan)
+PART ?= gsu
+include $(FLOW_DIR_REPO)/part_$(PART).mk
+PLAN_DIR ?= $(abspath $(FLOW_DIR_REPO)/../$(PART_BUILD)/flow/floorplan)
 include $(PLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export FOOTPRINT_TCL        = $(PLAN_DIR)/pins.tcl

@@ -13,14 +13,10 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 # Plan figures
 # ----------------------------------------------------------------------------
 
-UTILIZATION  = 0.46     # cells and macros over the core
-ASPECT       = 2.0      # width over height, long edges north and south
 LANES        = 16
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.270
 CORE_MARGIN  = 2.16     # die edge to core, room for the pins
-QUEUE_GAP    = 19.0     # pin channel between a facing pair of queue SRAMs
-QUEUE_EDGE   = (0.0, 8.0)  # outer edge of the core to the west and east pair
 NORTH_BAND   = 0.30     # share of the core height above the lane banks
 PIN_LENGTH   = 0.30
 MACRO_GRID   = 2.16     # rows (0.27) and M4 tracks (0.048) meet, so macro pins lie on tracks
@@ -98,7 +94,7 @@ def bits(ports, name):
 # Outline
 # ----------------------------------------------------------------------------
 
-def outline(cells, sizes):
+def areas(cells, sizes):
     cell_area = 0.0
     macro_area = 0.0
     for master, name in cells:
@@ -110,17 +106,32 @@ def outline(cells, sizes):
             macro_area += width * height
         else:
             cell_area += width * height
-    core_area = (cell_area + macro_area) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), 2 * ROW_HEIGHT)
-    width = snap(height * ASPECT, SITE_WIDTH)
-    return cell_area, macro_area, width, height
+    return cell_area, macro_area
+
+
+def sized_core(area, utilization, aspect):
+    """Core from the starting utilization and the aspect ratio."""
+    height = snap(math.sqrt(area / utilization / aspect), 2 * ROW_HEIGHT)
+    width = snap(height * aspect, SITE_WIDTH)
+    return width, height
+
+
+def slot_core(die_area, aspect):
+    """Largest core whose die, on the site and row grids, fits the slot."""
+    height = snap_down(math.sqrt(die_area / aspect) - 2 * CORE_MARGIN, 2 * ROW_HEIGHT)
+    while True:
+        die_h = height + 2 * CORE_MARGIN
+        die_w = snap_down(die_h * aspect, SITE_WIDTH)
+        if die_w * die_h <= die_area:
+            return snap(die_w - 2 * CORE_MARGIN, SITE_WIDTH), height
+        height = round(height - 2 * ROW_HEIGHT, 4)
 
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-def macro_places(cells, sizes, x0, y0, width, height):
+def macro_places(cells, sizes, x0, y0, width, height, queue_gap, queue_edge):
     queue_w, queue_h = sizes[QUEUE_MASTER]
     bank_w, bank_h = sizes[BANK_MASTER]
     places = []
@@ -132,11 +143,11 @@ def macro_places(cells, sizes, x0, y0, width, height):
     # wiring between lanes 4 and 5; the east pair stays clear of the clock
     # pins at the south end of the east edge.
     half = width / 2
-    pair = 2 * queue_w + QUEUE_GAP
     for side in range(2):
-        left = x0 + QUEUE_EDGE[0] if side == 0 else x0 + width - QUEUE_EDGE[1] - pair
+        pair = 2 * queue_w + queue_gap[side]
+        left = x0 + queue_edge[0] if side == 0 else x0 + width - queue_edge[1] - pair
         west = snap_down(left, SITE_WIDTH)
-        east = snap(west + queue_w + QUEUE_GAP, SITE_WIDTH)
+        east = snap(west + queue_w + queue_gap[side], SITE_WIDTH)
         places.append((QUEUE_MASTER, instance("u_queue_ram_%d" % (2 * side)), west, y0, "MY",
                        "lanes %d-%d index, pins east" % (8 * side, 8 * side + 7)))
         places.append((QUEUE_MASTER, instance("u_queue_ram_%d" % (2 * side + 1)), east, y0, "R0",
@@ -303,21 +314,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--aspect", type=float, default=2.0, help="width over height")
+    parser.add_argument("--utilization", type=float, default=0.46,
+                        help="starting utilization that sizes the core")
+    parser.add_argument("--die-area", type=float, default=None,
+                        help="slot in um2: the largest die of the aspect ratio within it, instead of a utilization")
+    parser.add_argument("--queue-gap", type=float, nargs=2, default=(19.0, 19.0),
+                        help="pin channel between the SRAMs of the west pair and of the east pair")
+    parser.add_argument("--queue-edge", type=float, nargs=2, default=(0.0, 8.0),
+                        help="core edge to the west pair and to the east pair")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     sizes = lef_sizes()
     ports, cells = read_netlist(args.netlist)
-    cell_area, macro_area, width, height = outline(cells, sizes)
+    cell_area, macro_area = areas(cells, sizes)
+    if args.die_area:
+        width, height = slot_core(args.die_area, args.aspect)
+    else:
+        width, height = sized_core(cell_area + macro_area, args.utilization, args.aspect)
+    utilization = (cell_area + macro_area) / (width * height)
     x0 = y0 = CORE_MARGIN
     die_w = snap(width + 2 * CORE_MARGIN, SITE_WIDTH)
     die_h = snap(height + 2 * CORE_MARGIN, ROW_HEIGHT)
-    places, channels, bank_y = macro_places(cells, sizes, x0, y0, width, height)
+    places, channels, bank_y = macro_places(cells, sizes, x0, y0, width, height,
+                                            args.queue_gap, args.queue_edge)
 
     with open(os.path.join(args.out, "outline.mk"), "w") as handle:
         handle.write(BANNER % ("outline.mk", "outline of gsu") + "\n")
         handle.write("# cells %.0f um2 with scan flops, macros %.0f um2, utilization %.2f\n"
-                     % (cell_area, macro_area, UTILIZATION))
+                     % (cell_area, macro_area, args.utilization if not args.die_area else utilization))
         handle.write("export DIE_AREA  = 0 0 %.3f %.3f\n" % (die_w, die_h))
         handle.write("export CORE_AREA = %.3f %.3f %.3f %.3f\n"
                      % (x0, y0, x0 + width, y0 + height))

@@ -25,6 +25,8 @@ def parse_arguments():
     parser.add_argument("--adjust", default=",".join(f"{k}={v}" for k, v in ADJUSTMENT.items()))
     parser.add_argument("--limit", type=float, default=LIMIT)
     parser.add_argument("--report")
+    parser.add_argument("--unplaced", choices=("fail", "skip"), default="fail",
+                        help="skip leaves unplaced cells out of the nets, for the tracks of a floorplan")
     return parser.parse_args()
 
 
@@ -38,7 +40,7 @@ def layer_range(lef, text):
 # pin positions
 # ----------------------------------------------------------------------------
 
-def net_extents(design, lef):
+def net_extents(design, lef, skip_unplaced=False):
     cache = {}
     lows_x, highs_x, lows_y, highs_y = [], [], [], []
     for name, net in design.nets.items():
@@ -57,6 +59,8 @@ def net_extents(design, lef):
                 if component is None:
                     raise lefdef.ParseError(f"net {name} names unknown instance {instance}")
                 if component["origin"] is None:
+                    if skip_unplaced:
+                        continue
                     raise lefdef.ParseError(f"instance {instance} is not placed")
                 master = component["master"]
                 if master not in lef.macros:
@@ -205,7 +209,7 @@ def main():
     adjust = {item.split("=")[0]: float(item.split("=")[1]) for item in arguments.adjust.split(",")}
     horizontal = [layer for layer in layers if lef.layers[layer]["direction"] == "HORIZONTAL"]
     vertical = [layer for layer in layers if lef.layers[layer]["direction"] == "VERTICAL"]
-    low_x, high_x, low_y, high_y = net_extents(design, lef)
+    low_x, high_x, low_y, high_y = net_extents(design, lef, arguments.unplaced == "skip")
     if len(low_x) == 0:
         raise lefdef.ParseError("no signal net with two placed pins")
     core = design.core()

@@ -28,6 +28,11 @@ CHECK_RTL       ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard 
                    $(sort $(wildcard model/sram/*.sv))
 CHECK_PYTHON    ?= python3
 CHECK_OPENROAD  ?= openroad -threads 4 -no_init -no_splash -exit
+CHECK_OUTLINE   ?=
+
+# The derivative's outline targets, for the floorplan check's cases
+DENSE_OUTLINE := --outline die --aspect 1.5 --aspect-tolerance 0.01 --die-area 40500 \
+                 --utilization 51.4 --utilization-tolerance 3.0
 
 # ASAP7 has one RC set, so one SPEF serves every corner.
 CHECK_SPEF_slow    ?= $(CHECK_RESULTS)/6_final.spef
@@ -82,7 +87,7 @@ channel_density_final:
 floorplan_check:
 	$(call check_run,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py --def $(CHECK_PLACED) \
 	    --start-def $(CHECK_START_DEF) $(CHECK_LEF_ARGS) --config $(CHECK_CONFIG) --chains $(CHECK_CHAINS) \
-	    --flow-home $(FLOW_HOME),floorplan_check)
+	    --flow-home $(FLOW_HOME) $(CHECK_OUTLINE),floorplan_check)
 
 # The free pool is held to its limits on the base only, because an ECO
 # revision has used some of it. The revision is the results folder's name.
@@ -258,5 +263,19 @@ check_cases:
 	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/power_groups.py --instances $(CASES)/power_unknown.tsv \
 	    --activity $(CASES)/power_small.activity --def $(CASES)/power_small.def $(CHECK_LEF_ARGS) \
 	    --limits signoff/gsu.limits.toml,power_unknown)
+	@$(CHECK_PYTHON) $(CASES)/floorplan_case.py --dense $(CASES_DIR)/floorplan_dense
+	@$(call expect_pass,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py \
+	    --def $(CASES_DIR)/floorplan_dense/gsu.def $(CHECK_LEF_ARGS) --config $(CASES_DIR)/floorplan_dense/config.mk \
+	    --chains $(CASES_DIR)/floorplan_dense/gsu.chains --flow-home $(FLOW_HOME) $(DENSE_OUTLINE),floorplan_dense)
+	@$(call expect_fail,$(CHECK_PYTHON) $(CHECKS_HOME)/floorplan_check.py \
+	    --def $(CASES_DIR)/floorplan_planned/gsu.def $(CHECK_LEF_ARGS) --config $(CASES_DIR)/floorplan_planned/config.mk \
+	    --chains $(CASES_DIR)/floorplan_planned/gsu.chains --flow-home $(FLOW_HOME) $(DENSE_OUTLINE),floorplan_wide_in_slot)
+	@$(foreach case,sparse crowded,\
+	    $(CHECK_PYTHON) $(CHECKS_HOME)/channel_density.py --def $(CASES)/channel_$(case).def $(CHECK_LEF_ARGS) \
+	        --report $(CASES_DIR)/channel_$(case).rpt > /dev/null || test $$? = 1; \
+	    $(call expect_$(if $(filter sparse,$(case)),pass,fail),$(CHECK_PYTHON) $(CHECKS_HOME)/cut_recount.py \
+	        --placed $(CASES_DIR)/channel_$(case).rpt --final $(CASES_DIR)/channel_$(case).rpt \
+	        --tracks $(CASES_DIR)/channel_$(case).rpt,cut_recount_$(case));)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory_clock_open
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout_compare_cases
 	@echo "check_cases: every check failed on its bad input and passed on its good one"

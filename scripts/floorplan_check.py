@@ -14,10 +14,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import lefdef  # noqa: E402
 from scan_chains import ChainError, read_chains  # noqa: E402
 
-UTILIZATION_PCT = 46.0
-UTILIZATION_TOLERANCE = 3.0
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.02
 BANK_HALO_UM = 4.0
 CHANNEL_UM = (12.0, 20.0)
 CLOCK_PORTS = ("clk", "clk_axil", "rst_n", "rst_axil_n")
@@ -200,13 +196,18 @@ def buffer_step(master):
 # checks
 # ----------------------------------------------------------------------------
 
-def check_outline(report, design, lef, core, macros, start):
-    width = design.um(core[2] - core[0])
-    height = design.um(core[3] - core[1])
+def check_outline(report, design, lef, core, macros, start, target):
+    box = design.die if target.outline == "die" else core
+    width = design.um(box[2] - box[0])
+    height = design.um(box[3] - box[1])
     aspect = width / height
-    report.item("outline", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height,
-                f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1 with the long edges north and south "
-                f"(target {ASPECT:.0f}:1 within {ASPECT_TOLERANCE:.0%})")
+    report.item("outline", abs(aspect - target.aspect) <= target.aspect * target.aspect_tolerance and width > height,
+                f"{target.outline} {width:.2f} x {height:.2f} um, {aspect:.3f}:1 with the long edges north and "
+                f"south (target {target.aspect:g}:1 within {target.aspect_tolerance:.0%})")
+    if target.die_area:
+        die_area = design.um(design.die[2] - design.die[0]) * design.um(design.die[3] - design.die[1])
+        report.item("die area", die_area <= target.die_area,
+                    f"{die_area:.1f} um2 (at most {target.die_area:.0f} um2)")
 
     logic = physical = 0.0
     for component in start.components.values():
@@ -221,13 +222,13 @@ def check_outline(report, design, lef, core, macros, start):
         else:
             logic += area
     macro_area = sum(design.um(m[2] - m[0]) * design.um(m[3] - m[1]) for m in macros.values())
-    core_area = width * height
+    core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
     utilization = 100.0 * (logic + macro_area) / core_area
-    report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+    report.item("utilization", abs(utilization - target.utilization) <= target.utilization_tolerance,
                 f"{utilization:.1f}% of {core_area:.0f} um2 in {Path(start.path).name} "
                 f"({logic:.0f} um2 cells, {macro_area:.0f} um2 "
-                f"macros, {physical:.0f} um2 taps and fill left out), target {UTILIZATION_PCT:.0f} "
-                f"+/- {UTILIZATION_TOLERANCE:.0f} points")
+                f"macros, {physical:.0f} um2 taps and fill left out), target {target.utilization:g} "
+                f"+/- {target.utilization_tolerance:g} points")
 
 
 def lane(name, word):
@@ -464,6 +465,15 @@ def main():
     parser.add_argument("--flow-home", default="")
     parser.add_argument("--start-def", default=None,
                         help="placed DEF whose cells give the starting utilization (default: --def)")
+
+    # outline targets of the part, the 2:1 part's by default
+    parser.add_argument("--outline", choices=("core", "die"), default="core",
+                        help="the rectangle whose aspect ratio is held")
+    parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--aspect-tolerance", type=float, default=0.02, help="share of the aspect ratio")
+    parser.add_argument("--die-area", type=float, default=None, help="largest die in um2")
+    parser.add_argument("--utilization", type=float, default=46.0, help="starting utilization in percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=3.0, help="in points")
     arguments = parser.parse_args()
 
     lef = lefdef.Lef()
@@ -487,7 +497,7 @@ def main():
     print(f"{arguments.def_file}: design {design.design}, {len(design.components)} instances")
     print("settings: " + ", ".join(f"{key} = {value}" for key, value in settings.items() if value))
     start = lefdef.Def(arguments.start_def) if arguments.start_def else design
-    check_outline(report, design, lef, core, macros, start)
+    check_outline(report, design, lef, core, macros, start, arguments)
     banks = check_macros(report, design, lef, core, macros)
     check_halos(report, design, lef, core, macros, banks, settings)
     pin_layers = check_pins(report, design)

@@ -115,12 +115,14 @@ def pin(name, layer, x, y, side):
 def pins(faulty):
     north, south, east, clocks = ports()
     lines = []
+    north_step = min(230, (CORE[2] - CORE[0] - 1000) // len(north))
+    south_step = min(160, (CORE[2] - CORE[0] - 600) // len(south))
     for index, name in enumerate(north):
-        x = CORE[0] + 500 + index * 230
+        x = CORE[0] + 500 + index * north_step
         side, y = ("S", 35) if faulty and name == "l1_req_data[0]" else ("N", DIE[3] - 35)
         lines.append(pin(name, "M5", x, y, side))
     for index, name in enumerate(south):
-        x = CORE[0] + 300 + index * 160
+        x = CORE[0] + 300 + index * south_step
         lines.append(pin(name, "M5" if index % 2 == 0 else "M7", x, 35, "S"))
     for index, name in enumerate(east):
         lines.append(pin(name, "M4", DIE[2] - 35, 12000 + index * 480, "E"))
@@ -223,9 +225,21 @@ def write(folder, faulty):
         "export MACRO_PLACE_HALO  = 2 2", ""]))
 
 
+def dense_outline():
+    """The derivative's core of 4,480 sites by 592 rows at its 51.4%."""
+    global SITES, ROWS, UTILIZATION, CORE, DIE, CENTRE
+    SITES, ROWS, UTILIZATION = 4480, 592, 0.514
+    CORE = (MARGIN, MARGIN, MARGIN + SITES * SITE, MARGIN + ROWS * ROW)
+    DIE = (0, 0, CORE[2] + MARGIN, CORE[3] + MARGIN)
+    CENTRE = (CORE[0] + CORE[2]) // 2
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="output folder")
     parser.add_argument("--faulty", action="store_true")
+    parser.add_argument("--dense", action="store_true", help="the dense-server derivative's outline")
     arguments = parser.parse_args()
+    if arguments.dense:
+        dense_outline()
     write(Path(arguments.folder), arguments.faulty)
