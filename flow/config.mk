@@ -52,6 +52,7 @@ export PLACE_DENSITY                   = 0.62
 export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt
+export SCAN_STITCHED_FILE              = $(PLAN_DIR)/../scan/chains_stitched.txt
 export HOLD_SLACK_MARGIN               = 0
 export SETUP_SLACK_MARGIN              = 0
 

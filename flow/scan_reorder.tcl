@@ -40,7 +40,7 @@ set scan_passes       3
 # so none of them can end a chain.
 
 set scan_chains {}
-set listing [open $::env(SCAN_CHAINS_FILE) r]
+set listing [open $::env(SCAN_STITCHED_FILE) r]
 while {[gets $listing line] >= 0} {
     set line [string trim $line]
     if {$line eq ""} {
@@ -51,7 +51,7 @@ while {[gets $listing line] >= 0} {
         continue
     }
     if {![llength $scan_chains] || [regexp {\s} $line]} {
-        error "scan: cannot read '$line' in $::env(SCAN_CHAINS_FILE)"
+        error "scan: cannot read '$line' in $::env(SCAN_STITCHED_FILE)"
     }
     set inst [$block findInst $line]
     if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {

@@ -149,3 +149,8 @@ foreach chain $chains {
     incr index
 }
 close $listing
+
+# The tree stage reorders the chains into the list above, so it reads the
+# stitched order from a copy of its own. A second tree stage in the same
+# folder then starts from the stitch, as a clean build does.
+file copy -force $::env(SCAN_CHAINS_FILE) $::env(SCAN_STITCHED_FILE)
