@@ -25,7 +25,7 @@ REPORTS   := $(FLOW_DIR)/reports/asap7/gsu/base
 PLAN_DIR  := $(FLOW_DIR)/floorplan
 
 RTL_FILES ?= rtl/gsu_pkg.sv $(filter-out rtl/gsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FLOW  := flow/constraints/gsu_flow.sdc
+SDC_FLOW  := flow/constraints/$(PART_FLOW_SDC)
 SDC_SYNTH := flow/constraints/gsu_synth.sdc
 SDC_ALL   := $(wildcard flow/constraints/*.sdc)
 
@@ -230,6 +230,7 @@ CHECK_LOGS    ?= $(LOGS)
 CHECK_REGIONS ?= $(PLAN_DIR)/regions.rpt
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(PART)
 CHECK_OUTLINE ?= $(PART_OUTLINE_CHECK)
+CHECK_FLOW_SDC ?= $(SDC_FLOW)
 
 include tb/bench.mk
 include model/model.mk
@@ -315,7 +316,8 @@ $(ECO_A_RESULTS)/6_final.gds: $(ECO_A_RESULTS)/6_1_fill.odb
 # the core reset from the branch that the stage finds.
 ECO_B_REGISTERS := u_counters.sticky[0]$$_DFF_P_ u_counters.sticky[1]$$_DFF_P_ u_csr.status_fault_clear$$_DFF_P_
 
-$(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,flow/eco_cones.py)
+$(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,flow/eco_cones.py) \
+                            $(if $(PART_ECO_B_CONES),$(ECO_A_RESULTS)/6_final.gds)
 	@mkdir -p $(ECO_B_RESULTS)
 	$(MAKE) --no-print-directory eco-pool
 	python3 flow/eco_cones.py --netlist $(ECO_POOL_DIR)/gsu.v \
@@ -324,7 +326,7 @@ $(ECO_B_RESULTS)/cones.tcl: $(ECO_APPLIED) $(RESULTS)/6_final.gds $(call stamps,
 	    --rename 'u_counters.sticky[0]$$_DFF_P_=u_counters.sticky$$_DFF_P_' \
 	    --created 'u_counters.sticky[1]$$_DFF_P_@u_counters.sticky[0]$$_DFF_P_' \
 	    --source 'u_core_reset_sync.second_stage_n$$_DFF_P_/QN=core_reset' \
-	    --def $(RESULTS)/6_final.def --prefix eco_b --out $@
+	    --def $(RESULTS)/6_final.def --prefix eco_b $(PART_ECO_B_CONES) --out $@
 
 ECO_B_NEAR := @$$read_flops
 ECO_B_BINDINGS := $(foreach port,word_n:word_n read_pending_n:pending_n partial_n:partial_n old_d0:old_d0 \

@@ -33,7 +33,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $result
     } $query]
 }
-set sdc_files {flow/constraints/gsu_flow.sdc flow/constraints/gsu_func.sdc flow/constraints/gsu_shift.sdc}
+set sdc_files {flow/constraints/gsu_flow.sdc flow/constraints/gsu_flow_800.sdc flow/constraints/gsu_func.sdc \
+    flow/constraints/gsu_shift.sdc}
 if {[info exists ::env(CHECK_SDC_FILES)]} {
     set sdc_files $::env(CHECK_SDC_FILES)
 }

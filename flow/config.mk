@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS  = $(MACRO_LIBS)
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export VERILOG_FILES    = $(SYNTH_NETLIST_FILES)
-export SDC_FILE         = $(FLOW_DIR_REPO)/constraints/gsu_flow.sdc
+export SDC_FILE         = $(FLOW_DIR_REPO)/constraints/$(PART_FLOW_SDC)
 export GSU_SDC          = $(SDC_FILE)
 export GDS_ALLOW_EMPTY  = fake.*
 
@@ -48,7 +48,7 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR_REPO)/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY                   = 0.62
+export PLACE_DENSITY                   = $(PART_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export SCAN_CHAINS_FILE                = $(PLAN_DIR)/../scan/chains.txt

@@ -21,9 +21,11 @@
 # a net the stage made. A bus port takes a list, lowest bit first.
 
 import argparse
+import copy
 import gzip
 import re
 import sys
+from collections import deque
 from pathlib import Path
 
 BOUNDARY_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC", "fakeram", "fakeregfile")
@@ -35,6 +37,12 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 ASSIGN = re.compile(r"^\s*assign\b")
 BINDING = re.compile(r"^([A-Za-z_]\w*(?:\[\d+\])?)=([A-Za-z_]\w*)(?:@(.+))?$")
 SOURCE = re.compile(r"^(.+)/(\w+)=([A-Za-z_]\w*)$")
+
+# Spare rules of eco_common.tcl, which the drive choice replays
+KIND_MAP = {"DFFHQNx1_ASAP7_75t_R": "SDFHx1_ASAP7_75t_R"}
+SPARE_CLUSTER = re.compile(r"^(spare_(?:[a-z]+|g[0-9]+_[0-9]+))_")
+CLUSTER_REACH = 20
+DRIVE_REACH = 40
 
 
 class ConeError(Exception):
@@ -69,11 +77,18 @@ def parse_arguments():
     parser.add_argument("--split-distance", type=float, default=40.0,
                         help="um between the centres of a fan-in tree and the rest of its cone above which "
                              "the tree is placed on its own")
+    parser.add_argument("--cluster-choice", choices=("reach", "drive"), default="reach",
+                        help="reach: each group takes the cluster within 20 um of its registers' centre; "
+                             "drive: the cluster choice that leaves the fewest nets long enough for a drive buffer")
+    parser.add_argument("--taken", action="append", default=[],
+                        help="eco_spares.txt of an earlier stage, whose spares are not free")
     parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.patch == bool(arguments.register):
         parser.error("give either --register or --patch")
+    if arguments.cluster_choice == "drive" and (arguments.patch or not arguments.def_file):
+        parser.error("--cluster-choice drive needs --register and --def")
     if arguments.patch and not arguments.bind:
         parser.error("--patch needs --bind")
     return arguments
@@ -189,6 +204,358 @@ def centre(places, names):
 
 def is_boundary(master):
     return master.startswith(BOUNDARY_PREFIXES)
+
+
+# ----------------------------------------------------------------------------
+# Spare replay
+# ----------------------------------------------------------------------------
+
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
+def read_taken(paths):
+    taken = set()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 2:
+                    taken.add(fields[1])
+    return taken
+
+
+class Layout:
+    """Components and net pins of a placed DEF, in file order and database units."""
+
+    def __init__(self, path, directions):
+        self.directions = directions
+        self.units = None
+        self.order = []
+        self.masters = {}
+        self.places = {}
+        self.nets = {}
+        self.port_nets = {}
+        self.output_ports = []
+        component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        port = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+.*\+\s+DIRECTION\s+(\w+)")
+        connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+        section = None
+        net = None
+        pins_open = False
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith(("COMPONENTS ", "PINS ", "NETS ")):
+                    section = line.split()[0]
+                    continue
+                if line.startswith("END "):
+                    section = None
+                    continue
+                if section is None:
+                    match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                    if match:
+                        self.units = int(match.group(1))
+                elif section == "COMPONENTS":
+                    match = component.match(line)
+                    if match:
+                        name = match.group(1).replace("\\", "")
+                        self.order.append(name)
+                        self.masters[name] = match.group(2)
+                        self.places[name] = (int(match.group(3)), int(match.group(4)))
+                elif section == "PINS":
+                    match = port.match(line)
+                    if match and match.group(2) == "OUTPUT":
+                        self.output_ports.append(match.group(1).replace("\\", ""))
+                else:
+                    text = line.lstrip()
+                    if text.startswith("- "):
+                        fields = text[2:].split(None, 1)
+                        net = fields[0].replace("\\", "")
+                        self.nets[net] = []
+                        text = fields[1] if len(fields) > 1 else ""
+                        pins_open = True
+                    elif not pins_open:
+                        continue
+                    cut = min((index for index in (text.find("+"), text.find(";")) if index >= 0), default=-1)
+                    if cut >= 0:
+                        text = text[:cut]
+                        pins_open = False
+                    for inst, pin in connection.findall(text):
+                        if inst == "PIN":
+                            self.port_nets[pin.replace("\\", "")] = net
+                        else:
+                            self.nets[net].append((inst.replace("\\", ""), pin))
+        if self.units is None:
+            raise ConeError(f"{path} has no UNITS DISTANCE MICRONS")
+        self.pin_net = {pin: net for net, pins in self.nets.items() for pin in pins}
+
+    def direction(self, inst, pin):
+        return self.directions.get(self.masters.get(inst), {}).get(pin)
+
+    def output_pin(self, inst):
+        for pin, direction in self.directions.get(self.masters[inst], {}).items():
+            if direction == "output":
+                return pin
+        raise ConeError(f"{inst} has no output")
+
+
+def port_fan_in(layout):
+    """Instances that get_fanin -to [all_outputs] -flat -only_cells returns. It walks back through
+    combinational cells and stops at the clock pin of every register, latch, clock gate and macro."""
+    drivers = {}
+    inputs = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            direction = layout.direction(inst, pin)
+            if direction == "output":
+                drivers[net] = inst
+            elif direction == "input":
+                inputs.setdefault(inst, []).append(net)
+    found = set()
+    seen = set()
+    stack = [layout.port_nets[port] for port in layout.output_ports if port in layout.port_nets]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        inst = drivers.get(net)
+        if inst is None or inst in found:
+            continue
+        found.add(inst)
+        if not is_boundary(layout.masters[inst]):
+            stack.extend(inputs.get(inst, []))
+    return found
+
+
+def source_branch(layout, net, reference):
+    """Net that eco_b.tcl takes the core reset from: the branch of the given net's buffer tree, of its
+    polarity and outside the output ports' fan-in, whose driver lies nearest the reference instance."""
+    reference_x, reference_y = layout.places[reference]
+    port_cells = port_fan_in(layout)
+    best = None
+    best_distance = 0
+    tree = deque([(net, False)])
+    while tree:
+        net, inverted = tree.popleft()
+        for inst, pin in layout.nets.get(net, []):
+            master = layout.masters[inst]
+            if layout.direction(inst, pin) != "input" or not master.startswith(("BUF", "INV", "HB")):
+                continue
+            branch = layout.pin_net.get((inst, "Y"))
+            if branch is None:
+                continue
+            branch_inverted = inverted ^ master.startswith("INV")
+            tree.append((branch, branch_inverted))
+            if branch_inverted or inst in port_cells:
+                continue
+            x, y = layout.places[inst]
+            distance = abs(x - reference_x) + abs(y - reference_y)
+            if best is None or distance < best_distance:
+                best = branch
+                best_distance = distance
+    if best is None:
+        raise ConeError(f"no branch of {net} lies outside the output ports' fan-in")
+    return best, best_distance / layout.units
+
+
+class SpareReplay:
+    """Spare choice and drive rule of eco_common.tcl on a layout: eco_cell, eco_free_spare,
+    eco_nearest_cluster, eco_tie_net, eco_connect and the count of eco_repair_drive. Distances are
+    compared squared in database units, which orders them as the stage's hypot does."""
+
+    def __init__(self, layout, taken):
+        self.layout = layout
+        self.taken = set(taken)
+        self.spares = [name for name in layout.order if name.startswith("spare_")]
+        self.by_master = {}
+        for name in self.spares:
+            self.by_master.setdefault(layout.masters[name], []).append(name)
+        self.nets = {}
+        self.pins = {}
+        self.touched = []
+        self.used = set()
+        self.alias = {}
+        self.cluster = ""
+
+    def clone(self):
+        other = copy.copy(self)
+        other.nets = {net: list(pins) for net, pins in self.nets.items()}
+        other.pins = dict(self.pins)
+        other.touched = list(self.touched)
+        other.used = set(self.used)
+        other.alias = dict(self.alias)
+        return other
+
+    # Lookups
+    def instance(self, name):
+        name = self.alias.get(name, name)
+        if name not in self.layout.places:
+            raise ConeError(f"no instance {name}")
+        return name
+
+    def net_of(self, inst, pin):
+        if (inst, pin) in self.pins:
+            return self.pins[(inst, pin)]
+        return self.layout.pin_net.get((inst, pin))
+
+    def pins_of(self, net):
+        if net in self.nets:
+            return self.nets[net]
+        return self.layout.nets.get(net, [])
+
+    def is_input(self, inst, pin):
+        return self.layout.direction(inst, pin) == "input"
+
+    @staticmethod
+    def cluster_of(inst):
+        match = SPARE_CLUSTER.match(inst)
+        if not match:
+            raise ConeError(f"spare {inst} belongs to no cluster")
+        return match.group(1)
+
+    def centre(self, near):
+        points = [self.layout.places[self.instance(name)] for name in near]
+        if not points:
+            raise ConeError("no instance to place a spare by")
+        return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
+
+    # Free spares
+    def scan_only(self, inst, pin):
+        if pin == "SI":
+            return True
+        if not self.layout.masters[inst].startswith(("BUF", "HB", "INV")):
+            return False
+        net = self.net_of(inst, "Y")
+        if net is None:
+            return False
+        return all(self.scan_only(load, load_pin) for load, load_pin in self.pins_of(net)
+                   if self.is_input(load, load_pin))
+
+    def is_free(self, inst):
+        if inst in self.used or inst in self.taken:
+            return False
+        net = self.net_of(inst, self.layout.output_pin(inst))
+        if net is None:
+            return True
+        return self.layout.masters[inst].startswith("SDFH") and \
+            all(self.scan_only(load, pin) for load, pin in self.pins_of(net) if self.is_input(load, pin))
+
+    def free_spare(self, master, near):
+        x, y = self.centre(near)
+        best = None
+        for inst in self.by_master.get(master, []):
+            if not self.is_free(inst) or (self.cluster and self.cluster_of(inst) != self.cluster):
+                continue
+            inst_x, inst_y = self.layout.places[inst]
+            distance = (inst_x - x) ** 2 + (inst_y - y) ** 2
+            if best is None or distance < best[0]:
+                best = (distance, inst)
+        if best is None and self.cluster:
+            cluster, self.cluster = self.cluster, ""
+            try:
+                return self.free_spare(master, near)
+            finally:
+                self.cluster = cluster
+        if best is None:
+            raise ConeError(f"no free spare {master}")
+        return best[1]
+
+    def free_clusters(self, near):
+        """Free spares other than ties by cluster, each with its distance to the centre of near."""
+        x, y = self.centre(near)
+        members = {}
+        for inst in self.spares:
+            if not self.layout.masters[inst].startswith("TIE") and self.is_free(inst):
+                members.setdefault(self.cluster_of(inst), []).append(inst)
+        clusters = {}
+        for cluster, spares in members.items():
+            points = [self.layout.places[inst] for inst in spares]
+            cluster_x = sum(x for x, _ in points) // len(points)
+            cluster_y = sum(y for _, y in points) // len(points)
+            distance = (cluster_x - x) ** 2 + (cluster_y - y) ** 2
+            clusters[cluster] = (distance, [self.layout.masters[inst] for inst in spares])
+        return clusters
+
+    def nearest_cluster(self, near, kinds, reach):
+        best = None
+        for cluster, (distance, masters) in self.free_clusters(near).items():
+            left = list(masters)
+            missing = False
+            for kind in kinds:
+                kind = KIND_MAP.get(kind, kind)
+                if kind not in left:
+                    missing = True
+                    break
+                left.remove(kind)
+            if missing or distance > (reach * self.layout.units) ** 2:
+                continue
+            if best is None or distance < best[0]:
+                best = (distance, cluster)
+        return best[1] if best else ""
+
+    # Connections
+    def touch(self, net):
+        if net is not None and net not in self.touched:
+            self.touched.append(net)
+
+    def new_net(self, name):
+        self.nets[name] = []
+        self.touch(name)
+        return name
+
+    def connect(self, inst, pin, net):
+        old = self.net_of(inst, pin)
+        self.touch(old)
+        if old is not None:
+            self.nets[old] = [other for other in self.pins_of(old) if other != (inst, pin)]
+        self.nets[net] = [*self.pins_of(net), (inst, pin)]
+        self.pins[(inst, pin)] = net
+        self.touch(net)
+
+    def cell(self, master, name, connections, near):
+        master = KIND_MAP.get(master, master)
+        inst = self.free_spare(master, near)
+        for pin, net in connections:
+            if master.startswith("SDFH") and pin in ("CLK", "SE", "SI"):
+                continue
+            self.connect(inst, pin, net)
+        self.used.add(inst)
+        self.alias[name] = inst
+        return inst
+
+    def tie_net(self, level, near):
+        master = "TIEHIx1_ASAP7_75t_L" if level else "TIELOx1_ASAP7_75t_L"
+        x, y = self.centre(near)
+        best = None
+        for inst in self.by_master.get(master, []):
+            inst_x, inst_y = self.layout.places[inst]
+            distance = (inst_x - x) ** 2 + (inst_y - y) ** 2
+            if best is None or distance < best[0]:
+                best = (distance, inst)
+        if best is None:
+            raise ConeError(f"no spare {master}")
+        net = self.net_of(best[1], self.layout.output_pin(best[1]))
+        self.touch(net)
+        return net
+
+    # Drive rule
+    def long_nets(self):
+        """Touched nets whose farthest spare load lies more than 40 um (Manhattan) from the driver."""
+        found = []
+        for net in self.touched:
+            pins = self.pins_of(net)
+            drivers = [inst for inst, pin in pins if self.layout.direction(inst, pin) == "output"]
+            if not drivers:
+                continue
+            driver_x, driver_y = self.layout.places[drivers[-1]]
+            farthest = max((abs(x - driver_x) + abs(y - driver_y)
+                            for x, y in (self.layout.places[inst] for inst, pin in pins
+                                         if inst.startswith("spare_") and self.is_input(inst, pin))),
+                           default=0)
+            if farthest > DRIVE_REACH * self.layout.units:
+                found.append((net, farthest / self.layout.units))
+        return found
 
 
 def tcl_anchors(anchors):
@@ -542,11 +909,13 @@ def main():
 
     # Registers of each group, whose centre its gates are placed at
     group_of = {}
+    group_anchors = []
     for index, group in enumerate(groups):
         anchors = sorted(group_registers(group)) or sorted({routed(owner[group[0]])} - unplaced)
         if not anchors:
             print(f"eco_cones: cannot run: the group of {group[0]} reads and feeds no placed register")
             return 2
+        group_anchors.append(anchors)
         anchor_list = " ".join(f"{{{anchor}}}" for anchor in anchors)
         lines.append(f"set {arguments.prefix}_group_{index} [list {anchor_list}]")
         for name in group:
@@ -561,20 +930,125 @@ def main():
     # Gates by group. A group takes the cluster that holds all its kinds
     # where one lies within half the drive reach of its registers' centre, so
     # that no register's net to it needs a buffer, else each gate the spare
-    # nearest that centre.
-    for index, group in enumerate(groups):
-        kinds = " ".join(sorted(instances[name]["master"] for name in group))
-        lines.append(f"set ::eco_cluster [eco_nearest_cluster ${arguments.prefix}_group_{index} {{{kinds}}} 20]")
-        for number, name in enumerate(cone):
-            if group_of[name] != index:
-                continue
-            instance = instances[name]
-            connections = " ".join(f"{pin} ${net_names[net]}" for pin, net in instance["pins"].items()
-                                   if net in net_names)
-            unconnected = [pin for pin, net in instance["pins"].items() if net not in net_names]
+    # nearest that centre. The drive choice replays the stage's spare rules
+    # instead and keeps, group by group, the cluster setting that leaves the
+    # fewest nets for eco_repair_drive to buffer.
+    group_gates = [[(number, name) for number, name in enumerate(cone) if group_of[name] == index]
+                   for index in range(len(groups))]
+    for gates in group_gates:
+        for _, name in gates:
+            unconnected = [pin for pin, net in instances[name]["pins"].items() if net not in net_names]
             if unconnected:
                 print(f"eco_cones: FAIL: {name} pins {unconnected} have no net")
                 return 1
+    headers = []
+    for index, group in enumerate(groups):
+        kinds = " ".join(sorted(instances[name]["master"] for name in group))
+        headers.append(f"set ::eco_cluster [eco_nearest_cluster ${arguments.prefix}_group_{index} "
+                       f"{{{kinds}}} {CLUSTER_REACH}]")
+
+    def choose_clusters():
+        layout = Layout(arguments.def_file, directions)
+        replay = SpareReplay(layout, read_taken(arguments.taken))
+
+        # New registers take their spare flops ahead of the cones
+        for name, near in created.items():
+            replay.cell(instances[name]["master"], routed(name), [], [routed(near)])
+
+        # Nets of the cone inputs and of the new gates
+        nets = {}
+        reference = next((routed(near) for near in created.values()), None)
+        for net, (kind, name, pin) in boundary.items():
+            if kind == "port":
+                nets[net] = layout.port_nets.get(name)
+                if nets[net] is None:
+                    raise ConeError(f"no net on port {name}")
+            elif kind == "tie":
+                level = 1 if pin.startswith("TIEHI") else 0
+                nets[net] = replay.tie_net(level, [routed(arguments.register[0])])
+            else:
+                nets[net] = replay.net_of(replay.instance(routed(name)), pin)
+                if nets[net] is None:
+                    raise ConeError(f"{routed(name)}/{pin} has no net")
+                if (name, pin) in sources:
+                    near = reference or routed(name)
+                    nets[net], distance = source_branch(layout, nets[net], near)
+                    print(f"eco_cones: {sources[(name, pin)]} from {nets[net]}, {distance:.1f} um from {near}")
+        for number, name in enumerate(cone):
+            for pin, net in instances[name]["pins"].items():
+                if directions[instances[name]["master"]].get(pin) == "output" and net not in nets:
+                    nets[net] = replay.new_net(f"{arguments.prefix}_net_{number}_{pin}")
+        reconnects = [(replay.instance(routed(register)), nets[instances[register]["pins"]["D"]])
+                      for register in arguments.register]
+
+        # Nets that the stage would buffer, once the D pins have moved
+        def long_nets(state):
+            final = state.clone()
+            final.cluster = ""
+            for inst, net in reconnects:
+                final.connect(inst, "D", net)
+            return final.long_nets()
+
+        def place(state, index, cluster):
+            trial = state.clone()
+            trial.cluster = cluster
+            for number, name in group_gates[index]:
+                connections = [(pin, nets[net]) for pin, net in instances[name]["pins"].items()]
+                trial.cell(instances[name]["master"], f"{arguments.prefix}_cell_{number}", connections,
+                           group_anchors[index])
+            return trial, long_nets(trial)
+
+        # Per group in turn: the reach line, no cluster, then every cluster
+        # that holds one of its kinds, nearest first. The first setting with
+        # the fewest long nets is kept.
+        chosen = []
+        for index, gates in enumerate(group_gates):
+            anchors = group_anchors[index]
+            masters = [instances[name]["master"] for _, name in gates]
+            reach = replay.nearest_cluster(anchors, masters, CLUSTER_REACH)
+            options = [(headers[index], reach, f"{CLUSTER_REACH} um reach ({reach or 'no cluster'})")]
+            if reach:
+                options.append(('set ::eco_cluster ""', "", "no cluster"))
+            clusters = replay.free_clusters(anchors)
+            kinds = {KIND_MAP.get(master, master) for master in masters}
+            for cluster in sorted(clusters, key=lambda cluster: clusters[cluster][0]):
+                if cluster != reach and kinds & set(clusters[cluster][1]):
+                    options.append((f"set ::eco_cluster {{{cluster}}}", cluster, f"cluster {cluster}"))
+            best = None
+            reach_count = None
+            for header, cluster, label in options:
+                trial, found = place(replay, index, cluster)
+                if reach_count is None:
+                    reach_count = len(found)
+                if best is None or len(found) < len(best[2]):
+                    best = (header, trial, found, label)
+            header, replay, found, label = best
+            chosen.append(header)
+            print(f"eco_cones: group {index}: {label}, {plural(len(found), 'net')} over {DRIVE_REACH} um "
+                  f"against {reach_count} with the reach line")
+
+        found = long_nets(replay)
+        listed = ", ".join(f"{net} {length:.1f} um" for net, length in found)
+        print(f"eco_cones: {plural(len(found), 'net')} of the cones over {DRIVE_REACH} um for the stage to buffer"
+              + (f": {listed}" if found else ""))
+        return chosen
+
+    if arguments.cluster_choice == "drive":
+        if unplaced:
+            print(f"eco_cones: cannot run: created registers {sorted(unplaced)} have no NEAR, "
+                  f"so the stage's spare choice cannot be replayed")
+            return 2
+        try:
+            headers = choose_clusters()
+        except (OSError, ConeError) as error:
+            print(f"eco_cones: cannot run: {error}")
+            return 2
+
+    for index, gates in enumerate(group_gates):
+        lines.append(headers[index])
+        for number, name in gates:
+            instance = instances[name]
+            connections = " ".join(f"{pin} ${net_names[net]}" for pin, net in instance["pins"].items())
             lines.append(f"eco_cell {instance['master']} {arguments.prefix}_cell_{number} "
                          f"[list {connections}] ${arguments.prefix}_group_{index}")
         lines.append("")

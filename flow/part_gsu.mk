@@ -11,6 +11,16 @@ PART_BUILD = build
 PART_FLOORPLAN     = --aspect 2.0 --utilization 0.46 --queue-gap 19.0 19.0 --queue-edge 0.0 8.0
 PART_OUTLINE_CHECK = --aspect 2.0 --aspect-tolerance 0.02 --utilization 46.0 --utilization-tolerance 3.0
 
+# Layout constraints: the 900 MHz grade, which the 800 MHz grade meets with
+# room on the same layout
+PART_FLOW_SDC = gsu_flow.sdc
+
+# Target density of global placement
+PART_PLACE_DENSITY = 0.62
+
+# ECO B's cones take the cluster within reach of their registers
+PART_ECO_B_CONES =
+
 # Sign-off configurations and the grade that judges the layout's classes
 PART_SIGNOFF   = gsu gsu_900 gsu_eco gsu_eco_900
 PART_VIEW_SDC  = gsu_func gsu_shift gsu_func_900 gsu_shift_900
