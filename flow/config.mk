@@ -40,6 +40,7 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export MACRO_PLACE_HALO     = 2 2
 export PDN_TCL              = $(FLOW_DIR_REPO)/pdn.tcl
+export PDN_QUEUE_PITCH      = $(PART_PDN_QUEUE_PITCH)
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR_REPO)/scan_swap.tcl
@@ -59,6 +60,10 @@ export SETUP_SLACK_MARGIN              = 0
 # Highest cell density, in percent, in the column of the two lane banks that
 # abut at the centre line, during global placement
 export PLACE_CENTRE_DENSITY            = 35
+
+# Highest cell density, in percent, in the columns over the two queue SRAMs
+# next to the centre line, or empty for none
+export PLACE_SRAM_COLUMN_DENSITY       = $(PART_SRAM_COLUMN_DENSITY)
 
 # Queue pairs whose read registers stand in a region above the pair's pin
 # channel during global placement, and where the registers that drive the

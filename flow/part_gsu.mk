@@ -15,6 +15,12 @@ PART_OUTLINE_CHECK = --aspect 2.0 --aspect-tolerance 0.02 --utilization 46.0 --u
 # room on the same layout
 PART_FLOW_SDC = gsu_flow.sdc
 
+# Cell density over the queue SRAMs next to the centre: the placer's own
+PART_SRAM_COLUMN_DENSITY =
+
+# Pitch of the M5 straps over each queue SRAM
+PART_PDN_QUEUE_PITCH = 1.35
+
 # Target density of global placement
 PART_PLACE_DENSITY = 0.62
 

@@ -81,7 +81,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Queue SRAMs
 define_pdn_grid -name sram -macro -cells $queue_masters -voltage_domains CORE \
     -halo {1 1 1 1} -orient {R0 MY MX R180}
-add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch $::env(PDN_QUEUE_PITCH) -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

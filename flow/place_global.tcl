@@ -205,6 +205,27 @@ set centre_column [create_blockage -region [list [expr {double([lindex $column 0
 puts "place: centre bank column [expr {double([lindex $column 0]) / $unit}] to\
     [expr {double([lindex $column 1]) / $unit}] um held to $::env(PLACE_CENTRE_DENSITY)%"
 
+# A cut through a queue SRAM and a bank keeps 3,357 of some 4,350 tracks.
+# Where such a cut is the limit, the column over each pair's SRAM next to
+# the centre is held to a lower density as well.
+set sram_columns {}
+if {[info exists ::env(PLACE_SRAM_COLUMN_DENSITY)] && $::env(PLACE_SRAM_COLUMN_DENSITY) ne ""} {
+    set queues {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match *fakeram* [[$inst getMaster] getName]]} {
+            lappend queues [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set queues [lsort -integer -index 0 $queues]
+    foreach inner [list [lindex $queues 1] [lindex $queues 2]] {
+        lappend sram_columns [create_blockage -region [list [expr {double([lindex $inner 0]) / $unit}] \
+            [expr {double([$core yMin]) / $unit}] [expr {double([lindex $inner 1]) / $unit}] \
+            [expr {double([$core yMax]) / $unit}]] -max_density $::env(PLACE_SRAM_COLUMN_DENSITY)]
+        puts "place: column over the queue SRAM at [expr {double([lindex $inner 0]) / $unit}] to\
+            [expr {double([lindex $inner 1]) / $unit}] um held to $::env(PLACE_SRAM_COLUMN_DENSITY)%"
+    }
+}
+
 # For the robustness trial, the memory clock gates stand fixed beside their
 # macros from the start, as the tree stage will put them.
 set fixed_gates {}
@@ -268,6 +289,9 @@ foreach inst [concat $fixed_gates $held_reads] {
     $inst setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $centre_column
+foreach blockage $sram_columns {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Spare cells
