@@ -428,8 +428,13 @@ SIGNOFF_ECO_CONFIG     := signoff/$(PART)_eco.toml
 SIGNOFF_900_CONFIG     := signoff/gsu_900.toml
 SIGNOFF_ECO_900_CONFIG := signoff/gsu_eco_900.toml
 SIGNOFF_FLAGS          ?=
-SIGNOFF_THREADS        ?= 4
-SIGNOFF_RUNS           ?= 2
+
+# One sign-off run at 8 threads peaks at some 25 GiB resident, in the checks
+# of its first minutes, and a flow build at 2.2 GiB (runs m05 and s21). Two
+# runs started together reach their peaks together, which is more than the
+# 47 GiB of the build machine, so the runs go one at a time by default.
+SIGNOFF_THREADS        ?= 8
+SIGNOFF_RUNS           ?= 1
 
 # The design descriptions of the 900 MHz grade are the committed ones with
 # that grade's clock periods, taken from its limits.
