@@ -46,3 +46,9 @@ without violations. On earlier placements of this release the figure read
 318 to 347 tracks at 7 threads and 1,563 at 8 threads, so it depends on the
 router's thread count at its stop as well as on the placement. No attempt
 to lower it was made in this release.
+
+Run t06 later found that the thread count moves none of these figures.
+The 1,563 came from a clean build of commit 0949e92 whose router ended its
+extra rounds early, and the figures of 318 to 347 from tree stages run
+again in used build folders, which started from the reordered chain list
+of the run before.
