@@ -22,27 +22,27 @@ The checks, their limits and the source of each limit are listed in the
 following table. Sections refer to the Figurehead-GSU design specification
 unless the interface specification is named.
 
-===================== ===================================== ======================= ===============
-Check                 Measures                              Limit                   Source
-===================== ===================================== ======================= ===============
-``channel_density``   Nets crossing every cut of the        66% of the usable       7.2, 7.5
+===================== ===================================== ========================= ===============
+Check                 Measures                              Limit                     Source
+===================== ===================================== ========================= ===============
+``channel_density``   Nets crossing every cut of the        66% of the usable         7.2, 7.5
                       placed design against the tracks      tracks at every cut of
                       left there, and of the final design   a placed DEF, 70% of a
                       (``channel_density_final``)           final DEF
-``floorplan_check``   Outline, utilization, macros, bank    See section 3           1.2, 7, 10
-                      keep-outs, pin edges, routing layers
+``floorplan_check``   Outline, utilization, macros, bank    See section 3             1.2, 7, 10,
+                      keep-outs, pin edges, routing layers                            12.9.1
                       and scan chains
-``clock_tree``        Insertion delay and skew at the       350 ps ``core_clk``,    5.3
+``clock_tree``        Insertion delay and skew at the       350 ps ``core_clk``,      5.3
                       register and macro clock pins, at     420 ps ``axil_clk``,
                       the slow, typical and fast corners    skew 80 ps
-``slvt_share``        SLVT cells among the logic cells of   25%                     9
+``slvt_share``        SLVT cells among the logic cells of   25%                       9
                       the final netlist
-``scan_shift``        A pattern shifted through every       No mismatch             10
+``scan_shift``        A pattern shifted through every       No mismatch               10
                       chain of the final netlist
-``x_check``           Control outputs in a four-state       No unknown value        13; interface
-                      simulation after both resets                                  specification
-                                                                                    1.1
-``metal_diff``        Cells (fill included) added,          None added, removed,    12.4
+``x_check``           Control outputs in a four-state       No unknown value          13; interface
+                      simulation after both resets                                    specification
+                                                                                      1.1
+``metal_diff``        Cells (fill included) added,          None added, removed,      12.4
                       removed, resized and moved by each    resized or moved;
                       ECO stage, supply nets' special       supply wiring equal; no
                       wiring, clock nets, nets changed      clock net changed; nets
@@ -50,35 +50,51 @@ Check                 Measures                              Limit               
                       via layers changed, spares used,      patch's list; fewer than
                       touched nets against the sign-off's   150 spares; touched nets
                       goal ``nets_rerouted``                equal to the goal
-``eco_a_cost``        Setup that ECO A costs against its    20 ps                   12.8
+``eco_a_cost``        Setup that ECO A costs against its    20 ps                     12.8
                       base at 900 MHz: the base's worst
                       slack less the worst path through
                       ECO A's touched nets on its stage,
                       at SS with the flow's extraction
-``spare_pool``        Spares by kind and region, used and   Area 3%; 60 spares and  7.6
+``spare_pool``        Spares by kind and region, used and   Area 3%; 60 spares and    7.6
                       free, area and share, farthest free   4 flops in each large
                       point, tie loads, spare flops' clock  cluster's box and 15 um
                       and scan enable; writes the spare-    (base only); 4 inputs a
                       cell list                             tie; every free input
                                                             tied
-``placed_breakdown``  Placed instances by kind, and hold    Every instance of a     11
+``placed_breakdown``  Placed instances by kind, and hold    Every instance of a       11
                       buffers by endpoint class             known kind
-``memory_clock``      Pulses at each of the 36 memory       An edge exactly in      5.4
+``memory_clock``      Pulses at each of the 36 memory       An edge exactly in        5.4
                       clock pins against the pin's enable,  each enabled cycle
                       on the workload run of the final
                       netlist
-===================== ===================================== ======================= ===============
+``layout_compare``    The 2:1 part rebuilt at the release   DEFs equal, no XOR        12.9.10
+                      1.5 commit against the one built at   polygon and no label
+                      the release 1.4 commit, for the base  differs
+                      and the ECO revision: final DEFs by
+                      checksum, GDS by a layer XOR in
+                      tiles and by each cell's labels
+``cut_recount``       A reference part's nets at each       66% at every cut of       12.9.2
+                      vertical cut of its placed and final  the placed profile,
+                      DEFs, moved by lane position onto     70% of the final
+                      another outline's cuts and divided
+                      by that outline's tracks; run by
+                      hand when an outline is planned
+===================== ===================================== ========================= ===============
 
-Six measurements support the run records and have no limit of their own:
-``power_groups`` (the sign-off's power by cell group), ``hold_paths`` (FF
-hold paths through the hold buffers by class), ``memory_timing`` (the gated
-memory clocks on the routed layout), ``input_registers`` (setup room and
-launched hold slack at the registers behind the wide inputs) and
-``scripts/cut_units.py`` (the nets across each vertical cut by the units of
-their sources and loads) and ``scripts/congestion_map.py`` (the global
-route's overflow markers merged by place, with the macros, regions and nets
-there). Each fails on an input that it cannot read or on
-a register that it cannot class. The placement regions' report
+Seven measurements support the run records and have no limit of their
+own. They are ``power_groups`` (the sign-off's power by cell group),
+``hold_paths`` (FF hold paths through the hold buffers by class),
+``memory_timing`` (the gated memory clocks on the routed layout),
+``input_registers`` (setup room and launched hold slack at the registers
+behind the wide inputs), ``scripts/cut_units.py`` (the nets across each
+vertical cut by the units of their sources and loads),
+``scripts/congestion_map.py`` (the global route's overflow markers merged
+by place, with the macros, regions and nets there) and
+``scripts/peak_memory.py`` (the peak resident memory of a command and
+every process below it, sampled every 2 s, used for the defaults of ``make
+signoff``). Each fails on an input that it cannot read or on a register
+that it cannot class, and ``peak_memory.py`` exits with the command's own
+status. The placement regions' report
 (``build/flow/floorplan/regions.rpt``) gives each region's cells, area and
 density before placement.
 
@@ -126,16 +142,22 @@ count is 62% there. The full table of cuts is written to
 
 The floorplan check holds the DEF after global placement, the flow's
 ``flow/config.mk`` (read through make, with the floorplan script's
-``outline.mk``) and the chain list to the plan. Its items are listed in the
-following table.
+``outline.mk``) and the chain list to the plan. The outline targets come
+from the part, because the derivative has an outline requirement of its
+own (design specification, section 12.9.1). The top Makefile passes the
+part's ``PART_OUTLINE_CHECK`` options, and the script's defaults are the
+2:1 part's targets. Its items are listed in the following table.
 
 ================ ===================================================== ===========
 Item             Rule                                                  Source
 ================ ===================================================== ===========
-outline          Core width over height 2.0 within 2%, long edges      7.1
-                 north and south
-utilization      Cells and macros over the core area 46% within 3      7.1
-                 points; taps, fill and decap left out
+outline          Long edges north and south. The 2:1 part: core width  7.1, 12.9.1
+                 over height 2.0 within 2%. The derivative: die width
+                 over height 1.5 within 1%
+die area         The derivative: die at most 40,500 um2                12.9.1
+utilization      Cells and macros over the core area, taps, fill and   7.1, 12.9.1
+                 decap left out: 46% within 3 points for the 2:1 part,
+                 51.4% within 3 points for the derivative
 macro count      4 ``fakeram7_64x256`` and 16 ``fakeregfile_32x46``    5
 orientation      Every macro R0 or MY, none turned                     7.3
 queue pairs      ``u_queue_ram_0`` and 1 in the west half,             7.2, 7.3
@@ -286,12 +308,19 @@ Target                Runs
 ``memory_clock``      On ``CHECK_FINAL_V``, with the testbench's workload run
 ``memory_clock_open`` The same on a copy with one gate's enable tied high,
                       which must fail
+``layout_compare``    ``layout_compare.py`` on the 2:1 part's results folder
+                      (``LAYOUT_BUILD``) against the one of the release 1.4
+                      commit (``LAYOUT_REFERENCE``), which ``make
+                      layout-reference`` builds in a worktree of its own at 8
+                      threads (top Makefile, ``scripts/compare.mk``)
 ``check_cases``       Every check on its bad input, which must fail, and on a
                       good one where there is one, which must pass
 ===================== ==========================================================
 
 The fragment is included by the top Makefile, or runs alone as
-``make -f scripts/checks.mk checks``. Every input is a variable that can be
+``make -f scripts/checks.mk checks``. With ``PART=gsu_dense`` the top
+Makefile points every input at the derivative's build in
+``build/gsu_dense``. Every input is a variable that can be
 set on the command line, for example ``CHECK_PLACED=build/flow/results/asap7/gsu/base/3_place.def``.
 
 9. Seen to fail
@@ -301,58 +330,75 @@ Each check was run on a bad input, kept in ``tests/cases``, and failed on
 it, as listed in the following table. ``make check_cases`` repeats these
 runs and requires exit 1 from each.
 
-==================== ================================ =========================================
-Check                Bad input                        Result
-==================== ================================ =========================================
-``channel_density``  ``channel_crowded.def``: 520     ratio 2.512 at the bank cut, 1.106 away
-                     nets across a 17 um core with    from it (FAIL); ``channel_sparse.def``
-                     one bank                         with 120 nets passes
-``channel_density``  ``channel_gap.def``: 200 nets    ratio 0.966 at the centre cut (FAIL;
-                     across a centre cut that runs in the check before the gap rule read
-                     the 20 nm gap between two banks  0.426); ``channel_open_gap.def``, banks
-                     (``--step 100``)                 2.16 um apart, passes at 0.426
-``floorplan_check``  ``floorplan_case.py --faulty``:  FAIL on utilization 29.2%, a turned
-                     a turned queue SRAM, banks 3     SRAM, the east pair, bank order, halos of
-                     and 4 swapped, a 10 um halo,     9.99 um, pin sides, clock pins, layers,
-                     misplaced pins, M8, 15 core      chain count and chain 16's end; the
-                     chains, a first stage last       planned floorplan passes
-``clock_tree``       ``clock_chain.v``: one flop      364.3 ps insertion and skew at SS (FAIL)
-                     behind 16 buffers
-``slvt_share``       ``slvt_heavy.v``: one SLVT cell  33.33% SLVT (FAIL)
-                     in three
-``scan_shift``       ``scan_skip.v``: chain 0 skips   15 mismatches on chain 0 (FAIL);
-                     one flop                         ``scan_small.v`` passes
-``x_check``          ``x_unreset_gsu.sv``: a request  ``l1_req_valid`` unknown in 64 of 64
-                     valid that is never reset        cycles (FAIL)
-``memory_clock``     The final netlist with           ``u_bank_5.u_ram/wclk``: 912 edges, 92
-                     ``u_bank_5.u_write_gate``'s      enabled, 820 with the enable low (FAIL);
-                     enable tied high                 the release 1.0 netlist fails on all 36
-                     (``memory_clock_case.py``)       pins
-``power_groups``     ``power_unknown.tsv``: an        ``mystery1`` not accounted for (FAIL);
-                     instance that the layout lacks   ``power_small.tsv`` passes
-``cut_units.py``     ``placed_unknown.def``: a scan   1 register of no unit, ``r_q`` (FAIL)
-                     flop under an unknown name
-``spare_pool``       ``spare_tie_heavy.def``: a tie   tie net serves 6 inputs, limit 4 (FAIL);
-                     serving six inputs               ``spare_small.def`` passes
-``metal_diff``       ``metal_moved.def``,             1 cell moved; supply net VDD changed;
-                     ``metal_grid.def``,              clock net changed (each FAIL);
-                     ``metal_clock.def`` against      ``metal_good.def``, one spare input
-                     ``metal_start.def``: a filler    moved onto a net, passes
-                     moved, a rail shortened, a
-                     clock wire moved
-``metal_diff``       ``metal_goal_stale.toml``: a     the goal nets_rerouted is 3, but the
-                     goal one net above the count     patch touches 2 nets (FAIL);
-                     of ``metal_good.nets``           ``metal_goal.toml`` passes
-``eco_cost.py``       ``eco_cost_far.txt``: a path     cost 25.5 ps, limit 20 ps (FAIL);
-                     through the touched nets at      ``eco_cost_near.txt`` (29.1 ps) passes
-                     20.0 ps against a base worst     at 16.4 ps
-                     of 45.5 ps (``eco_cost_base``)
-``congestion_map.py`` ``congestion_bad.rpt``: a       unparsed line (FAIL)
-                     marker with a cut comment
-``def_splice.py``    ``def_splice_missing_net.*``: a  routed DEF lacks a touched net (FAIL)
-                     net list naming a net that the
-                     routed DEF lacks
-==================== ================================ =========================================
+====================== ================================== ===========================================
+Check                  Bad input                          Result
+====================== ================================== ===========================================
+``channel_density``    ``channel_crowded.def``: 520       ratio 2.512 at the bank cut, 1.106 away
+                       nets across a 17 um core with      from it (FAIL); ``channel_sparse.def``
+                       one bank                           with 120 nets passes
+``channel_density``    ``channel_gap.def``: 200 nets      ratio 0.966 at the centre cut (FAIL;
+                       across a centre cut that runs in   the check before the gap rule read
+                       the 20 nm gap between two banks    0.426); ``channel_open_gap.def``, banks
+                       (``--step 100``)                   2.16 um apart, passes at 0.426
+``floorplan_check``    ``floorplan_case.py --faulty``:    FAIL on utilization 29.2%, a turned
+                       a turned queue SRAM, banks 3       SRAM, the east pair, bank order, halos of
+                       and 4 swapped, a 10 um halo,       9.99 um, pin sides, clock pins, layers,
+                       misplaced pins, M8, 15 core        chain count and chain 16's end; the
+                       chains, a first stage last         planned floorplan passes
+``clock_tree``         ``clock_chain.v``: one flop        364.3 ps insertion and skew at SS (FAIL)
+                       behind 16 buffers
+``slvt_share``         ``slvt_heavy.v``: one SLVT cell    33.33% SLVT (FAIL)
+                       in three
+``scan_shift``         ``scan_skip.v``: chain 0 skips     15 mismatches on chain 0 (FAIL);
+                       one flop                           ``scan_small.v`` passes
+``x_check``            ``x_unreset_gsu.sv``: a request    ``l1_req_valid`` unknown in 64 of 64
+                       valid that is never reset          cycles (FAIL)
+``memory_clock``       The final netlist with             ``u_bank_5.u_ram/wclk``: 912 edges, 92
+                       ``u_bank_5.u_write_gate``'s        enabled, 820 with the enable low (FAIL);
+                       enable tied high                   the release 1.0 netlist fails on all 36
+                       (``memory_clock_case.py``)         pins
+``power_groups``       ``power_unknown.tsv``: an          ``mystery1`` not accounted for (FAIL);
+                       instance that the layout lacks     ``power_small.tsv`` passes
+``cut_units.py``       ``placed_unknown.def``: a scan     1 register of no unit, ``r_q`` (FAIL)
+                       flop under an unknown name
+``spare_pool``         ``spare_tie_heavy.def``: a tie     tie net serves 6 inputs, limit 4 (FAIL);
+                       serving six inputs                 ``spare_small.def`` passes
+``metal_diff``         ``metal_moved.def``,               1 cell moved; supply net VDD changed;
+                       ``metal_grid.def``,                clock net changed (each FAIL);
+                       ``metal_clock.def`` against        ``metal_good.def``, one spare input
+                       ``metal_start.def``: a filler      moved onto a net, passes
+                       moved, a rail shortened, a
+                       clock wire moved
+``metal_diff``         ``metal_goal_stale.toml``: a       the goal nets_rerouted is 3, but the
+                       goal one net above the count       patch touches 2 nets (FAIL);
+                       of ``metal_good.nets``             ``metal_goal.toml`` passes
+``eco_cost.py``        ``eco_cost_far.txt``: a path       cost 25.5 ps, limit 20 ps (FAIL);
+                       through the touched nets at        ``eco_cost_near.txt`` (29.1 ps) passes
+                       20.0 ps against a base worst       at 16.4 ps
+                       of 45.5 ps (``eco_cost_base``)
+``congestion_map.py``  ``congestion_bad.rpt``: a          unparsed line (FAIL)
+                       marker with a cut comment
+``def_splice.py``      ``def_splice_missing_net.*``: a    routed DEF lacks a touched net (FAIL)
+                       net list naming a net that the
+                       routed DEF lacks
+``floorplan_check``    ``floorplan_wide_in_slot``: the    FAIL on the outline (1.981:1 against 1.5:1
+                       planned 2:1 floorplan of           within 1%) and the utilization (46.1%
+                       ``floorplan_case.py`` against      against 51.4 +/- 3 points);
+                       the derivative's targets           ``floorplan_dense``, the case on the
+                                                          derivative's 4,480 sites and 592 rows,
+                                                          passes (1.507:1, 39,541 um2, 51.5%)
+``cut_recount``        ``cut_recount_crowded``: the       worst recount 2.512 at 17.82 um (FAIL);
+                       report of ``channel_crowded.def``  ``cut_recount_sparse`` passes at 0.580
+                       as placed, final and target
+                       profile
+``layout_compare``     ``layout_case.py``:                ``eco_b: DEF differs from line 16``
+                       ``layout_def_moved``, one          (FAIL); ``base: XOR polygons on layers
+                       instance of the build's ECO        20/0 (4)`` (FAIL); ``layout_equal``, whose
+                       revision one site east;            build GDS carries write dates, passes
+                       ``layout_gds_moved``, one M2
+                       strap of the build's base one
+                       track north
+====================== ================================== ===========================================
 
 10. Status
 ==========

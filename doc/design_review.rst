@@ -299,3 +299,51 @@ GR-5  A base placed again at 0.66 with  minor     Global-route overflow at most 
       target of release 1.4                       layer in the README and the run
                                                   records
 ===== ================================= ========= ================================== ==========================
+
+8. Release 1.5 plan review (section 12.9, the dense-server derivative)
+======================================================================
+
+A review of the release 1.5 plan (the release 1.4 netlist and memories laid
+out again in a 3:2 slot of at most 40,500 um2 and binned at 800 MHz)
+recomputed the die and core, the pins of each edge against their layers,
+the clock's reach and the derivative's limits, and found them consistent.
+It found the cases in the following table. Each held, and the plan was
+fixed as given.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+DD-1  With the macro rules of the 2:1   serious   The 2:1 part's placed and final    ``scripts/cut_recount.py``
+      part, the east pair's inner SRAM            cut profiles are recounted by lane (run d01, section 2);
+      and banks 9 and 10 stand under              position against the derivative's  channel_density on the
+      the cuts 29 to 35 um east of the            tracks before the macros are       placed DEF and on every
+      centre, which read 0.64 placed              placed, and the pairs are placed   final DEF
+      and 0.71 final by the 2:1 part's            so that no placed cut exceeds 0.66
+      counts
+DD-2  A rebuilt 2:1 part signed off     serious   The 2:1 part is built at the 1.4   ``make layout_compare``
+      again does not protect the                  and the 1.5 commits at 8 threads.  (``scripts/layout_compare.py``);
+      released masks: its ECO revision,           Final DEFs are compared by         cases layout_def_moved and
+      frozen against a changed base,              checksum and GDS by a layer XOR.   layout_gds_moved (fail),
+      passes, and GDS checksums differ            A difference is fixed, or the 2:1  layout_equal (passes)
+      by their write dates                        part is released from the 1.4
+                                                  commit
+DD-3  The floorplan check held every    moderate  The slot is the derivative's own   floorplan_check with the
+      outline to 2:1 and 46%, which               outline requirement, and the check part's targets in CI;
+      the slot cannot meet (46% in 3:2            takes its targets from the part    cases floorplan_dense
+      needs a die of about 45,000 um2)                                               (passes) and
+                                                                                     floorplan_wide_in_slot
+                                                                                     (fails)
+DD-4  The horizontal-cut estimate of    minor     The estimate is 0.50               run d01 (0.517 placed,
+      0.46 is low, because the queue                                                 0.499 final)
+      SRAMs' 133 um stay blocked and
+      only the free width shrinks
+DD-5  The same spare count conflicts    minor     The pool keeps its kinds and       spare_pool on every final
+      with the same grid, which gives             cluster make-up, the pitch keeps   DEF; the pool of run d01,
+      104 clusters against 117                    every point within about 15 um of  attempt p (97 clusters,
+                                                  a cluster, and the count follows   3,208 spares, farthest
+                                                                                     point 14.3 um)
+DD-6  The reason for the flush west     minor     Both pairs are placed again under  run d01 (attempts and
+      pair no longer holds: a pair of             DD-1's rule, with the reason for   causes)
+      85.5 um is wider than five lane             each place restated (design
+      columns of 15.12 um                         specification, section 12.9.3)
+===== ================================= ========= ================================== ==========================

@@ -13,7 +13,8 @@ of 293.76 x 146.88 um, with the long edges north and south, and the die adds
 and registers are specified in the interface specification, and its
 structure in the design specification. The block is delivered in two
 revisions, the base and the ECO revision, with the same outline, pins and
-power pins (section 7).
+power pins (section 7). Release 1.5 adds a second part for a dense-server
+core, in a 3:2 outline (section 12).
 
 1. Clocks
 =========
@@ -306,3 +307,140 @@ order, the LEF, the power pins and straps, the outline, the Liberty views
 order, and the spare-cell list are the same at both grades, and so are the
 netlist, SPEF and GDS of each revision. The ECO revision's obligation on
 the L1 (section 7) holds at both grades.
+
+12. Release 1.5: the dense part
+===============================
+
+Release 1.5 adds a second part of the block for the dense-server core. It
+is the same netlist with the same memories, laid out again in a 3:2 slot
+of at most 40,500 um2 and binned at 800 MHz only. Its die is 246.24 x
+164.16 um (40,422.8 um2) with the long edges north and south, and its core
+is 241.92 x 159.84 um, 2.16 um inside the die on every side. The LEF of the
+dense part carries that outline. The 2:1 part of release 1.4 stays as
+released, and the parent places one part or the other. The dense part also
+has a base and an ECO revision, and its ECO revision keeps the dense base's
+outline, pins, power pins and scan order (section 7).
+
+12.1 Pins
+---------
+
+The pins stand on the same edges and in the same order as on the 2:1 part
+(section 6), spread evenly over the new edge lengths. Their places are
+given in the following table, as pin centres in um from the die's lower
+left corner. The pins of each edge alternate between its two layers,
+starting on the lower one, and reach 0.30 um in from the die edge.
+
+=============== ================================ ====== ======= ====================================
+Edge            Ports                            Pins   Layers  Places (um)
+=============== ================================ ====== ======= ====================================
+North           ``l1_req_``, ``l1_req_credit``,  1,145  M5, M7  x = 3.105 to 243.135, 0.210 apart
+                ``l1_rsp_``
+South           ``sch_``, ``wb_``                1,655  M5, M7  x = 3.073 to 243.167, 0.145 apart
+East, south end ``clk``, ``rst_n``,              4      M4, M6  y = 2.66, 3.66, 4.66 and 5.66, in
+                ``clk_axil``, ``rst_axil_n``                    that order
+East            ``rob_``, ``axil_``, ``scan_``   167    M4, M6  y = 8.50 to 121.70, 0.68 apart
+West            none                             0
+=============== ================================ ====== ======= ====================================
+
+The clock pins stand at the southeast corner, where the core's clock spine
+taps in: ``clk`` on M4 2.66 um and ``clk_axil`` on M4 4.66 um above the
+die's south edge. Signals in the block stop at M7, and the supply pins are
+on M9, as for the 2:1 part.
+
+12.2 Power
+----------
+
+The supply pins are the core grid's top straps, VDD and VSS on M9, as for
+the 2:1 part (section 4), and the parent feeds them from above. The M7, M8
+and M9 straps are spread evenly over the core about 21.6, 10.8 and 10.8 um
+apart, so their count and pitch follow from the core. The count of pairs
+is the core's width (M7, M9) or height (M8) over that pitch, rounded, and
+the pitch is the width or height over the count, rounded to the layer's
+track of 0.064 um (M7) or 0.08 um (M8, M9). The straps of both parts are
+given in the following table.
+
+====== ============ ========== ============ ========== ============
+\                   2:1 part                Dense part
+------------------- ----------------------- -----------------------
+Layer  Direction    Pairs      Pitch        Pairs      Pitch
+====== ============ ========== ============ ========== ============
+M7     vertical     14         20.992 um    11         22.016 um
+M8     horizontal   14         10.48 um     15         10.64 um
+M9     vertical     27         10.88 um     22         10.96 um
+====== ============ ========== ============ ========== ============
+
+The M9 straps of the dense part are 1.6 um wide and run the core's height
+(y = 2.15 to 162.01 um). The VSS straps are centred at x = 6.88 um and
+every 10.96 um after it up to 237.04 um, and each VDD strap 2.60 um east of
+its VSS strap, from 9.48 to 239.64 um. The IR limit, the block's 2% share
+of it and the assumed macro powers are those of the 800 MHz grade (section
+4).
+
+12.3 Differences from the 2:1 part
+----------------------------------
+
+What the parent sees change between the parts is listed in the following
+table.
+
+=================== ==========================================================
+Item                Dense part
+=================== ==========================================================
+Outline             Die 246.24 x 164.16 um (3:2) against 298.08 x 151.20 um,
+                    with a new LEF
+Pin places          The same pins in the same order on the same edges, at the
+                    places of section 12.1
+Macro places        The west queue pair flush with the core's west edge with
+                    a 15 um channel, the east pair with a 19 um channel 8 um
+                    from the east edge, and the lane banks in lane order in
+                    columns of 15.12 um. The macros stay under the block's own
+                    obstructions
+Strap pitch         The M7, M8 and M9 pitches of section 12.2
+Spare cells         3,208 spares in 97 clusters against 3,828 in 117, with
+                    the same kinds and cluster make-up, so the spare-cell
+                    list is the dense part's own
+Scan chain order    Chains are stitched and ordered on the dense layout, so
+                    the order is the dense part's own and goes with its views
+Timing views        Built from the dense part's databases. The port timing
+                    moves with the layout within the same port budgets
+Speed grade         800 MHz only, so the SDC views are those of the 800 MHz
+                    grade alone
+=================== ==========================================================
+
+The function, netlist, ports, pin order, memories, modes, scan architecture
+and chain count (16 chains on ``core_clk`` and one on ``axil_clk``, on the
+same ports) are those of the 2:1 part. The ECO revision makes the same ECO
+patches on the dense part's own spares, so its differences from the base,
+and the L1's obligation to grant two credits after reset, are those of
+section 7.
+
+12.4 Hand-off views
+-------------------
+
+The Makefile builds the dense part's views from a clean checkout with
+``make PART=gsu_dense views`` for the base and ``make PART=gsu_dense
+eco-views`` for the ECO revision, in ``build/gsu_dense/flow/views`` and
+``build/gsu_dense/flow/views_eco``. The file names are those of the 2:1
+part, so the parent keeps the parts apart by folder. The views are listed
+in the following table.
+
+========== ===================================================================
+View       Contents
+========== ===================================================================
+GDS        Full layout of the routed block, cells and macros merged
+           (``gsu.gds``)
+LEF        Abstract with the 3:2 outline, pins on their layers, the M9
+           supply straps and obstructions over the block's own wiring
+           (``gsu.lef``)
+Liberty    Timing model of the routed block with its parasitics, one file
+           for each corner (``gsu_slow.lib``, ``gsu_typical.lib``,
+           ``gsu_fast.lib``)
+Netlist    Final Verilog netlist, with scan chains and without fill
+           (``gsu.v``)
+SPEF       Parasitics extracted from the routed block (``gsu.spef``)
+SDC        Constraints of each mode at 800 MHz (``gsu_func.sdc``,
+           ``gsu_shift.sdc``)
+Scan       The order of every chain from ``scan_in`` to ``scan_out``, with
+           each chain's inversion (``gsu_chains.txt``)
+Spares     Every spare cell with its kind, instance, place, orientation,
+           state and the tie or net of each input (``gsu_spares.txt``)
+========== ===================================================================

@@ -15,7 +15,8 @@ is written back to the vector register file, and every operation is reported
 to the reorder buffer. The top module ``gsu`` is hardened as one flat block
 in ASAP7 for two speed grades, 800 MHz and 900 MHz, with setup at SS
 (0.63 V, 100 C) and hold at FF. One layout serves both grades (section
-12.8).
+12.8). A derivative for a dense-server core lays the same netlist out again
+in a 3:2 outline for the 800 MHz grade (section 12.9).
 
 Everything seen at the ports and registers is specified in the
 Figurehead-GSU interface specification, which is cited below by section.
@@ -942,10 +943,14 @@ Layer   Direction    Straps                                     Pitch
 M1, M2  horizontal   Rails along every row, 0.018 um            0.54 um
 M5      vertical     Pairs of 0.12 um                           5.4 um
 M6      horizontal   Pairs of 0.288 um                          10.8 um
-M7      vertical     Pairs of 0.544 um                          21.6 um
-M8      horizontal   Pairs of 1.6 um                            43.2 um
-M9      vertical     Pairs of 1.6 um, the block's supply pins   43.2 um
+M7      vertical     Pairs of 0.544 um                          20.992 um
+M8      horizontal   Pairs of 1.6 um                            10.48 um
+M9      vertical     Pairs of 1.6 um, the block's supply pins   10.88 um
 ======= ============ ========================================== ==========
+
+The M7, M8 and M9 straps are spread evenly over the core, as near as the
+tracks allow to 21.6, 10.8 and 10.8 um apart, so their pitches follow the
+outline. The figures above are the 2:1 part's.
 
 The macros' M4 supply bars are reached by M5 straps of 0.312 um at a
 1.35 um pitch over each macro, which the core grid's M6 straps cross. A lane
@@ -1555,6 +1560,334 @@ made on the new base's spares by the release 1.3 stages, with each of ECO
 B's cones taken as a group from the spares nearest its registers and its
 core reset taken from a branch of the reset tree outside every output
 port's fan-in (section 12.4).
+
+12.9 Release 1.5: the dense-server derivative
+---------------------------------------------
+
+Release 1.5 adds a derivative for the core of a dense-server CPU, which
+puts more cores on a die and gives the unit a smaller slot. The slot is a
+3:2 rectangle of at most 40,500 um2 with the long edges north and south.
+The neighbours stand on the same edges as for the 2:1 part, and the clock
+spine taps in at the southeast corner. The derivative is the release 1.4
+netlist with the same memories, laid out again in the slot and binned at
+the 800 MHz grade only. Its ECO revision is made in metal only on the
+derivative's own spares, with the same patches. The release 1.4 part,
+called the 2:1 part below, stays as released.
+
+The derivative keeps the following from the 2:1 part: function and
+netlist, ports, the edge and order of every pin, the kinds and count of the
+macros, the lane columns in lane order with lanes 0 to 7 in the west half,
+the clock structure with its pins at the south end of the east edge, the
+modes, the scan architecture, the spare pool's kinds and cluster make-up,
+and the ECO patches. The die and core, macro places, pin positions,
+regions, strap pitches, spare grid, placement settings and clock tree are
+made again from the outline by the same scripts, which take the part's
+settings (``make PART=gsu_dense``) and find their objects by query. The RTL
+does not change, because the two parts share one netlist and an RTL change
+would reopen the 2:1 part as well.
+
+12.9.1 Outline
+~~~~~~~~~~~~~~
+
+The requirement of a 2:1 rectangle at 46% starting utilization is the 2:1
+part's (section 7.1). At 46% the 19,884 um2 of cells and macros need a 3:2
+core of about 43,200 um2 and a die of about 45,000 um2, which the slot does
+not hold. The derivative's outline requirement is therefore the slot
+itself: a 3:2 rectangle within 1% of that ratio and at most 40,500 um2,
+with the starting utilization that follows. The floorplan script takes the
+largest 3:2 die on the site and row pair grids within the slot, as derived
+in the following table.
+
+=================================== ===================================== ==============
+Item                                Derivation                            Value
+=================================== ===================================== ==============
+Die height within the slot          (40,500 um2 / 1.5) ** 0.5             164.32 um
+Core height on the rows             164.32 - 2 x 2.16 um, rounded down to 159.84 um
+                                    296 row pairs of 0.54 um (592 rows)
+Die                                 Core height + 2 x 2.16 um, and 1.5    246.24 x
+                                    times that on the site grid           164.16 um
+Die area                            246.24 x 164.16 um, 1.500:1           40,422.8 um2
+Core width                          246.24 - 2 x 2.16 um, 4,480 sites of  241.92 um
+                                    0.054 um
+Core area                           241.92 x 159.84 um                    38,668.5 um2
+Cells and macros                    12,025 um2 of cells at the size of    19,884 um2
+                                    their scan twins, 7,859 um2 of macros
+Starting utilization                19,884 / 38,668.5 um2                 51.4%
+Lane column                         241.92 um / 16                        15.12 um
+=================================== ===================================== ==============
+
+12.9.2 Channel density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The binding cut of the 2:1 part is a vertical cut near the centre, crossed
+by the horizontal buses of both crossbars and the line matrix. Its tracks
+grow with the core height, less what the macros under it block, so the
+taller core gives each vertical cut more tracks. The horizontal cuts are
+crossed by the 512-bit buses that run north and south, and the worst of
+them runs through the four queue SRAMs (0.382 in run r17). The SRAMs' 133
+um stay blocked whatever the outline, so only the free width beside them
+shrinks, from about 161 to 109 um, which raises that cut to about 0.50.
+
+The vertical cuts are closed by the macro places, not by the outline
+alone. With the macro rules of the 2:1 part, the east pair's inner SRAM
+stands at x = 150.6 to 183.8 um and the banks of lanes 9 and 10 at 147.3 to
+159.4 um, under the cuts 29 to 35 um east of the centre, which keep about
+3,360 tracks. The 2:1 part carries about 2,150 nets placed and 2,380 final
+at the same lane position (run m02), which gives 0.64 placed and 0.71
+final. The estimates are compared with the adopted floorplan (attempt p of
+run d01) in the following table.
+
+======================================= ===================== ===================================
+Figure                                  Estimate              Measured (run d01, attempt p)
+======================================= ===================== ===================================
+Placed utilization, taps and spares     about 59%             54.3% placed, 56.0% final
+Worst vertical cut, placed              0.64 (2:1 rules)      0.624 at 64.16 um
+Worst vertical cut, final               0.71 (2:1 rules)      0.669 at 64.16 um
+Worst horizontal cut (queue SRAMs)      about 0.50            0.517 placed, 0.499 final
+South band taken by the queue pairs     74%                   69% (81.5 and 85.5 um)
+Lane column                             15.1 um               15.12 um
+======================================= ===================== ===================================
+
+Before the macros were placed, ``scripts/cut_recount.py`` recounted the
+2:1 part's nets at every cut of its placed and final DEFs by lane position,
+against the tracks of a derivative floorplan with its macros and supply
+grid in place (run d01, section 2). It gave 0.606 placed and 0.676 final
+with the 2:1 part's macro rules, and 0.572 and 0.670 with both pairs flush
+with the core. The derivative's own placements read higher in the west
+half, 0.684 placed at 86.16 um with both pairs flush where the recount gave
+0.47. A lane column of 15.12 um holds the cells of one of 18.36 um, so each
+vertical cut crosses about a fifth more short nets. The scheduler input
+stage, which feeds the west pair from pins spread over lanes 0 to 7, also
+crosses the cuts east of the west channel. The macro places were therefore
+chosen on the placed and final DEFs of the attempts in run d01, against
+0.66 on the placed DEF and 0.70 on the final DEF as in release 1.4.
+
+12.9.3 Macro placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their orientations and the rules by which their pin edges
+face their channels and columns (section 7.3). Their places are given in
+the following table, in um from the die's lower left corner.
+
+=================== =========== ===============================================
+Macro               Orientation Place (um)
+=================== =========== ===============================================
+``u_queue_ram_0``   MY          x = 2.16 to 35.41, y = 2.16 to 48.96
+``u_queue_ram_1``   R0          x = 50.44 to 83.69, y = 2.16 to 48.96
+``u_queue_ram_2``   MY          x = 150.55 to 183.80, y = 2.16 to 48.96
+``u_queue_ram_3``   R0          x = 202.82 to 236.07, y = 2.16 to 48.96
+Lane banks          MY, R0      y = 97.20 to 114.00, one in each lane column,
+                                even lanes MY at the column's west end and odd
+                                lanes R0 at its east end
+=================== =========== ===============================================
+
+The west pair is flush with the core's west edge and has a 15 um channel.
+In the 2:1 part the flush place ended the inner SRAM short of the wiring
+between lanes 4 and 5. That reason no longer holds, because a pair of 81.5
+to 85.5 um is now wider than five lane columns (75.6 um), and no flush
+place keeps its inner SRAM out of lane 5. The pair is flush so that its
+inner SRAM ends as far west as it can. With the 15 um channel that SRAM
+ends at 83.69 um, west of the cuts at 84 to 92 um, which the scheduler
+input, request and response nets cross and where the clock tree adds some
+220 nets. With a 19 um channel it ended at 87.66 um, and the final layout
+read 0.706 at 84.16 um. A narrower channel overflows, since the 1,060 pin
+wires of a pair leave it upwards (at 12 um the west channel and the SRAMs
+beside it held 1,207 tracks of first-route overflow). The 15 um channel
+routes only with the halved M5 straps of section 12.9.6.
+
+The east pair keeps the rules of the 2:1 part, a 19 um channel and 8 um of
+clearance from the east edge. Flush with the edge, its outer SRAM takes
+the corner where the clock tree's root stands, and the tree's latest sink
+came some 23 ps later. With the clearance its inner SRAM reads at most 0.64
+on the final DEF (run d01, attempt q). The pairs leave 66.9 um between them
+for the tracker and the west half's lane logic.
+
+The lane banks form one row below the north band, in lane order. A bank
+with its halos of 4 um needs 14.1 um of the 15.12 um column, so the row
+still fits. Banks 7 and 8 abut at the centre line, 22 nm apart.
+
+12.9.4 Pins
+~~~~~~~~~~~
+
+Every pin keeps its edge and its place in the edge's order, and the pins
+are spread evenly over the new edge lengths, 3 um clear of each corner.
+The pitches are given in the following table. The pins of each edge
+alternate between its two layers.
+
+======= ====== ======== ======== ================================================
+Edge    Pins   Layers   Pitch    Spacing on one layer, or span
+======= ====== ======== ======== ================================================
+North   1,145  M5, M7   0.210 um 0.42 um (8.7 M5 or 6.6 M7 tracks)
+South   1,655  M5, M7   0.145 um 0.29 um (6.0 M5 or 4.5 M7 tracks)
+East    4      M4, M6   1.0 um   Clocks and resets, within 4 um of the core's
+                                 south end
+East    167    M4, M6   0.68 um  ``rob_``, ``axil_`` and ``scan_``, over 8.2 to
+                                 122.0 um from the die's south edge
+West    0
+======= ====== ======== ======== ================================================
+
+12.9.5 Regions and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are built by the script of section 7.2 from the derivative's
+macros. The bands are the south band (y = 2.16 to 48.96 um, the height of
+the queue pairs), the middle band (50.96 to 95.20 um), the bank band (95.20
+to 116.00 um) and the north band (116.00 to 161.73 um). The regions of
+attempt p are given in the following table, from its region report.
+
+=========== ============================================ ========= ====== ======== ======== =======
+Region      Place (x in um)                              Registers Logic  Cells    Room     Density
+                                                                          (um2)    (um2)
+=========== ============================================ ========= ====== ======== ======== =======
+Queue       Middle band, 8.77 to 97.02                   5,428     3,490  2,421    3,904    0.620
+Issue       Middle band, 97.02 to 117.02                 440       2,693  435      885      0.491
+Tracker     South band between the pairs, 104.72 to      2,461     3,612  1,272    2,051    0.620
+            148.55
+West        South band at 85.69 to 104.72, middle band   6,098     14,462 3,607    7,229    0.499
+            at 2.16 to 8.77, bank band to 123.12 and
+            north band to 115.12
+East        Middle band from 117.02, bank band from      6,034     15,967 3,796    10,782   0.352
+            123.12 and north band from 131.12, to the
+            east edge
+East edge   South band at 236.07 to 244.08, middle band  625       2,573  463      1,166    0.397
+            at 224.08 to 244.08
+Free                                                     154       295    81
+=========== ============================================ ========= ====== ======== ======== =======
+
+The placement settings that differ from the 2:1 part are given in the
+following table.
+
+=========================================== ============== ==============
+Setting                                     2:1 part       Derivative
+=========================================== ============== ==============
+Target density of global placement          0.62           0.70
+Cell density over the centre bank column    35%            35%
+Cell density over the inner queue SRAMs     not held       45%
+Constraints of the layout flow              900 MHz grade  800 MHz grade
+=========================================== ============== ==============
+
+At the 2:1 part's density of 0.62 the placer spread the north band's
+crossbar cells west over the west pair's inner SRAM, where the placed cut
+at 86.16 um read 0.684 (2,477 nets, 3,621 tracks). At 0.70 they stay
+nearer the centre line, where the cuts have room. Every cut through the
+west pair's inner SRAM also crosses a bank pair, which leaves 3,357 tracks,
+and those cuts read up to 0.681 on the final layout of attempt q. The
+columns over both inner SRAMs are therefore held to 45% in both global
+placements, as the centre bank column has been since release 1.2, and the
+final cut fell to 0.669.
+The part is binned at 800 MHz alone, so the layout is repaired to that
+grade. The tree stage then inserts 3,286 setup buffers against 3,791 at
+the 900 MHz constraints, and the worst final cut fell from 0.719 to 0.706
+(attempts g and t3). Synthesis is that of the 2:1 part.
+
+12.9.6 Supply grid
+~~~~~~~~~~~~~~~~~~
+
+The core grid keeps its layers, widths and connections (section 8). The
+rails and the M5 and M6 straps keep their pitches, and the M7, M8 and M9
+straps are spread evenly over the core about 21.6, 10.8 and 10.8 um apart.
+The count of pairs is the core's width or height over that pitch, rounded,
+and the pitch is the width or height over the count, rounded to the
+layer's track (0.064 um on M7, 0.08 um on M8 and M9). The straps of both
+parts are given in the following table.
+
+====== ============ =============== =============== ============ ============
+Layer  Direction    Pairs, 2:1 part Pairs,          Pitch, 2:1   Pitch,
+                                    derivative      part         derivative
+====== ============ =============== =============== ============ ============
+M7     vertical     14              11              20.992 um    22.016 um
+M8     horizontal   14              15              10.48 um     10.64 um
+M9     vertical     27              22              10.88 um     10.96 um
+====== ============ =============== =============== ============ ============
+
+The queue SRAMs' M5 straps of 0.312 um stand 2.7 um apart, half as many as
+the 2:1 part's 1.35 um. The pin wires of the 15 um west channel leave over
+the SRAMs on M5 and M7, and at 1.35 um the straps took about a third of M5
+there. Halving them lowered the first route's overflow from 474 to 221
+tracks (run d01, attempts n and o). The lane banks keep their M5 and M7
+straps at 1.35 um. The static IR drop of the derivative is held to the
+same limit and the same share of 2% inside the block.
+
+12.9.7 Spare cells
+~~~~~~~~~~~~~~~~~~
+
+The pool keeps its kinds, the mix of each cluster and its three large
+clusters in their regions (section 7.6). The grid keeps its 20 um pitch,
+because it leaves no free point more than 14.3 um from a cluster's centre,
+within the planned 15 um. Of its 13 by 8 points, the 10 over the queue
+SRAMs have no free site within 10 um and are dropped, so the count of
+clusters, and with it the count of spares, follows the grid. The pool of
+attempt p is given in the following table, beside the 2:1 part's of
+section 7.6.
+
+================================== ========================== ==========================
+Figure                             2:1 part                   Derivative (attempt p)
+================================== ========================== ==========================
+Clusters                           117: 114 on the grid,      97: 94 on the grid,
+                                   3 large                    3 large
+Cells                              3,828: 2,460 gates, 134    3,208: 2,060 gates, 114
+                                   flops, 1,234 ties          flops, 1,034 ties
+Area                               330.6 um2                  277.5 um2
+Farthest free point                14.4 um                    14.3 um
+Large clusters inside their boxes  60 gates and 6 flops each  60 gates and 6 flops each
+                                   (edge: 8 flops)            (edge: 8 flops)
+================================== ========================== ==========================
+
+12.9.8 Clock tree
+~~~~~~~~~~~~~~~~~
+
+The clock trees keep the structure of section 5.3: the ``core_clk`` tree
+from a BUFx16f at its root at the south end of the east edge, a trunk along
+the middle towards the banks and the queue SRAMs, the memory clock gates
+on the register tree, the core reset synchronizer's second stage one tree
+buffer early (section 9.2), and the spare flops on ungated leaves beside
+their clusters. The die's half perimeter falls from 449 to 410 um, so the
+farthest sinks stand nearer the clock pins. The east queue pair keeps its
+8 um of clearance from the clock pins' corner, because flush with the edge
+it cost some 23 ps at the tree's latest sink (run d01, attempts g and a).
+At the tree stage of attempt p the estimated latency runs from 294 to 319
+ps.
+
+12.9.9 ECO revision
+~~~~~~~~~~~~~~~~~~~
+
+ECO A and ECO B are made with the same patches by the stages of section
+12.4, on the derivative base's routed database and its own spares, and the
+revision is frozen against the derivative base's final DEF. ECO B's cones
+take their spares by another cluster choice (``flow/eco_cones.py
+--cluster-choice drive``). Each group tries the cluster that the 20 um
+reach gives, then no cluster, then every cluster. For each choice it
+places its gates by the stage's own rules and counts the patch nets whose
+farthest spare load lies more than 40 um from the driver, and it keeps the
+first choice with the fewest. ECO A's spares are left out. A drive buffer
+is then spent only where no choice keeps a net within 40 um. On the 1.4
+base the replay of the stage's rules left one such net where the 20 um
+reach needs seven buffers (run m04, an estimate). The 2:1 part keeps the
+20 um reach, so that its released cones are written again byte for byte.
+
+12.9.10 The 2:1 part and the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2:1 part's masks are those of release 1.4, and a different 2:1 layout
+is not signed off in their place. Its ECO revision is frozen against the
+base of the same build, so a changed 2:1 base with its revision signed off
+again would pass while differing from the base that was taped out. The 2:1
+part is therefore built at the release 1.4 commit (d915b85) and at the
+release 1.5 commit, both at 8 threads with the same tools. Both revisions'
+final DEFs are compared by checksum and their GDS by a layer XOR, because
+a GDS carries its write dates and its checksum differs between builds of
+one layout (``make layout-reference layout_compare``). A difference is a
+defect of the change to the scripts and is fixed before release. Failing
+that, the 2:1 part is released from the release 1.4 commit.
+
+The derivative's targets are those of release 1.4 at the 800 MHz grade,
+with the slot in place of the 2:1 outline. As in release 1.4, a new
+placed DEF must be at 0.66 or below at every cut and the first global
+route at most 427 tracks over. ECO A may cost at most 20 ps of setup
+against its base at 800 MHz. A target that three different,
+well-founded attempts miss stays listed with its best figure and its
+cause, and the slot's area is then reported as the smallest outline that
+closed.
 
 13. Verification
 ================

@@ -7,7 +7,7 @@ d01: the derivative's outline, floorplan and trial
 ==================================================
 
 The dense-server derivative is the release 1.4 netlist (synthesis of commit
-d915b85, 63,332 cells) laid out in its 3:2 slot of at most 40,500 um2. Every
+d915b85, 63,312 cells) laid out in its 3:2 slot of at most 40,500 um2. Every
 attempt below was built from the floorplan to the stage given, in a build
 folder of its own, at 8 threads, with the scripts of commits 18c5ed2 to
 4497714 and the part settings named in its row. Attempt p is the adopted
