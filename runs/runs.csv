@@ -45,3 +45,9 @@ s13_signoff_1_4,2026-12-25,d915b85,signoff,74.5,0,4.0,365,0,13664.6,82329
 s14_signoff_1_4_900,2026-12-25,d915b85,signoff,46.5,0,4.0,365,0,13664.6,82329
 s15_signoff_eco_1_4,2026-12-25,d915b85,signoff,73.6,0,4.5,,0,13664.6,82329
 s16_signoff_eco_1_4_900,2026-12-25,d915b85,signoff,39.6,0,4.5,,0,13664.6,82329
+d01_dense_floorplan,2026-12-25,4497714,finish,9.7,0,,269,0,13659.3,82070
+m05_signoff_memory,2026-12-25,0ec1a10,signoff,48.9,0,4.8,301,0,13494,
+s21_signoff_dense,2026-12-25,fd6f420,signoff,45.9,0,4.1,269,0,13659.3,82070
+s22_signoff_dense_eco,2026-12-25,fd6f420,signoff,44.5,0,3.9,,0,13659.3,82070
+s23_release_dense,2026-12-25,fd6f420,signoff,45.9,0,4.1,269,0,13659.3,82070
+s24_release_dense_eco,2026-12-25,fd6f420,signoff,44.5,0,3.9,,0,13659.3,82070

@@ -35,6 +35,42 @@ gsu_900,setup_slack_ns,0.046474
 gsu_900,synth_cells,63312
 gsu_900,timed_endpoints,90834
 gsu_900,wire_length_um,1.01501e+06
+gsu_dense,bench_cycles,663
+gsu_dense,bench_first_request_cycles,5
+gsu_dense,bench_line_rate_pct,100
+gsu_dense,bench_workload_end_ns,889.375
+gsu_dense,bench_workload_start_ns,40.625
+gsu_dense,cell_area_um2,13659.3
+gsu_dense,core_area_um2,38668.5
+gsu_dense,die_area_um2,40422.8
+gsu_dense,excepted_endpoints,8
+gsu_dense,exceptions,6
+gsu_dense,hold_slack_ns,0.004065
+gsu_dense,max_delays_ns,5.5
+gsu_dense,period_ns,1.25
+gsu_dense,power_mw,45.7978
+gsu_dense,setup_slack_ns,0.045906
+gsu_dense,synth_cells,63312
+gsu_dense,timed_endpoints,90794
+gsu_dense,wire_length_um,1.00977e+06
+gsu_dense_eco,bench_cycles,663
+gsu_dense_eco,bench_first_request_cycles,5
+gsu_dense_eco,bench_line_rate_pct,100
+gsu_dense_eco,bench_workload_end_ns,889.375
+gsu_dense_eco,bench_workload_start_ns,40.625
+gsu_dense_eco,cell_area_um2,13659.3
+gsu_dense_eco,core_area_um2,38668.5
+gsu_dense_eco,die_area_um2,40422.8
+gsu_dense_eco,excepted_endpoints,8
+gsu_dense_eco,exceptions,6
+gsu_dense_eco,hold_slack_ns,0.003852
+gsu_dense_eco,max_delays_ns,5.5
+gsu_dense_eco,period_ns,1.25
+gsu_dense_eco,power_mw,45.7991
+gsu_dense_eco,setup_slack_ns,0.044545
+gsu_dense_eco,synth_cells,63585
+gsu_dense_eco,timed_endpoints,90796
+gsu_dense_eco,wire_length_um,1.01081e+06
 gsu_eco,bench_cycles,663
 gsu_eco,bench_first_request_cycles,5
 gsu_eco,bench_line_rate_pct,100
