@@ -23,7 +23,8 @@
                          "+test=reset_core +seed=7",
                          "+test=reset_axil +seed=8",
                          "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-                         "+test=reset_both +seed=2 +verilator+rand+reset+1"]},
+                         "+test=reset_both +seed=2 +verilator+rand+reset+1",
+                         "+test=rate +seed=12"]},
   "spec": "doc/spec.rst",
   "model": "model/gsu_ref.py",
   "macros": ["fakeram7_64x256", "fakeregfile_32x46"],

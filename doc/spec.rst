@@ -134,7 +134,9 @@ priority over a write. The input stage holds two operations, and
 arbitration, so an arrival is never dropped when its queue write loses to a
 read. While the queue holds no entry, the bypass is taken, behind any read
 still in flight, so operations reach the address lanes in the order in which
-they were accepted. The chicken bit ``bypass_disable`` forces every operation
+they were accepted. An operation that finds the lane stage held while the
+queue is empty moves into the lanes in the cycle after the hold, as section
+3.1 describes. The chicken bit ``bypass_disable`` forces every operation
 through the queue.
 
 The issue loop holds a current set and a next set of operation state. The
@@ -214,7 +216,13 @@ is issued only when the skid register can take its data a cycle later, and
 a read wins over a write. The SRAM read data lasts one cycle and goes
 straight to the address lanes, or into the skid register while the lanes
 are held. With the queue empty and the lanes moving, the oldest input entry
-waits a cycle to bypass rather than take a write and a later read.
+waits a cycle to bypass rather than take a write and a later read. With the
+queue empty and the lanes held, the entry is written to the queue as a copy
+that is not counted and also stays in the input stage. If the lanes move in
+the next cycle the entry bypasses and the copy is dropped. Otherwise the
+copy becomes the queue's entry and its read is issued in that cycle, so the
+lanes find it at the SRAM outputs when they move. A hold of the lane stage
+of any length therefore costs no cycle after it.
 
 3.2 Address lanes (``gsu_addr_lane``)
 -------------------------------------

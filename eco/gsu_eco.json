@@ -29,7 +29,8 @@
                          "+test=reset_core +seed=7 +cases=build/eco/src/tests/cases/",
                          "+test=reset_axil +seed=8 +cases=build/eco/src/tests/cases/",
                          "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+11 +cases=build/eco/src/tests/cases/",
-                         "+test=reset_both +seed=2 +verilator+rand+reset+1 +cases=build/eco/src/tests/cases/"]},
+                         "+test=reset_both +seed=2 +verilator+rand+reset+1 +cases=build/eco/src/tests/cases/",
+                         "+test=rate +seed=12 +cases=build/eco/src/tests/cases/"]},
   "spec": "doc/spec.rst",
   "model": "build/eco/src/model/gsu_ref.py",
   "macros": ["fakeram7_64x256", "fakeregfile_32x46"],

@@ -171,6 +171,10 @@ module gsu_op_queue
   logic               queue_read;
   logic               queue_write;
   logic               hold_for_bypass;
+  logic               copy_q;
+  logic               copy_write;
+  logic               copy_keep;
+  logic               ram_write;
 
   assign queue_empty = queue_count_q == '0;
   assign queue_full = queue_count_q == QUEUE_DEPTH[QUEUE_W:0];
@@ -182,13 +186,22 @@ module gsu_op_queue
 
   assign skid_load = read_valid_q & (skid_valid_q | ~s1_room);
   assign skid_valid_next = (skid_valid_q & ~s1_room) | skid_load;
-  assign queue_read = ~queue_empty & ~skid_valid_next;
+
+  // When the head could bypass but the lane stage is held, it is written to
+  // the empty queue as an uncounted copy and also stays in the input stage.
+  // If the lanes move in the next cycle the head bypasses and the copy is
+  // dropped. Otherwise the copy becomes the queue entry and is read at once,
+  // so a one-cycle hold never leaves the lane stage empty after it.
+  assign copy_write = bypass_ready & ~s1_room & ~copy_q;
+  assign copy_keep = copy_q & ~s1_room;
+  assign queue_read = (~queue_empty | copy_keep) & ~skid_valid_next;
 
   // With the queue empty and the lanes moving, the head waits a cycle to
   // bypass rather than take the write and a read later.
   assign hold_for_bypass = queue_empty & ~head_bypass_disable & s1_room;
-  assign queue_write = head_valid & ~bypass_take & ~queue_read & ~queue_full & ~hold_for_bypass;
-  assign in_pop = bypass_take | queue_write;
+  assign queue_write = head_valid & ~bypass_ready & ~queue_read & ~queue_full & ~hold_for_bypass;
+  assign ram_write = queue_write | copy_write;
+  assign in_pop = bypass_take | queue_write | copy_keep;
 
   // ==========================================================================
   // Input stage control
@@ -221,7 +234,7 @@ module gsu_op_queue
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
     gsu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (queue_write & (queue_tail_q == entry[QUEUE_W-1:0])),
+      .enable      (ram_write & (queue_tail_q == entry[QUEUE_W-1:0])),
       .test_enable (scan_en),
       .gated_clk   (queue_clk[entry])
     );
@@ -241,11 +254,13 @@ module gsu_op_queue
       queue_tail_q <= '0;
       queue_count_q <= '0;
       read_valid_q <= 1'b0;
+      copy_q <= 1'b0;
     end else begin
       queue_head_q <= queue_head_q + {{(QUEUE_W-1){1'b0}}, queue_read};
-      queue_tail_q <= queue_tail_q + {{(QUEUE_W-1){1'b0}}, queue_write};
-      queue_count_q <= queue_count_q + {{QUEUE_W{1'b0}}, queue_write} - {{QUEUE_W{1'b0}}, queue_read};
+      queue_tail_q <= queue_tail_q + {{(QUEUE_W-1){1'b0}}, queue_write | copy_keep};
+      queue_count_q <= queue_count_q + {{QUEUE_W{1'b0}}, queue_write | copy_keep} - {{QUEUE_W{1'b0}}, queue_read};
       read_valid_q <= queue_read;
+      copy_q <= copy_write;
     end
   end
 
@@ -265,14 +280,14 @@ module gsu_op_queue
   logic [VECTOR_W-1:0] ram_data;
 
   assign ram_address = queue_read ? queue_head_q : queue_tail_q;
-  assign ram_enable = queue_read | queue_write;
+  assign ram_enable = queue_read | ram_write;
 
   // Index lanes 0 to 7
   gsu_queue_ram u_queue_ram_0 (
     .clk          (clk),
     .scan_en      (scan_en),
     .chip_enable  (ram_enable),
-    .write_enable (queue_write),
+    .write_enable (ram_write),
     .address      (ram_address),
     .write_data   (head_index[HALF_W-1:0]),
     .read_data    (ram_index[HALF_W-1:0])
@@ -283,7 +298,7 @@ module gsu_op_queue
     .clk          (clk),
     .scan_en      (scan_en),
     .chip_enable  (ram_enable),
-    .write_enable (queue_write),
+    .write_enable (ram_write),
     .address      (ram_address),
     .write_data   (head_data[HALF_W-1:0]),
     .read_data    (ram_data[HALF_W-1:0])
@@ -294,7 +309,7 @@ module gsu_op_queue
     .clk          (clk),
     .scan_en      (scan_en),
     .chip_enable  (ram_enable),
-    .write_enable (queue_write),
+    .write_enable (ram_write),
     .address      (ram_address),
     .write_data   (head_index[VECTOR_W-1:HALF_W]),
     .read_data    (ram_index[VECTOR_W-1:HALF_W])
@@ -305,7 +320,7 @@ module gsu_op_queue
     .clk          (clk),
     .scan_en      (scan_en),
     .chip_enable  (ram_enable),
-    .write_enable (queue_write),
+    .write_enable (ram_write),
     .address      (ram_address),
     .write_data   (head_data[VECTOR_W-1:HALF_W]),
     .read_data    (ram_data[VECTOR_W-1:HALF_W])
