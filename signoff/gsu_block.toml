@@ -22,6 +22,16 @@ name  = "fakeregfile_32x46"
 model = ["model/sram/fakeregfile_32x46.sv"]
 
 # ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# The parent keeps 1% of the 3% static drop between its supply and the M9
+# pins of the block, so the block's own drop is held to 2%.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
+# ----------------------------------------------------------------------------
 # Scan and crossings
 # ----------------------------------------------------------------------------
 
