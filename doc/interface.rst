@@ -81,8 +81,9 @@ a core reset is taken at ``clk`` edge 4 or 5.
 While the core domain is in reset, ``sch_ready``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low, and ``l1_req_credit`` and
 ``l1_rsp_valid`` are ignored. A write or read already accepted on AXI4-Lite
-completes normally; a read of an event counter during a core reset returns
-an unspecified value.
+completes normally. A read of an event counter during a core reset returns
+an unspecified value, and a read of STATUS returns each core-domain bit
+either as it was before the reset or as zero.
 
 An AXI4-Lite reset (``rst_axil_n``) alone returns CTRL to its reset value
 and the AXI4-Lite slave to idle, dropping any pending write or read
@@ -153,12 +154,13 @@ element is called empty.
 The unit performs memory writes as soon as a scatter's lines are sent, and
 it has no input that cancels an operation. The scheduler must therefore
 offer a scatter only when the scatter can no longer be squashed and no
-older gather sent to this unit is still in flight (not yet reported on
-``rob_``). Otherwise a fault on the older gather would make the core
-re-execute it after the younger scatter had changed memory. Older scatters
-need not have completed, because a restart re-executes them and every
-younger operation in program order. Gathers may follow any operation
-without waiting.
+older gather sent to this unit is still in flight. Otherwise a fault on the
+older gather would make the core re-execute it after the younger scatter
+had changed memory. An operation is in flight from its acceptance until its
+report on ``rob_``, and stops being in flight from the cycle after the one
+in which ``rob_valid`` reports it. Older scatters need not have completed,
+because a restart re-executes them and every younger operation in program
+order. Gathers may follow any operation without waiting.
 
 3. L1 data cache link (north edge, ``clk``)
 ===========================================
@@ -188,6 +190,11 @@ none after reset (1.3). The L1 returns a credit after it has taken a
 request into its own buffer, at the earliest in the cycle after the
 request; a 17th credit is a protocol error of the L1. In the ECO revision
 a scatter line needs two credits (9.1).
+
+Byte *b* of a line (*b* = 0 to 63) is carried in bits 8\ *b*\ +7 to
+8\ *b* of ``l1_req_data`` and ``l1_rsp_data`` and is enabled by bit *b* of
+``l1_req_byte_en``. Elements are little-endian, so the least significant
+byte of an element is the byte at its address.
 
 ``l1_req_byte_en`` has a bit set for each byte of each active element that
 the request serves: four bits for a 32-bit element at byte offset
@@ -262,8 +269,10 @@ Port                 Dir   Width   Description
 Every accepted operation is reported exactly once on ``rob_``. A gather is
 reported on ``wb_`` in the same cycle, with the same tag; a scatter never
 drives ``wb_valid``. Operations may complete in any order, so the scheduler
-keeps the tags of operations in flight distinct. Fields other than the
-valid bits are don't-care while their valid bit is low.
+keeps the tags of operations in flight distinct. A tag may be offered again
+from the cycle after the one in which ``rob_valid`` reports its operation.
+Fields other than the valid bits are don't-care while their valid bit is
+low.
 
 The first faulting element F of an operation is the lowest-numbered active
 element whose request was answered with a fault; F is 16 when no request
@@ -313,8 +322,13 @@ ports have no ready and must accept a completion in every cycle.
 The first line request of an operation accepted by an idle unit is
 presented at most 6 cycles after the accepting edge, when a credit is
 available and ``bypass_disable`` is clear. With ``bypass_disable`` set the
-operation passes through the queue, which adds two cycles. A stream of operations issues one line request a cycle while
-credits, request IDs and slots are available.
+operation passes through the queue, which adds two cycles.
+
+With ``bypass_disable`` clear, a stream of operations issues one line
+request a cycle while credits, request IDs and slots are available. With
+``bypass_disable`` set, every operation takes a write and a read of the
+single-port queue SRAMs, so operations issue at most one every two cycles
+and a stream of one-request operations reaches half the line rate.
 
 6. AXI4-Lite slave (east edge, ``clk_axil``)
 ============================================
@@ -393,7 +407,9 @@ read address of EVENT_n_LO and its ``axil_rvalid``, so a carry out of bit
 
 The chicken bits are listed in the following table. Each operation captures
 bits 0 and 1 when it is accepted, so a change takes effect from the first
-operation accepted at least 4 ``clk`` cycles after the write response.
+operation accepted at least 4 ``clk`` cycles after the ``clk_axil`` edge at
+which the write's ``axil_bvalid`` rises. An operation accepted up to that
+edge keeps the old bits.
 
 ===== ================= ================================================
 Bit   Name              Effect when set
@@ -410,18 +426,26 @@ Bit   Name              Effect when set
 ----------
 
 The status bits are listed in the following table. The sticky bits live in
-the core domain. A write of 1 clears a sticky bit; an event in the same
-``clk`` cycle as the clear wins, so the bit stays set.
+the core domain.
 
 ===== ================= ====== ==========================================
 Bit   Name              Access Meaning
 ===== ================= ====== ==========================================
 0     busy              RO     An operation is held anywhere in the unit,
-                               from its acceptance to its ``rob_`` report,
-                               as sampled within 3 ``clk`` edges of the read
+                               from the edge that accepts it until the
+                               edge that registers its ``rob_`` report, as
+                               it stands at a ``clk`` edge within 3 edges
+                               of the acceptance of the read address
 1     fault_seen        W1C    An operation completed with ``rob_fault``
 31:2  reserved          RO     Read as zero
 ===== ================= ====== ==========================================
+
+A write to STATUS with byte strobe 0 set and data bit 1 set clears
+``fault_seen``. The clear acts at the first ``clk`` edge after the
+``clk_axil`` edge at which the write's ``axil_bvalid`` rises. A report that
+sets the bit wins over the clear. An operation reported with ``rob_fault``
+in either ``clk`` cycle of the ``clk_axil`` cycle that starts at that edge,
+or later, leaves the bit set, and one reported earlier has it cleared.
 
 A write to STATUS clears ``fault_seen`` only if its ``axil_bvalid`` rises.
 An AXI4-Lite reset that falls in the ``clk_axil`` cycle in which
@@ -443,10 +467,12 @@ listed in the following table. A counter increments by at most one a
 cycle. Every counter takes an event into account two ``clk`` edges after
 the edge at which the event is seen at the ports (for ``l1_req_valid``, the
 edge at which the L1 samples it), so that a clear cuts every counter at the
-same port cycle. While ``count_disable`` is set no counter changes, and a write to
-COUNT_CLEAR has no effect. Clearing takes precedence over an event in the
-same cycle. A COUNT_CLEAR write acts in both ``clk`` cycles of its
-``clk_axil`` cycle.
+same port cycle. While ``count_disable`` is set no counter changes, and a
+write to COUNT_CLEAR has no effect. Clearing takes precedence over an event
+in the same cycle. A COUNT_CLEAR write clears every counter at the two
+``clk`` edges that follow the ``clk_axil`` edge at which its
+``axil_bvalid`` rises, and a CTRL write changes ``count_disable`` from the
+first of these edges.
 
 ===== ================ =================================================
 n     Name             Event
@@ -458,7 +484,9 @@ n     Name             Event
 4     RESPONSES        Response accepted (its request ID outstanding)
 5     FAULTS           Operation reported with ``rob_fault``
 6     FAULT_LINES      Accepted response with ``l1_rsp_fault`` high
-7     SCH_STALLS       Cycle with ``sch_valid`` high and ``sch_ready`` low
+7     SCH_STALLS       Cycle with ``sch_valid`` high and ``sch_ready``
+                       low, other than a cycle in which the core domain
+                       is in reset
 ===== ================ =================================================
 
 7. Scan (east edge)
@@ -607,21 +635,14 @@ the whole operation in element numbering, so a 32-bit gather whose elements
 0 to 7 are written back and whose element 12 faults in the second pass sets
 the bit, while one with mask 0xFF00 whose element 8 faults does not.
 
-A write to STATUS with byte strobe 0 set clears ``fault_seen`` when data
-bit 1 is set and ``fault_partial`` when data bit 2 is set. A bit whose data
-bit is zero is left as it is. The clear acts once for each write, at the
-first ``clk`` edge after the ``clk_axil`` edge at which the write's
-``axil_bvalid`` rises, and clears both bits at that edge when both data
-bits are set. A write whose ``axil_bvalid`` never rises, because
-``rst_axil_n`` ends it, clears nothing. One whose ``axil_bvalid`` rises
-clears at that edge, also when ``rst_axil_n`` has fallen before the rise
-or falls in the ``clk_axil`` cycle of the rise (6.3). A report that sets a
-bit wins over the clear. An operation that sets a bit and is reported on
-``rob_`` in either ``clk`` cycle of the ``clk_axil`` cycle in which
-``axil_bvalid`` rises, or later, leaves the bit set, and one reported
-earlier has it cleared. These rules hold for both sticky bits. A report
+A write to STATUS with byte strobe 0 set clears ``fault_partial`` when data
+bit 2 is set, as it clears ``fault_seen`` when data bit 1 is set. A bit
+whose data bit is zero is left as it is, and a write with both data bits
+set clears both bits at the same edge. The rules of section 6.3 for the
+edge at which the clear acts, for a report that wins over it and for
+``rst_axil_n`` falling during the write hold for both sticky bits. A report
 wins only for the bits that it sets, so a faulting scatter reported in
-either cycle of a clear of both bits leaves ``fault_seen`` set and
+either ``clk`` cycle of a clear of both bits leaves ``fault_seen`` set and
 ``fault_partial`` cleared.
 
 Both sticky bits are cleared by ``rst_n``. A reset of the AXI4-Lite domain
