@@ -83,8 +83,8 @@ Check                 Measures                              Limit               
 ``views_model``       Each corner's timing view,            5 ps per group, mode,     Integration
                       instantiated alone under its own      grade and corner; waived  notes, section
                       constraints, against the flat view    groups to their listed    5
-                      netlist with its parasitics under the limit
-                      mode's, per port group: worst setup
+                      netlist with its parasitics under the limit, on the
+                      mode's, per port group: worst setup   pessimistic side only
                       and hold and the arc that sets them,
                       input pin capacitance against the
                       flat net's load, clock insertion
@@ -539,7 +539,9 @@ drivers and loads. For every port group, each interface prefix by
 direction (``sch_`` in, ``l1_req_`` out, the resets), it compares the
 worst setup and the worst hold slack and prints the arc that sets each. A
 group whose figures differ by more than 5 ps fails, unless it is listed in
-``scripts/model_waivers.txt`` with its limit and cause. The report also
+``scripts/model_waivers.txt`` with its limit and cause and the view is the
+pessimistic side, by no more than that limit. A listed group whose view
+reads more than 5 ps optimistic still fails. The report also
 gives each input's pin capacitance in the timing view against the flat
 net's load (pins and wire) and the clock insertion that the view carries
 against the flat tree's arrivals. In shift, the flat side holds the test

@@ -393,8 +393,8 @@ VR-4  The abstract gives ``clk`` and    minor     Each port takes the use of its
                                                                                      (passes)
 VR-5  The timing view holds an input    minor     None: Liberty gives an input pin   ``views-check-model``,
       port's long wire as one pin                 only a capacitance. The group is   with the ``sch`` input
-      capacitance, so a driver outside            listed in the integration notes    setup waived up to 20 ps
-      sees no wire resistance: setup at           with both figures, and the error
-      the ``sch_`` inputs reads up to             lies on the safe side
-      17.6 ps pessimistic at SS
+      capacitance, so a driver outside            listed in the integration notes    setup waived to 20 ps
+      sees no wire resistance: setup at           with both figures, and the error   pessimistic only; case
+      the ``sch_`` inputs reads up to             lies on the safe side              views_model_sch_optimistic
+      17.6 ps pessimistic at SS                                                      (fails)
 ===== ================================= ========= ================================== ==========================

@@ -264,8 +264,9 @@ pin capacitance (13.7 fF of wire at ``sch_index[80]`` on the 2:1 part,
 10.7 fF at ``sch_index[202]`` on the dense part), so a driver outside sees
 no wire resistance, and the view reads 347.3 ps of setup slack against
 364.9 ps flat on the 2:1 base at SS. Liberty gives an input pin only a
-capacitance, so the group is listed with its limit of 20 ps, and the error
-lies on the safe side. Each input's pin capacitance in the views is within
+capacitance, so the group's setup is waived for a view that reads up to
+20 ps more pessimistic than the flat netlist. The error lies on the safe
+side, and a view that reads more than 5 ps optimistic there still fails. Each input's pin capacitance in the views is within
 0.998 to 1.002 of the flat net's load (pins and wire) in every group and
 corner, and ``scan_en`` has no timed path in either mode, being held by
 case analysis.

@@ -160,6 +160,13 @@ reset_both_1   ``+test=reset_both +seed=1``               Random start state, th
                ``+verilator+seed+11``                     staggered, each with first accesses
 reset_both_2   ``+test=reset_both +seed=2``               The same from an all-ones start, in
                ``+verilator+rand+reset+1``                other phases
+rate           ``+test=rate +seed=12``                    Five streams of one-line gathers offered
+                                                          back to back to an idle unit, with one
+                                                          operation of two lines, of one line in
+                                                          both passes or of three lines among
+                                                          them, or mixes of 2, 1, 1, 1 and of
+                                                          3, 1, 2, 1 requests repeated; each
+                                                          stream must issue one request a cycle
 ============== ========================================== ==========================================
 
 Every run takes under 0.2 s in Verilator, and sign-off's bench check gave
@@ -407,6 +414,7 @@ reset_core     PASS    Operations at edge 2, AXI4-Lite at edge 4 or 5   PASS
 reset_axil     PASS                                                     PASS
 reset_both_1   PASS                                                     PASS
 reset_both_2   PASS                                                     PASS
+rate           PASS    One request a cycle in each of the five streams  PASS
 carry          PASS    40 pairs around 2**32, 6 across the carry        not run
 ============== ======= ================================================ ==========
 
@@ -437,6 +445,10 @@ Miss  Run          Failure                                             Closed by
                                                                        the LO value against the
                                                                        edges of the HI read that
                                                                        followed it
+7     rate         A one-request operation behind one of two           The RTL (section 14)
+                   requests left a request cycle idle: 25 requests in
+                   26 cycles, and 50 in 60 with 2, 1, 1 and 1
+                   requests repeated
 ===== ============ =================================================== ===========================
 
 9. Limits of the testbench

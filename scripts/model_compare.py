@@ -154,10 +154,12 @@ def compare_pair(label, model, flat, waivers, tolerance, lines):
             elif model_arc:
                 arcs.append(f"{check} model only {model_arc[1]} -> {model_arc[2]}")
             if over:
+                # A waiver covers pessimism only: a view that reads better
+                # than the netlist past the tolerance stays a defect.
                 waiver = waiver_for(waivers, mode, group, check)
-                if waiver and difference is not None and abs(difference) <= waiver["limit"]:
+                if waiver and difference is not None and -waiver["limit"] <= difference < 0:
                     waiver["used"] += 1
-                    verdicts.append(f"{check} waived up to {waiver['limit']:g} ps: {waiver['reason']}")
+                    verdicts.append(f"{check} waived down to -{waiver['limit']:g} ps: {waiver['reason']}")
                 else:
                     defects += 1
                     verdicts.append(f"{check} DEFECT")
@@ -225,7 +227,7 @@ def main():
     if not waivers:
         lines.append("   none")
     for waiver in waivers:
-        lines.append(f"   {waiver['mode']:<6} {waiver['group']:<14} {waiver['check']:<6} up to {waiver['limit']:g} ps, "
+        lines.append(f"   {waiver['mode']:<6} {waiver['group']:<14} {waiver['check']:<6} pessimistic down to -{waiver['limit']:g} ps, "
                      f"used {waiver['used']}: {waiver['reason']}")
     lines.append("")
     verdict = "PASS" if not defects else "FAIL"
