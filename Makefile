@@ -257,9 +257,9 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
-# The part as released (the 2:1 part at release 1.4, the dense part at
-# release 1.5) from its own commit, at the flow's thread count, for the
-# comparison of its masks with the part built here
+# The part as released (both parts at release 1.7) from its own commit,
+# at the flow's thread count, for the comparison of its masks with the
+# part built here
 REFERENCE_DIR    := build/release_$(PART)
 LAYOUT_REFERENCE ?= $(REFERENCE_DIR)/$(PART_BUILD)/flow/results/asap7/gsu
 LAYOUT_BUILD     ?= $(FLOW_DIR)/results/asap7/gsu

@@ -47,5 +47,5 @@ PART_VIEW_SDC    = gsu_func gsu_shift
 PART_VIEW_GRADES = 800
 PART_CLASS_SDC   = flow/constraints/gsu_func.sdc
 
-# The release whose masks the part keeps (release 1.5)
-PART_RELEASE = fd6f420
+# The first commit of the layout that the part keeps (release 1.7)
+PART_RELEASE = 28490a0
