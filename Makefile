@@ -313,8 +313,8 @@ ECO_ROUTE_INPUTS := $(call stamps,flow/eco_common.tcl flow/eco_route.tcl flow/de
 
 # ECO A's gate, synthesized from its patch module with only the pool's kinds
 ECO_A_NEAR := @$$near
-ECO_A_BINDINGS := --bind 'rid_available_n=flag_n$(ECO_A_NEAR)' --bind 'credit_n=credit_n$(ECO_A_NEAR)' \
-                  --bind 'scatter=scatter$(ECO_A_NEAR)' --bind 'issue_flag_n=gated_n$(ECO_A_NEAR)'
+ECO_A_BINDINGS := --bind 'rid_available=flag$(ECO_A_NEAR)' --bind 'credit=credit$(ECO_A_NEAR)' \
+                  --bind 'scatter_n=scatter_n$(ECO_A_NEAR)' --bind 'issue_flag_n=gated_n$(ECO_A_NEAR)'
 
 $(ECO_A_RESULTS)/gate.tcl: $(call stamps,eco/eco_a_gate.sv flow/eco_cones.py) $(ECO_APPLIED)
 	@mkdir -p $(ECO_A_RESULTS)

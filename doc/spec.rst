@@ -1421,11 +1421,15 @@ following table.
 ====== ================================== ====================================
 Change Cells and place                    Clock and scan
 ====== ================================== ====================================
-ECO A  An AOI21 and an inverter gate the  None, because no flop is added
-       request ID flag, whose every
-       functional load lies in the issue
-       condition, from the grid cluster
-       nearest the issue condition
+ECO A  One OAI21 gates the request ID     None, because no flop is added
+       flag, whose every functional load
+       lies in the issue condition, with
+       the scatter flag taken straight
+       from its flop. Two inverters give
+       the flag and the credit their
+       polarity. All three come from the
+       grid cluster nearest the issue
+       condition
 ECO B  The new flop is the spare flop     The spare flop's own ``core_clk``
        nearest the existing sticky flop,  leaf and chain place, so the tree
        in the east edge cluster; its set  and the chains are unchanged

@@ -3,17 +3,12 @@
 // ============================================================================
 
 module eco_a_gate (
-  input  logic rid_available_n,
-  input  logic credit_n,
-  input  logic scatter,
+  input  logic rid_available,
+  input  logic credit,
+  input  logic scatter_n,
   output logic issue_flag_n
 );
 
-  logic rid_available;
-  logic credit;
-
-  assign rid_available = ~rid_available_n;
-  assign credit = ~credit_n;
-  assign issue_flag_n = ~(rid_available & (credit | ~scatter));
+  assign issue_flag_n = ~(rid_available & (credit | scatter_n));
 
 endmodule

@@ -6,18 +6,18 @@
 
 module eco_a_gate_tb;
 
-  logic       rid_available_n;
-  logic       credit_n;
-  logic       scatter;
+  logic       rid_available;
+  logic       credit;
+  logic       scatter_n;
   logic       issue_flag_n;
   logic       issue_allowed;
   logic [2:0] inputs;
   int         errors = 0;
 
   eco_a_gate dut (
-    .rid_available_n (rid_available_n),
-    .credit_n        (credit_n),
-    .scatter         (scatter),
+    .rid_available   (rid_available),
+    .credit          (credit),
+    .scatter_n       (scatter_n),
     .issue_flag_n    (issue_flag_n)
   );
 
@@ -25,9 +25,9 @@ module eco_a_gate_tb;
   initial begin
     for (int value = 0; value < 8; value++) begin
       inputs = value[2:0];
-      {rid_available_n, credit_n, scatter} = inputs;
+      {rid_available, credit, scatter_n} = inputs;
       #1;
-      issue_allowed = !rid_available_n && (!credit_n || !scatter);
+      issue_allowed = rid_available && (credit || scatter_n);
       if (issue_flag_n !== !issue_allowed) begin
         $error("inputs %b: issue_flag_n %b, expected %b", inputs, issue_flag_n, !issue_allowed);
         errors++;

@@ -76,8 +76,9 @@ $(MODEL_WORK)/%.flat.tsv:
 # At the fast corner and the first grade in functional mode: the views as
 # they are must pass, the slow view standing in for the fast one must fail,
 # and so must the flat netlist timed without its parasitics. So must a fast
-# view whose sch_ input setup is lowered by 20 ps, which reads some 11 ps
-# optimistic there, inside the limit of the pessimism waiver on that group.
+# view whose sch_ input setup is lowered by 15 ps, which then reads between
+# 5 and 20 ps optimistic there: past the tolerance, but inside the limit of
+# the pessimism waiver on that group.
 
 MODEL_CASE_DIR  := $(VIEW_CHECK_DIR)/cases/views_model
 MODEL_CASE_RUNS := $(call model_runs,$(firstword $(VIEW_CHECK_GRADES)),func,fast)
@@ -92,7 +93,7 @@ views-check-model-cases:
 	@mkdir -p $(MODEL_CASE_DIR)/sch_optimistic_views
 	@for file in $(abspath $(MODEL_VIEWS))/*; do ln -s $$file $(MODEL_CASE_DIR)/sch_optimistic_views/; done
 	@rm $(MODEL_CASE_DIR)/sch_optimistic_views/gsu_fast.lib
-	@$(CHECK_PYTHON) scripts/view_optimistic_case.py --lib $(MODEL_VIEWS)/gsu_fast.lib --prefix sch_ --lower-ps 20 \
+	@$(CHECK_PYTHON) scripts/view_optimistic_case.py --lib $(MODEL_VIEWS)/gsu_fast.lib --prefix sch_ --lower-ps 15 \
 	    --out $(MODEL_CASE_DIR)/sch_optimistic_views/gsu_fast.lib
 	@$(call expect_pass,$(call model_case,views),views_model_views)
 	@$(call expect_fail,$(call model_case,slow_as_fast,MODEL_VIEWS=$(MODEL_CASE_DIR)/slow_as_fast_views),views_model_slow_as_fast)

@@ -61,4 +61,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 172
+max = 173
