@@ -83,6 +83,23 @@ while {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $margin} {
     global_route -start_incremental
     unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
     repair_timing -hold -hold_margin $margin {*}[env_var_or_empty HOLD_REPAIR_ARGS] -verbose
+
+    # The repair leaves a register input below the margin where the driver
+    # also feeds a setup-critical load, as the core reset synchronizer feeds
+    # the AXI4-Lite readies. Each such pin takes a delay cell of its own,
+    # which delays no other load. Output ports are left to the repair.
+    set pin_cell HB1xp67_ASAP7_75t_R
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1] {
+        if {[sta::time_sta_ui [$path slack]] >= $margin} {
+            continue
+        }
+        set pin [[$path vertex] pin]
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        insert_buffer -buffer_cell $pin_cell -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+        puts "hold: round $round, a delay cell before [get_full_name $pin]"
+    }
     set_dont_use $::env(DONT_USE_CELLS)
 
     # A weak delay cell left on a long net can break the slew limit.
