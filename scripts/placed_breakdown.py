@@ -39,7 +39,7 @@ KINDS = [
 
 # Names that the flow's repair and tree steps give the cells they insert
 INSERTED_NAMES = [
-    (re.compile(r"^hold\d+$"), "hold"),
+    (re.compile(r"^hold(_pin)?\d+$"), "hold"),
     (re.compile(r"^input\d+$"), "input_buffer"),
     (re.compile(r"^output\d+$"), "output_buffer"),
     (re.compile(r"^rebuffer\d+$"), "timing_buffer"),
