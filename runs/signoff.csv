@@ -99,11 +99,11 @@ gsu_eco_900,core_area_um2,43147.5
 gsu_eco_900,die_area_um2,45069.7
 gsu_eco_900,excepted_endpoints,8
 gsu_eco_900,exceptions,6
-gsu_eco_900,hold_slack_ns,0.004539
+gsu_eco_900,hold_slack_ns,0.004907
 gsu_eco_900,max_delays_ns,5.3332
 gsu_eco_900,period_ns,1.111
 gsu_eco_900,power_mw,51.2789
-gsu_eco_900,setup_slack_ns,0.039585
+gsu_eco_900,setup_slack_ns,0.064593
 gsu_eco_900,synth_cells,63585
 gsu_eco_900,timed_endpoints,90836
 gsu_eco_900,wire_length_um,1.01666e+06
