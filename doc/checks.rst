@@ -369,7 +369,7 @@ Each check was run on a bad input, kept in ``tests/cases``, and failed on
 it, as listed in the following table. ``make check_cases`` repeats these
 runs and requires exit 1 from each. The view checks' bad inputs are made at
 run time from the revision's own views by ``make views-check-cases``; the
-rows below give the 2:1 base of run v01, and the dense base failed on the
+rows below give the 2:1 base of run v02, and the dense base failed on the
 same cases.
 
 ====================== ================================== ===========================================
@@ -445,31 +445,33 @@ Check                  Bad input                          Result
                        release 1.5 build with the         polygons on 12 layers, the same for
                        revisions swapped (run v01)        ``eco_b`` (FAIL); against the release as
                                                           built, PASS
-``views_model``        ``views_model_slow_as_fast``: the  24 group figures over 5 ps (FAIL), for
-                       slow timing view in place of the   example ``l1_req_`` out setup -280.3 ps;
+``views_model``        ``views_model_slow_as_fast``: the  23 group figures over 5 ps (FAIL), for
+                       slow timing view in place of the   example ``scan_`` out setup -287.3 ps;
                        fast one (FF, functional mode, 800 ``views_model_views``, the views as built,
                        MHz)                               passes
-``views_model``        ``views_model_no_spef``: the flat  24 group figures over 5 ps (FAIL), for
-                       side timed without its parasitics  example ``rst_n`` setup -79.7 ps
+``views_model``        ``views_model_no_spef``: the flat  23 group figures over 5 ps (FAIL), for
+                       side timed without its parasitics  example ``scan_`` in setup -137.0 ps
+``views_model``        ``views_model_sch_optimistic``:    ``sch_`` in setup +15.1 ps, a defect
+                       the fast view with the ``sch_``    (FAIL); the earlier rule, which waived
+                       inputs' setup lowered by 15 ps     the absolute difference, passed it
 ``abstract_check``     ``abstract_moved_pin``:            ``signal and clock pins, shapes differ: 1``
                        ``axil_araddr[0]`` on M4 moved by  and one pin shape not on GDS metal (FAIL);
                        one track (0.048 um)               ``abstract_unchanged`` passes
-``abstract_check``     ``abstract_no_obstruction``: the   ``M3: 251915 shapes (11806.1302 um2)
+``abstract_check``     ``abstract_no_obstruction``: the   ``M3: 252765 shapes (11817.2565 um2)
                        M3 obstruction removed             outside pins and obstructions``, and V2 and
                                                           V3 likewise (FAIL)
-``view_sta``           ``sta_dropped_net``: the view      one driver without full parasitics, and
-                       parasitics without net             setup 88.32 ps from the views against 80.39
-                       ``_024727_``, the net of the worst ps (FAIL); ``sta_unchanged`` passes
-                       setup path with the most
-                       capacitance
+``view_sta``           ``sta_dropped_net``: the view      one driver without full parasitics
+                       parasitics without the net of the  (``rebuffer11064``), and setup 102.93 ps
+                       worst setup path with the most     from the views against 95.25 ps (FAIL);
+                       capacitance                        ``sta_unchanged`` passes
 ``view_lists``         ``lists_chains_swapped``: two      ``chain 0:
-                       flops of chain 0 swapped in the    u_op_queue.first_index_q[319]$_DFF_P_/SI is
+                       flops of chain 0 swapped in the    g_lane[15].u_lane.data[17]$_DFF_P_/SI is
                        list                               reached from
-                                                          u_op_queue.first_index_q[341]$_DFF_P_``
+                                                          g_lane[15].u_lane.data[26]$_DFF_P_``
                                                           (FAIL); ``lists_unchanged`` passes
 ``view_lists``         ``lists_spare_moved``: one spare   ``spare_edge_AND2x2_199: listed at
-                       moved by a site in the list        (290.250, 56.700), placed at (290.196,
-                                                          56.700)`` (FAIL)
+                       moved by a site in the list        (294.246, 39.150), placed at (294.192,
+                                                          39.150)`` (FAIL)
 ====================== ================================== ===========================================
 
 10. Status
@@ -598,10 +600,11 @@ listed. It takes about 20 s.
 11.5 Results
 ------------
 
-On the release 1.6 build (run v01) every view check passed on both
-revisions of both parts. The timing views stayed within 2.1 ps of the flat
-timing in every port group except the ``sch_`` inputs' setup, listed at up
-to 17.6 ps. The view netlist's timing equalled the database's in all 48
+On the release 1.7 build (run v02) every view check passed on both
+revisions of both parts. The timing views stayed within 2.3 ps of the flat
+timing in every port group except the dense part's ``sch_`` inputs' setup,
+listed at up to 5.1 ps pessimistic. The view netlist's timing equalled the
+database's in all 48
 comparisons of the 2:1 part and 24 of the dense part, and the abstracts,
 chains and spares matched the layout exactly. The figures by part, port
 group and corner are given in the integration notes, section 5.

@@ -398,3 +398,38 @@ VR-5  The timing view holds an input    minor     None: Liberty gives an input p
       the ``sch_`` inputs reads up to             lies on the safe side              views_model_sch_optimistic
       17.6 ps pessimistic at SS                                                      (fails)
 ===== ================================= ========= ================================== ==========================
+
+10. Release 1.7 review (line rate, supply share, view waiver)
+=============================================================
+
+Release 1.7 mends a loss of line rate in the operation queue, which changes
+the dispatch logic, and two checks that held less than the documents said.
+The cases are given in the following table. The mend needed a new layout of
+both parts, on which ECO A was applied again and showed the last case.
+
+===== ================================= ========= ================================== ==========================
+No.   Failing case                      Severity  Fix, or reason for none            Covered by
+===== ================================= ========= ================================== ==========================
+LR-1  24 one-line gathers back to back, serious   With the queue empty and the lane  Run rate (locked bench),
+      operation 8 on two lines: the               stage held, the head is written to on the RTL and both
+      lane stage is held one cycle, the           the queue as an uncounted copy and netlists of both
+      head is written to the empty                stays in the input stage. It       revisions; run workload
+      queue, and its read leaves the              bypasses when the lanes move next
+      lanes idle a cycle (25 requests             cycle, else the copy becomes the
+      in 26 cycles; 50 in 60 with 2, 1,           entry and is read at once
+      1, 1 requests repeated)
+LR-2  A layout with 2.5% static drop    moderate  Goal ``ir_drop_pct`` at most 2.0%  Sign-off goals of every
+      inside the block passes the                 in every sign-off configuration    configuration (runs s27
+      locked 3% ceiling, and the parent                                              to s32)
+      adds its 1% above the M9 pins
+VR-6  A timing view up to 20 ps         moderate  The waiver covers only a view that ``views-check-model``;
+      optimistic on the ``sch_`` inputs           reads pessimistic, to its limit;   case
+      passes, because the waiver took             an optimistic difference past the  views_model_sch_optimistic
+      the absolute difference                     5 ps tolerance stays a defect      (fails)
+EA-1  ECO A on the new 2:1 base: the    moderate  One OAI21 takes the scatter flag   ``eco-a-cost``
+      AOI21 and inverter behind the               straight from its flop's QN, with
+      base's slow inverter of the                 the credit on the faster A2 pin
+      scatter flag cost 61.1 ps of
+      setup at 900 MHz, against 20 ps
+      allowed
+===== ================================= ========= ================================== ==========================

@@ -104,7 +104,7 @@ Dense      ECO        ``build/gsu_dense/flow/views_eco``
 
 ``MANIFEST.txt`` in each folder gives every file's size and SHA-256 with the
 part, revision and commit, so that integration can confirm which release it
-holds. The manifests of release 1.6 are kept with its run record (run v01).
+holds. The manifests of release 1.7 are kept with its run record (run v02).
 
 5.1 Views and their checks
 --------------------------
@@ -155,7 +155,7 @@ File                                    Contents                          Genera
                                         with part, revision and commit
 ======================================= ================================= ================================ ========================
 
-The results of the checks on the release 1.6 build (run v01) are listed in
+The results of the checks on the release 1.7 build (run v02) are listed in
 the following table. The count in brackets is that of the comparisons: a
 timing view's for each grade, mode and corner, and the view netlist's worst
 setup and hold for each of the same.
@@ -168,9 +168,9 @@ Check               2:1 base         2:1 ECO          Dense base       Dense ECO
 ``view_sta``        PASS (24),       PASS (24),       PASS (12),       PASS (12),
                     0.00 ps          0.00 ps          0.00 ps          0.00 ps
 ``view_lists``      PASS, 17         PASS, 17         PASS, 17         PASS, 17
-                    chains, 21,174   chains, 21,174   chains, 21,154   chains, 21,154
+                    chains, 21,175   chains, 21,175   chains, 21,155   chains, 21,155
                     flops, 3,828     flops, 3,828     flops, 3,208     flops, 3,208
-                    spares           spares (73 used) spares           spares (68 used)
+                    spares           spares (68 used) spares           spares (69 used)
 =================== ================ ================ ================ ================
 
 5.2 Constraints
@@ -212,64 +212,66 @@ constraints, both with the input drivers (BUFx2) and output loads (5 fF)
 of the constraints. The difference of each port group's worst setup and
 hold slack, the view's figure less the flat one, is listed in the following
 table (ps, setup / hold), as the largest over both modes and, for the 2:1
-part, both grades (run v01). A negative figure is pessimistic.
+part, both grades (run v02). A negative figure is pessimistic.
 
 ====== ================== ============= ============= ============= =============
 Corner Port group         2:1 base      2:1 ECO       Dense base    Dense ECO
 ====== ================== ============= ============= ============= =============
-SS     ``axil_`` in       -0.5 / +0.0   -0.5 / +0.0   -0.5 / -0.0   -0.5 / -0.0
-       ``axil_`` out      -0.8 / +0.1   -0.8 / +0.1   -0.5 / +0.0   -0.7 / +0.0
-       ``l1_req_`` in     -0.2 / +0.1   -0.3 / +0.2   -0.2 / +0.3   -0.2 / +0.3
-       ``l1_req_`` out    -0.1 / +0.1   -0.1 / +0.0   -0.7 / +0.0   -0.7 / +0.1
-       ``l1_rsp_`` in     -1.5 / +1.6   -1.6 / +1.7   -0.0 / +1.5   -0.0 / +1.5
-       ``rob_`` out       -0.6 / -0.0   -1.0 / -0.1   -0.3 / -0.2   -0.5 / -0.1
-       ``rst_axil_n`` in  +0.0 / n/a    +0.0 / n/a    -0.0 / n/a    -0.0 / n/a
-       ``rst_n`` in       +0.5 / n/a    +0.4 / n/a    +0.0 / n/a    +0.0 / n/a
-       ``scan_`` in       +0.1 / +0.3   -0.1 / +0.4   +0.1 / +1.0   +0.1 / +1.0
-       ``scan_`` out      -0.3 / -0.0   -0.3 / -0.1   +0.5 / -0.2   +0.5 / -0.2
-       ``sch_`` in        -17.6 / -0.1  -14.7 / +0.1  -14.6 / +0.1  -14.6 / +0.1
-       ``sch_`` out       -0.6 / +0.0   -0.5 / -0.1   -0.3 / -0.2   -0.3 / -0.2
-       ``wb_`` out        -0.7 / -0.3   -0.6 / -0.4   -0.2 / -0.1   -0.2 / -0.1
-TT     ``axil_`` in       -0.3 / +0.0   -0.3 / +0.0   -0.3 / -0.1   -0.3 / -0.3
-       ``axil_`` out      -0.7 / -0.1   -0.7 / -0.1   -0.4 / -0.0   -0.4 / -0.0
-       ``l1_req_`` in     -0.3 / +0.1   -0.3 / +0.2   -0.4 / +0.2   -0.4 / +0.2
-       ``l1_req_`` out    -0.2 / +0.1   -0.1 / +0.1   -0.7 / -0.2   -0.6 / -0.3
-       ``l1_rsp_`` in     +0.1 / +2.0   -0.0 / +2.1   -0.1 / +0.4   -0.1 / +0.4
-       ``rob_`` out       -0.5 / +0.1   -0.8 / -0.1   -0.3 / -0.1   -0.3 / -0.2
+SS     ``axil_`` in       -0.5 / +0.0   -0.5 / +0.0   -0.5 / -0.2   -0.5 / -0.1
+       ``axil_`` out      -0.8 / +0.1   -0.8 / +0.1   -0.4 / -0.1   -0.4 / -0.4
+       ``l1_req_`` in     -0.4 / +0.3   -0.4 / +0.3   -0.4 / +0.2   -0.4 / +0.3
+       ``l1_req_`` out    -0.6 / +0.1   -0.7 / +0.2   -0.4 / +0.1   -0.4 / +0.1
+       ``l1_rsp_`` in     -1.3 / +2.3   -1.3 / +2.2   -0.1 / +1.7   -0.1 / +1.7
+       ``rob_`` out       -0.2 / -0.0   -0.3 / +0.0   -0.1 / +0.1   -0.1 / +0.1
        ``rst_axil_n`` in  +0.0 / n/a    +0.0 / n/a    +0.0 / n/a    +0.0 / n/a
-       ``rst_n`` in       +0.4 / n/a    +0.4 / n/a    +0.1 / n/a    +0.0 / n/a
-       ``scan_`` in       -0.0 / +0.3   -0.1 / +0.3   +0.2 / +0.9   +0.1 / +1.0
-       ``scan_`` out      -0.4 / +0.1   -0.4 / -0.1   +0.3 / -0.3   +0.3 / -0.3
-       ``sch_`` in        -13.0 / -0.1  -8.8 / -0.1   -9.8 / +0.2   -9.9 / +0.2
-       ``sch_`` out       -0.6 / -0.0   -0.6 / -0.1   -0.4 / -0.1   -0.4 / -0.2
-       ``wb_`` out        -0.5 / -0.1   -0.5 / -0.2   -0.2 / -0.1   -0.2 / -0.2
-FF     ``axil_`` in       -0.2 / -0.0   -0.2 / +0.0   -0.3 / -0.2   -0.3 / -0.2
-       ``axil_`` out      -0.4 / -0.2   -0.5 / -0.1   -0.4 / -0.2   -0.3 / -0.2
-       ``l1_req_`` in     -0.2 / +0.1   -0.1 / +0.1   -0.3 / +0.2   -0.3 / +0.2
-       ``l1_req_`` out    -0.1 / -0.2   -0.1 / -0.2   -0.2 / -0.3   -0.2 / -0.3
-       ``l1_rsp_`` in     +0.1 / +1.9   +0.2 / +1.9   -0.1 / +0.2   -0.1 / +0.3
-       ``rob_`` out       -0.5 / -0.1   -0.7 / -0.1   -0.3 / -0.2   -0.3 / -0.2
-       ``rst_axil_n`` in  +0.0 / n/a    +0.1 / n/a    +0.0 / n/a    +0.0 / n/a
-       ``rst_n`` in       +0.5 / n/a    +0.6 / n/a    +0.1 / n/a    +0.1 / n/a
-       ``scan_`` in       +0.1 / +0.3   +0.1 / +0.3   +0.1 / +1.0   +0.1 / +1.0
-       ``scan_`` out      -0.4 / -0.2   -0.4 / -0.2   +0.3 / -0.3   +0.3 / -0.3
-       ``sch_`` in        -9.2 / -0.5   -8.1 / -0.5   -7.3 / -1.4   -7.3 / -1.4
-       ``sch_`` out       -0.5 / -0.1   -0.5 / -0.0   -0.2 / -0.2   -0.2 / -0.2
-       ``wb_`` out        -0.4 / -0.2   -0.5 / -0.1   -0.1 / -0.1   -0.1 / -0.2
+       ``rst_n`` in       +0.7 / n/a    +0.8 / n/a    +0.2 / n/a    +0.3 / n/a
+       ``scan_`` in       +0.2 / +0.9   +0.2 / +0.9   +0.2 / +0.1   +0.2 / +0.1
+       ``scan_`` out      -0.6 / +0.1   -0.6 / +0.1   +0.3 / -0.2   +0.3 / -0.3
+       ``sch_`` in        +0.1 / -0.0   +0.1 / -0.1   -5.1 / +0.2   -5.0 / +0.2
+       ``sch_`` out       -1.1 / +0.1   -1.2 / +0.1   -0.6 / -0.3   -0.7 / -0.3
+       ``wb_`` out        -0.8 / -0.3   -0.8 / -0.2   -0.3 / -0.2   -0.3 / -0.2
+TT     ``axil_`` in       -0.3 / +0.0   -0.3 / -0.0   -0.3 / -0.1   -0.3 / -0.1
+       ``axil_`` out      -0.5 / +0.0   -0.5 / +0.0   -0.3 / -0.2   -0.3 / -0.3
+       ``l1_req_`` in     -0.4 / +0.3   -0.4 / +0.3   -0.5 / +0.5   -0.5 / +0.5
+       ``l1_req_`` out    -0.4 / -0.0   -0.4 / +0.0   -0.3 / -0.2   -0.3 / -0.3
+       ``l1_rsp_`` in     -1.2 / +2.2   -1.2 / +2.2   -1.0 / +0.2   -1.0 / +0.3
+       ``rob_`` out       -0.7 / +0.2   -0.6 / +0.2   -0.3 / -0.2   -0.3 / -0.3
+       ``rst_axil_n`` in  +0.1 / n/a    +0.1 / n/a    +0.0 / n/a    +0.0 / n/a
+       ``rst_n`` in       +0.9 / n/a    +0.9 / n/a    +0.1 / n/a    +0.1 / n/a
+       ``scan_`` in       +0.3 / +0.3   +0.3 / +0.3   +0.2 / +0.4   +0.2 / +0.4
+       ``scan_`` out      -0.8 / +0.2   -0.8 / +0.2   +0.1 / -0.1   +0.1 / -0.1
+       ``sch_`` in        +0.1 / -0.1   +0.1 / -0.1   -2.9 / -0.0   -2.9 / +0.0
+       ``sch_`` out       -0.9 / +0.2   -0.9 / +0.3   -0.5 / -0.0   -0.5 / -0.1
+       ``wb_`` out        -0.5 / +0.0   -0.5 / +0.1   -0.5 / -0.2   -0.4 / -0.2
+FF     ``axil_`` in       -0.2 / -0.2   -0.2 / -0.2   -0.2 / -0.1   -0.2 / -0.0
+       ``axil_`` out      -0.5 / -0.0   -0.5 / -0.0   -0.2 / -0.3   -0.2 / -0.3
+       ``l1_req_`` in     -0.3 / +0.2   -0.3 / +0.2   -0.5 / +0.5   -0.5 / +0.5
+       ``l1_req_`` out    -0.9 / -0.1   -0.8 / -0.0   -0.4 / -0.2   -0.4 / -0.2
+       ``l1_rsp_`` in     -1.4 / +1.9   -1.4 / +1.8   -1.3 / +0.3   -1.3 / +0.3
+       ``rob_`` out       -0.8 / +0.1   -0.6 / +0.1   -0.2 / -0.3   -0.2 / -0.3
+       ``rst_axil_n`` in  +0.1 / n/a    +0.1 / n/a    +0.1 / n/a    +0.0 / n/a
+       ``rst_n`` in       +0.9 / n/a    +0.9 / n/a    +0.2 / n/a    +0.2 / n/a
+       ``scan_`` in       +0.2 / +0.3   +0.2 / +0.3   +0.2 / +0.4   +0.1 / +0.4
+       ``scan_`` out      -0.5 / -0.1   -0.5 / -0.1   +0.1 / -0.1   +0.1 / -0.2
+       ``sch_`` in        +0.2 / -0.1   +0.1 / -0.0   -0.1 / +1.3   -0.0 / +1.3
+       ``sch_`` out       -0.8 / +0.2   -0.8 / +0.2   -0.3 / -0.1   -0.3 / -0.1
+       ``wb_`` out        -0.6 / -0.1   -0.5 / -0.0   -0.1 / -0.1   -0.1 / -0.1
 ====== ================== ============= ============= ============= =============
 
-Every group stays within 2.1 ps except the setup of the ``sch_`` inputs.
-There the timing view holds each port's long wire inside the block as one
-pin capacitance (13.7 fF of wire at ``sch_index[80]`` on the 2:1 part,
-10.7 fF at ``sch_index[202]`` on the dense part), so a driver outside sees
-no wire resistance, and the view reads 347.3 ps of setup slack against
-364.9 ps flat on the 2:1 base at SS. Liberty gives an input pin only a
-capacitance, so the group's setup is waived for a view that reads up to
-20 ps more pessimistic than the flat netlist. The error lies on the safe
-side, and a view that reads more than 5 ps optimistic there still fails. Each input's pin capacitance in the views is within
-0.998 to 1.002 of the flat net's load (pins and wire) in every group and
-corner, and ``scan_en`` has no timed path in either mode, being held by
-case analysis.
+Every group stays within 2.3 ps (the hold of the ``l1_rsp_`` inputs on the
+2:1 part), except the setup of the dense part's ``sch_`` inputs at SS.
+There the timing view holds a port's long wire inside the block as one pin
+capacitance, so a driver outside sees no wire resistance, and the view
+reads 290.1 ps of setup slack against 295.2 ps flat at ``sch_index[124]``.
+Liberty gives an input pin only a capacitance, so the group's setup is
+waived for a view that reads up to 20 ps more pessimistic than the flat
+netlist. The error lies on the safe side, and a view that reads more than
+5 ps optimistic there still fails. On the 2:1 part the worst ``sch_`` setup
+path now starts at a port with a short wire (``sch_data[18]``), and the
+views agree with flat timing within 0.2 ps. Each input's pin capacitance
+in the views is within 0.998 to 1.002 of the flat net's load (pins and
+wire) in every group and corner, and ``scan_en`` has no timed path in
+either mode, being held by case analysis.
 
 5.4 Clock insertion
 -------------------
@@ -278,22 +280,22 @@ The timing views carry the clock insertion in their arcs. The latency that
 each view gives from its clock pin (view), the same with the constraints'
 BUFx2 driver at the pin (driven), and the flat tree's arrivals at the
 registers with the same driver (flat) are listed in the following table
-(ps, earliest to latest, functional mode, run v01). The ECO revisions lie
+(ps, earliest to latest, functional mode, run v02). The ECO revisions lie
 within 0.4 ps of their bases.
 
 ====== ============ =========== =========== =========== =========== =========== ===========
 Corner Clock        2:1 view    driven      flat        Dense view  driven      flat
 ====== ============ =========== =========== =========== =========== =========== ===========
-SS     ``core_clk`` 237.7-309.9 247.8-323.1 235.7-338.4 242.2-304.1 249.2-314.1 237.0-329.1
-       ``axil_clk`` 305.0-317.8 308.1-321.6 292.7-337.4 284.1-296.6 287.1-300.4 272.8-315.1
-TT     ``core_clk`` 188.8-239.1 195.7-248.0 186.1-259.7 189.6-240.5 194.6-247.5 185.1-259.3
-       ``axil_clk`` 234.0-244.0 236.1-246.6 224.3-258.6 219.2-228.2 221.2-230.8 210.2-242.1
-FF     ``core_clk`` 162.7-202.0 167.7-208.5 159.4-218.3 161.8-209.7 165.6-214.9 157.4-225.2
-       ``axil_clk`` 195.6-204.6 197.0-206.4 187.2-216.5 184.3-191.7 185.8-193.5 176.5-203.0
+SS     ``core_clk`` 259.6-317.2 272.2-333.2 259.1-348.9 242.1-309.5 249.2-319.6 237.2-335.1
+       ``axil_clk`` 319.8-329.8 323.0-333.8 306.9-350.2 292.0-303.7 294.9-307.5 280.3-322.6
+TT     ``core_clk`` 206.1-247.6 214.6-258.2 204.0-270.2 193.6-240.5 198.7-247.6 188.9-259.4
+       ``axil_clk`` 248.4-256.2 250.6-258.9 238.1-271.6 226.8-235.5 228.8-238.1 217.4-249.8
+FF     ``core_clk`` 174.9-212.3 181.0-220.0 172.0-230.3 168.2-204.1 172.1-209.4 163.6-219.4
+       ``axil_clk`` 210.1-216.6 211.6-218.5 201.0-229.3 192.2-199.6 193.7-201.4 184.0-211.3
 ====== ============ =========== =========== =========== =========== =========== ===========
 
 The views give the latency of the paths through their arcs, and their
-latest figure lies 9.5 to 15.8 ps before the latest register of the flat
+latest figure lies 9.9 to 16.4 ps before the latest register of the flat
 tree. A parent that balances its clock to the block should take the
 latency from the clock-tree check (own-checks datasheet, section 4), which
 measures every register and macro pin.
@@ -318,7 +320,7 @@ The open STA reads the view netlist, the view parasitics and the netlist's
 constraints, and the same STA reads the final DEF with the same parasitics
 and the project's constraints. The worst setup and hold slack agree
 exactly (0.00 ps) at every mode, grade and corner of all four revisions
-(run v01). Against the sign-off's figures, which come from its own
+(run v02). Against the sign-off's figures, which come from its own
 extraction, the views read as listed in the following table (views less
 sign-off, ps).
 
@@ -326,15 +328,14 @@ sign-off, ps).
 Revision (sign-off     Func setup      Func hold       Shift setup     Shift hold
 runs)
 ====================== =============== =============== =============== ===============
-2:1 base (s25, s14)    -5.2 to +5.9    -1.5 to -0.9    -0.7 to +0.2    -0.9 to +20.1
-2:1 ECO (s15, s16)     -15.4 to +5.5   -1.9 to -0.8    +0.2 to +0.6    -1.5 to +19.0
-Dense base (s26)       +2.8 to +3.4    -0.8 to +1.2    -0.3 to +0.5    +2.4 to +22.4
-Dense ECO (s22)        +3.0 to +3.7    -1.2 to -0.1    -0.2 to +0.9    +2.5 to +21.1
+2:1 base (s27, s28)    +2.0 to +2.5    -1.3 to -1.1    +0.1 to +0.4    +1.7 to +13.8
+2:1 ECO (s29, s30)     -15.2 to +2.7   -2.6 to -0.3    +0.2 to +0.4    +1.7 to +14.7
+Dense base (s31)       +3.9 to +3.9    -3.3 to +2.7    +0.5 to +0.5    +1.6 to +13.4
+Dense ECO (s32)        +4.2 to +4.3    -2.1 to +2.0    +0.9 to +1.2    +2.2 to +12.5
 ====================== =============== =============== =============== ===============
 
 Each range runs over the corners and, for the 2:1 part, both grades. The
-sign-off reports are of the same final DEFs: s25 and s26 at the release
-1.6 commit, the others at the releases' own commits.
+sign-off reports are those of the release runs, on the same final DEFs.
 
 The shift-mode hold figures differ most, because the open STA passes no
 clock edge through a clock gate whose test enable is held at 1, so that it
@@ -354,10 +355,10 @@ Integration must not take the following from the views.
   assumed macro powers, so they are estimates.
 - The block's own timing. The views' parasitics come from the router's
   extraction, and the sign-off's figures from its own. The worst setup
-  read up to 15.4 ps apart (2:1 ECO revision, 900 MHz, SS), so the
+  read up to 15.2 ps apart (2:1 ECO revision, 900 MHz, SS), so the
   block's timing is the sign-off's.
 - Setup at the ``sch_`` inputs from the timing views, which reads up to
-  17.6 ps pessimistic (section 5.3).
+  5.1 ps pessimistic on the dense part (section 5.3).
 
 6. Pins
 =======

@@ -7,7 +7,8 @@ Figurehead-GSU release notes
 ====================================
 
 The block ``gsu`` is the vector gather/scatter unit of one core, hardened
-flat in ASAP7 with 63,312 synthesized cells, 20 SRAMs and an AXI4-Lite port.
+flat in ASAP7 with 63,403 synthesized cells (63,312 up to release 1.6), 20
+SRAMs and an AXI4-Lite port.
 It is delivered in two revisions. The base holds a pool of spare cells, and
 the ECO revision makes two late changes on those spares (ECO A, a scatter's
 line request waits for two credits, and ECO B, a sticky status bit for a
@@ -34,6 +35,8 @@ Release Commit   Part  Runs       Change
                                   equal to release 1.4
 1.6     f4a5535  both  v01, s25,  Hand-off views checked against the layouts
                        s26        and flat timing, layouts unchanged
+1.7     4922e76  both  s27 to     Line rate behind a one-cycle hold, both
+                       s32, v02   parts laid out again, IR share held by a goal
 ======= ======== ===== ========== ==============================================
 
 Power and IR drop figures rest on the SRAMs' typical-only views and the
@@ -955,3 +958,120 @@ Release 1.6 leaves the following open, besides the items of section 6.8.
   MHz, SS), so the block's timing is the sign-off's.
 - The view checks compare each view with the block, not with a parent's
   use of it, since no parent design was built.
+
+8. Release 1.7
+==============
+
+Release 1.7 is commit 4922e76. Its layouts, sign-off configurations and
+limits are those of commit 2501893, on whose build runs s27 to s32 ran. It
+adds a fix of the ``placed_breakdown`` check, the waiver's wording, the
+layout pictures and the record of the 2:1 ECO revision's slack at 900 MHz,
+whose first release run failed on the old record alone (s30). The operation
+queue lost a request cycle
+after every one-cycle hold of the lane stage, so a one-request operation
+behind one of two requests left the L1 link idle for a cycle (review
+finding LR-1, run record b01). The mend changes the RTL after freeze, and a
+block owner whose flow rebuilds a part in under a quarter of an hour lays
+out the base again rather than carry the mend on spares in both revisions:
+both parts were laid out again from the mended RTL with unchanged
+floorplan, pin, SRAM, grid and clock scripts, and ECO A and ECO B were
+applied again to each new base by their stage scripts. Each revision is
+proved equivalent to its RTL by the sign-off command's equivalence and RTL
+checks. Release 1.6's layouts and ECO stages stay reproducible from commit
+f4a5535.
+
+8.1 Changes
+-----------
+
+The changes of release 1.7 are listed in the following table.
+
+=================== ==========================================================
+Item                Change
+=================== ==========================================================
+Operation queue     With the queue empty and the lane stage held, the head is
+                    written to the queue as an uncounted copy and stays in
+                    the input stage. It bypasses if the lanes move in the
+                    next cycle, else the copy becomes the entry and is read
+                    at once (design specification, section 3.1)
+Testbench           Run ``rate`` of the locked testbench in both revisions'
+                    run lists (ten runs in the base, twelve in the ECO
+                    revision)
+Sign-off goal       ``ir_drop_pct`` at most 2.0% in every configuration
+                    (``signoff/gsu_block.toml``), the block's share of the 3%
+                    limit (finding LR-2)
+View check waiver   The ``sch_`` input setup waiver covers a pessimistic view
+                    only; a new bad input, ``views_model_sch_optimistic``,
+                    must fail (finding VR-6)
+ECO A               One OAI21 takes the scatter flag straight from its flop,
+                    with two spare inverters, the credit on the A2 pin
+                    (finding EA-1, run record e06)
+Routed hold repair  A register input left below the 5 ps margin takes a
+                    delay cell of its own at its pin (2:1 part:
+                    ``u_csr.core_reset_seen``, ``u_csr.write_data[2]``)
+ECO goals           ``nets_rerouted`` 176 (2:1) and 173 (dense), as the ECO B
+                    stage writes them
+Layout comparison   ``PART_RELEASE`` is commit 2501893 for both parts, whose
+                    layout inputs the release keeps
+Interface           Nine rules stated for a reader who verifies from the
+specification       ports: STATUS in a core reset, end of in flight, byte
+                    order, the line rate with ``bypass_disable``, the CTRL,
+                    STATUS and COUNT_CLEAR edges, STATUS busy, SCH_STALLS in
+                    a reset
+=================== ==========================================================
+
+8.2 Results
+-----------
+
+The results on the release build are listed in the following table. The
+2:1 part's figures at 900 MHz follow its 800 MHz ones.
+
+=================================== ==========================================
+Item                                Result
+=================================== ==========================================
+Run ``rate``, RTL (b01)             25 requests in 26 cycles and 50 in 60
+                                    before the mend; one a cycle in every
+                                    stream after it
+Sign-off, 2:1 base (s27, s28)       SIGNOFF PASS; setup +93.3 / +65.3 ps,
+                                    hold +4.9 ps, IR drop 0.51% / 0.56%
+Sign-off, 2:1 ECO (s29, s30)        SIGNOFF PASS; setup +92.6 / +64.6 ps,
+                                    hold +4.9 ps, 176 nets routed again; s30
+                                    passed when run again after its record
+                                    was renewed
+Sign-off, dense base (s31)          SIGNOFF PASS; setup +44.9 ps, hold
+                                    +3.6 ps, IR drop 0.74%
+Sign-off, dense ECO (s32)           SIGNOFF PASS; setup +38.0 ps, hold
+                                    +3.5 ps, 173 nets routed again
+ECO A's cost (e06)                  17.9 ps on the 2:1 part at 900 MHz, nil
+                                    on the dense part
+View checks, both parts and         PASS; timing views within 2.3 ps of flat
+revisions (v02)                     timing, the ``sch_`` inputs' setup
+                                    included on the 2:1 part (-5.1 ps on the
+                                    dense part, listed)
+View checks' bad inputs (v02)       Each failed, ``views_model_sch_optimistic``
+                                    among them; the views as built passed
+Own checks                          PASS but the 2:1 part's channel density
+                                    (0.674 placed, 0.705 and 0.707 final)
+Clean build of the release commit   Final DEFs of both revisions of both
+                                    parts equal byte for byte
+=================================== ==========================================
+
+8.3 Open items
+--------------
+
+Release 1.7 is not signed off. The sign-off command passed every
+configuration with the release bars, but the project's channel density
+check fails on the 2:1 part, whose new placement puts 0.674 of the tracks
+at the cut at 160.16 um to use (limit 0.66) and 0.705 and 0.707 on the
+final DEFs (limit 0.70). Both rows stand in ``signoff/pending``, and the
+layout is released from this routed database. The following are open as
+well, besides the items of sections 6.8 and 7.3:
+
+- ``core_clk`` insertion on the 2:1 part is 348.9 ps at SS, 1.1 ps inside
+  its limit, and the dense part's placed density keeps 0.010 of margin
+  (0.650 against 0.66) and its final 0.018 (0.682 against 0.70).
+- The routed hold repair reads -15.0 ps at the output ``axil_awready``,
+  which the sign-off does not see, so it runs its three rounds on every
+  build.
+- ECO A costs 17.9 ps of the 20 ps allowed on the 2:1 part.
+- Empty operations and one-cycle credit, request ID or slot stalls at the
+  line rate are in no committed run (run record b01).

@@ -170,7 +170,7 @@ rate           ``+test=rate +seed=12``                    Five streams of one-li
 ============== ========================================== ==========================================
 
 Every run takes under 0.2 s in Verilator, and sign-off's bench check gave
-0.21 s of simulation for all nine (section 10). The build takes about 40 s.
+0.28 s of simulation for all ten (run s31). The build takes about 40 s.
 ``make -f tb/bench.mk bench-negative`` runs the workload with the L1 model
 granting a 17th credit, and passes only when the bench fails with that
 message.
@@ -909,3 +909,42 @@ checks compare each view with the block that it stands for and not with a
 parent's use of it. The view netlist was not simulated. It is written from
 the final database whose netlist the sign-off command simulates and proves
 equal to the RTL, and ``view_sta`` times it against that database.
+
+14. Release 1.7
+===============
+
+Release 1.7 adds the run ``rate`` to the locked testbench and mends the
+operation queue, whose head took a write and a read of the empty queue
+after a one-cycle hold of the lane stage and so left a request cycle idle
+(run record b01). The run is listed last in both revisions' run lists, so
+the base has ten runs and the ECO revision twelve. Its results are given in
+the following table as line requests in the cycles from the first request
+to the last.
+
+=================================== ============ ============ ============
+Stream                              Before the   After, RTL   After, both
+                                    mend, RTL                 netlists
+=================================== ============ ============ ============
+One operation of two lines          25 in 26     25 in 25     25 in 25
+One line in both passes             25 in 26     25 in 25     25 in 25
+One operation of three lines        26 in 26     26 in 26     26 in 26
+2, 1, 1, 1 requests repeated        50 in 60     50 in 50     50 in 50
+3, 1, 2, 1 requests repeated        70 in 70     70 in 70     70 in 70
+=================================== ============ ============ ============
+
+After the mend the run passes on the RTL in Verilator and in the four-state
+simulator, and in the sign-off's gate simulation on the synthesized and the
+final netlist of both revisions of both parts, from three random starts and
+from all ones (runs s27 to s32). The workload still measures a line rate of
+100% and a first request 5 cycles after acceptance, 7 with
+``bypass_disable``. The mutant check caught 30 of 30 mutants drawn over all
+modules and 19 of 20 in control logic, the survivor being the counter
+read's ``!read_high`` stuck at 0 of section 10, and line and branch
+coverage stayed at 100% (479 lines, 132 branches, run s31).
+
+The run offers gathers only, answered at once. A one-cycle credit, request
+ID or slot stall, and empty operations behind a hold, reach the same code
+path but are not in any committed run. They were run once by hand on a copy
+of the testbench: 0, 1, 0 and 2 requests repeated gave 30 requests in 49
+cycles, one cycle for each of the 19 empty operations in the window, where
+58 cycles were taken before the mend.

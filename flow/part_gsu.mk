@@ -33,5 +33,5 @@ PART_VIEW_SDC    = gsu_func gsu_shift gsu_func_900 gsu_shift_900
 PART_VIEW_GRADES = 800 900
 PART_CLASS_SDC   = flow/constraints/gsu_func_900.sdc
 
-# The first commit of the layout that the part keeps (release 1.7)
-PART_RELEASE = 28490a0
+# The commit of the layout inputs that the part keeps (release 1.7)
+PART_RELEASE = 2501893

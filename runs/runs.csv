@@ -54,3 +54,12 @@ s24_release_dense_eco,2026-12-25,fd6f420,signoff,44.5,0,3.9,,0,13659.3,82070
 v01_views_1_6,2026-12-25,f4a5535,views,,,,,,,
 s25_release_gsu_1_6,2026-12-25,f4a5535,signoff,74.5,0,4.0,,0,13664.6,82329
 s26_release_dense_1_6,2026-12-25,f4a5535,signoff,45.9,0,4.1,,0,13659.3,82070
+b01_line_rate,2026-12-25,28490a0,bench,,,,,,,
+e06_eco_a_release_1_7,2026-12-25,0d52a5a,eco,49.4,,,,,,
+s27_release_gsu_1_7,2026-12-26,2501893,signoff,93.3,0,4.9,413,0,13729.1,82935
+s28_release_gsu_900_1_7,2026-12-26,2501893,signoff,65.3,0,4.9,413,0,13729.1,82935
+s29_release_gsu_eco_1_7,2026-12-26,2501893,signoff,92.6,0,4.9,,0,13729.1,82935
+s30_release_gsu_eco_900_1_7,2026-12-26,4922e76,signoff,64.6,0,4.9,,0,13729.1,82935
+s31_release_dense_1_7,2026-12-26,2501893,signoff,44.9,0,3.6,343,0,13567.8,81779
+s32_release_dense_eco_1_7,2026-12-26,2501893,signoff,38.0,0,3.5,,0,13567.8,81779
+v02_views_1_7,2026-12-26,2501893,views,,,,,,,
