@@ -95,7 +95,7 @@ place: $(RESULTS)/3_place.odb
 # what it connects.
 $(PLAN_DIR)/regions.tcl: $(RESULTS)/2_floorplan.odb $(call stamps,flow/regions.py flow/cell_units.py)
 	python3 flow/regions.py --def $(RESULTS)/2_floorplan.def $(CHECK_LEF_ARGS) --tcl $@ \
-	    --report $(PLAN_DIR)/regions.rpt --free $(PLAN_DIR)/regions_free.txt $(PART_REGIONS)
+	    --report $(PLAN_DIR)/regions.rpt --free $(PLAN_DIR)/regions_free.txt
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLAN_DIR)/regions.tcl \
                              $(call stamps,flow/scan_stitch.tcl flow/place_global.tcl flow/spares.tcl flow/memory_gates.tcl)

@@ -24,15 +24,6 @@ PART_PDN_QUEUE_PITCH = 1.35
 # Target density of global placement
 PART_PLACE_DENSITY = 0.62
 
-# Placement regions. With the free strip over the centre of the north band
-# 16 um wide, the netlist of release 1.7 put 670 cells of the west half's
-# north band east of 152 um, against 254 at release 1.4, and the placed cut
-# at 160.16 um read 0.674 (0.621 at release 1.4). An 8 um strip starts both
-# halves' north-band cells 4 um nearer the centre line: 0.660 placed and
-# 0.695 final at that cut (run record p01, which lists the other settings
-# tried and what each gave).
-PART_REGIONS = --north-free 8.0
-
 # ECO B's cones take the cluster within reach of their registers
 PART_ECO_B_CONES =
 

@@ -42,9 +42,6 @@ PART_PDN_QUEUE_PITCH = 2.7
 # both inner SRAMs are held to 45% in global placement (0.669).
 PART_SRAM_COLUMN_DENSITY = 45
 
-# Placement regions: those of regions.py as they stand
-PART_REGIONS =
-
 PART_SIGNOFF     = gsu_dense gsu_dense_eco
 PART_VIEW_SDC    = gsu_func gsu_shift
 PART_VIEW_GRADES = 800

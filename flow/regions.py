@@ -18,7 +18,7 @@ HALO         = 2.0
 # Share of a region's area that its cells may fill, the flow's density
 DENSITY      = 0.62
 EAST_EDGE_W  = 20.0     # east edge region in the middle band
-NORTH_FREE_W = 16.0     # free strip over the centre of the north band, by default
+NORTH_FREE_W = 16.0     # free strip over the centre of the north band
 
 # Units that serve every lane, by region
 UNIT_REGION = {
@@ -42,8 +42,6 @@ def parse_arguments():
     parser.add_argument("--report")
     parser.add_argument("--free", help="list of cells of no region")
     parser.add_argument("--placed", help="placed DEF whose cells are held against the regions")
-    parser.add_argument("--north-free", type=float, default=NORTH_FREE_W,
-                        help="width in um of the free strip over the centre of the north band")
     return parser.parse_args()
 
 
@@ -101,7 +99,7 @@ class Plan:
         self.north = (self.bank_top + HALO, self.core[3])
 
 
-def boxes(plan, area, north_free=NORTH_FREE_W):
+def boxes(plan, area):
     """Boxes of each region in um, sized from the cells' area at the flow's
     density. A vertical cut through a block crosses about as many of its
     short nets as the block has cells in one column, so the queue, the
@@ -118,10 +116,8 @@ def boxes(plan, area, north_free=NORTH_FREE_W):
     if queue_left < core[0]:
         raise ValueError(f"the queue does not fit the middle band ({queue_left} um)")
     edge_left = core[2] - EAST_EDGE_W
-    if not 0.0 < north_free < core[2] - core[0]:
-        raise ValueError(f"a free strip of {north_free} um does not fit the core")
-    free_left = round(plan.centre_x - north_free / 2, 2)
-    free_right = round(plan.centre_x + north_free / 2, 2)
+    free_left = round(plan.centre_x - NORTH_FREE_W / 2, 2)
+    free_right = round(plan.centre_x + NORTH_FREE_W / 2, 2)
     bank_row = (plan.bank_bottom - HALO, north[0])
     return {
         "queue": [(queue_left, middle[0], issue_left, middle[1])],
@@ -286,7 +282,7 @@ def main():
         members.setdefault(key, []).append(name)
         counts[(key, netlist.kind[name])] += 1
     cell_area = {key: sum(area[name] for name in names) for key, names in members.items()}
-    region_boxes = boxes(Plan(netlist.design, lef), cell_area, arguments.north_free)
+    region_boxes = boxes(Plan(netlist.design, lef), cell_area)
     room = free_area(netlist.design, lef, region_boxes)
 
     lines = [f"design {netlist.design.design}: placement regions from {arguments.def_file}", "",
