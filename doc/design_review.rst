@@ -405,7 +405,8 @@ VR-5  The timing view holds an input    minor     None: Liberty gives an input p
 Release 1.7 mends a loss of line rate in the operation queue, which changes
 the dispatch logic, and two checks that held less than the documents said.
 The cases are given in the following table. The mend needed a new layout of
-both parts, on which ECO A was applied again and showed the last case.
+both parts, on which ECO A was applied again and showed case EA-1, and the
+2:1 part's placement showed case CD-1, which stays open.
 
 ===== ================================= ========= ================================== ==========================
 No.   Failing case                      Severity  Fix, or reason for none            Covered by
@@ -432,4 +433,12 @@ EA-1  ECO A on the new 2:1 base: the    moderate  One OAI21 takes the scatter fl
       scatter flag cost 61.1 ps of
       setup at 900 MHz, against 20 ps
       allowed
+CD-1  The mended netlist on the 2:1     serious   None adopted: eight kinds of       ``channel_density`` and
+      floorplan: 0.674 at the placed              placement setting read 0.660 to    ``channel_density_final``
+      cut at 160.16 um and 0.705 and              0.685, and the one at 0.660 raised (fail, listed in
+      0.707 final, where release 1.4's            the first global route's overflow  ``signoff/pending``); run
+      netlist reads 0.62 by the same              to 481 tracks (run p01). The       record p01
+      flow, from crossbars that                   remedy changes the netlist (issue
+      synthesis maps with wider nets              selection split by half, or the
+                                                  crossbars' fanout of release 1.4)
 ===== ================================= ========= ================================== ==========================

@@ -1063,8 +1063,28 @@ configuration with the release bars, but the project's channel density
 check fails on the 2:1 part, whose new placement puts 0.674 of the tracks
 at the cut at 160.16 um to use (limit 0.66) and 0.705 and 0.707 on the
 final DEFs (limit 0.70). Both rows stand in ``signoff/pending``, and the
-layout is released from this routed database. The following are open as
-well, besides the items of sections 6.8 and 7.3:
+layout is released from this routed database.
+
+Run p01 tried eight kinds of placement setting on the mended netlist: the
+target density, the centre bank column's density and columns beside it, the
+second placement's routability aim and step, the width of the north band's
+free strip, the west half's north-band cells held west of the centre, and
+the tracker region at the west end of the south band. They read 0.660 to
+0.685 at the worst cut (0.773 to 0.790 for the last two), and across
+strip widths the same setting moved by about 0.005. The 8 um strip read
+0.660 placed and 0.695 and 0.697 final, but raised the first global
+route's overflow to 481 tracks against the 427 allowed, and its neighbours
+and its placement with the memory gates fixed read 0.664 to 0.672, so it
+was not adopted. Release 1.4's netlist, placed by the same flow, stays at
+0.619 to 0.625 under the same settings: synthesis maps the mended RTL's
+crossbars with wider nets (the issue sets' registers that also feed the
+mirror crossbar drive 5.23 loads a net over 55.5 um, against 3.56 over 39.7
+um), which puts 100 to 270 more nets across each cut from 144 to 172 um.
+Closing the targets needs a change of the netlist, the issue selection
+split by half or a mapping of the crossbars with release 1.4's fanout, and
+a new layout of both parts.
+
+The following are open as well, besides the items of sections 6.8 and 7.3:
 
 - ``core_clk`` insertion on the 2:1 part is 348.9 ps at SS, 1.1 ps inside
   its limit, and the dense part's placed density keeps 0.010 of margin

@@ -855,8 +855,13 @@ as in release 1.2, because it has no final DEF yet to show its rise, and
 With a window of 8 the comparators form one block in each half, so no pair
 of lanes in different halves is compared and no address crosses for the
 matrix. The issue loop's selection of the leader's line, split by half,
-would let only 42 of the line nets cross the centre; it is not built,
-because the placement meets its limit without it.
+would let only 42 of the line nets cross the centre; it is not built. The
+placement of release 1.4 met its limit without it. The netlist of release
+1.7 puts 100 to 270 more nets across the cuts from 144 to 172 um on the
+2:1 part, from the mapping of its crossbars, and no placement setting met
+the limit on it (run record p01), so the split, or a mapping of the
+crossbars with release 1.4's fanout, is the next measure; either changes
+the netlist of both parts.
 
 7.6 Spare cells
 ---------------

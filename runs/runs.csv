@@ -63,3 +63,4 @@ s30_release_gsu_eco_900_1_7,2026-12-26,4922e76,signoff,64.6,0,4.9,,0,13729.1,829
 s31_release_dense_1_7,2026-12-26,2501893,signoff,44.9,0,3.6,343,0,13567.8,81779
 s32_release_dense_eco_1_7,2026-12-26,2501893,signoff,38.0,0,3.5,,0,13567.8,81779
 v02_views_1_7,2026-12-26,2501893,views,,,,,,,
+p01_placement_1_7,2026-12-26,145e2f6,finish,2.8,0,2.6,481,0,,

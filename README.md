@@ -73,8 +73,16 @@ written, run s30), and the view checks passed on both revisions of both parts,
 but the project's channel density check fails on the 2:1 part: its new
 placement reads 0.674 at the cut at 160.16 um (limit 0.66) and its final
 DEFs 0.705 and 0.707 (limit 0.70). Both rows stand in `signoff/pending`,
-and the layout is released from this routed database. Closed in release
-1.7:
+and the layout is released from this routed database. The placement
+settings tried on the mended netlist (run record p01) did not meet the
+targets: synthesis of the mended RTL maps the crossbars with wider nets,
+which put 100 to 270 more nets across each cut from 144 to 172 um than
+release 1.4's netlist, and no setting moved the worst cut by more than the
+placement's own spread of about 0.005. The one setting that read 0.660
+placed raised the first global route's overflow to 481 tracks (limit 427),
+and its neighbours and its trial with the memory gates fixed read 0.664 to
+0.672, so it was not adopted. Closing the targets needs a change of the
+netlist and a new layout of both parts. Closed in release 1.7:
 
 - A stream of operations issues one line request a cycle behind a one-cycle hold of the lane stage (an operation of two requests, or an empty operation's completion grant), which cost a cycle before; the locked run `rate` passes on the RTL and on both netlists of both revisions (LR-1).
 - The block's static IR drop is held to its 2.0% share by a sign-off goal in every configuration (LR-2): 0.51% on the 2:1 part and 0.74% on the dense part.
@@ -84,7 +92,7 @@ and the layout is released from this routed database. Closed in release
 
 Open, or listed as weaknesses (release notes, sections 6.8, 7.3 and 8.3):
 
-- The 2:1 part's channel density: 0.674 placed and 0.705 / 0.707 final at the cuts east of the centre line, against 0.66 and 0.70 (release 1.4's placement gave 0.621 and 0.667); no placement setting was tried on the mended netlist.
+- The 2:1 part's channel density: 0.674 placed and 0.705 / 0.707 final at the cuts east of the centre line, against 0.66 and 0.70 (release 1.4's placement gave 0.621 and 0.667). Eight kinds of placement setting were tried (run record p01); the mended netlist's crossbars, not the placement, set the figure, and the remedy held in reserve by the design specification (the issue selection split by half) or a mapping of the crossbars with release 1.4's fanout would change the netlist of both parts.
 - `core_clk` insertion on the 2:1 part is 348.9 ps, 1.1 ps inside its limit.
 - Empty operations and one-cycle credit, request ID or slot stalls at the line rate are in no committed run; they take the same path as the run `rate` and were run once by hand.
 - The timing views read the `sch_` inputs' setup up to 5.1 ps pessimistic on the dense part, since Liberty holds a port's long wire as one pin capacitance (VR-5).
