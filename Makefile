@@ -254,6 +254,7 @@ CHECK_OUTLINE ?= $(PART_OUTLINE_CHECK)
 CHECK_FLOW_SDC ?= $(SDC_FLOW)
 
 include tb/bench.mk
+include scripts/line_rate.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -484,7 +485,9 @@ grade-designs: $(GRADE_DESIGNS)
 test: grade-designs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory bench-carry
+	$(MAKE) --no-print-directory bench-line-rate bench-line-rate-before
 	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory bench-line-rate-eco
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci-eco-function
 	$(MAKE) --no-print-directory PART=gsu ci-layout
 	$(MAKE) --no-print-directory PART=gsu_dense ci-layout
@@ -520,7 +523,8 @@ signoff:
 signoff-base: finish views picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART) || status=1; \
-	$(MAKE) --no-print-directory -k checks bench-carry placed_breakdown views-check views-check-cases || status=1; \
+	$(MAKE) --no-print-directory -k checks bench-carry bench-line-rate bench-line-rate-before placed_breakdown \
+	    views-check views-check-cases || status=1; \
 	exit $$status
 
 signoff-eco: eco eco-views eco-src
@@ -528,8 +532,14 @@ signoff-eco: eco eco-views eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART)_eco \
 	    || status=1; \
 	$(MAKE) --no-print-directory -k eco-diff eco-checks $(SIGNOFF_ECO_COST) || status=1; \
-	$(MAKE) --no-print-directory -k REVISION=eco views-check || status=1; \
+	$(MAKE) --no-print-directory -k REVISION=eco views-check bench-line-rate-eco || status=1; \
 	exit $$status
+
+# The line-rate bench on the ECO revision's RTL
+.PHONY: bench-line-rate-eco
+bench-line-rate-eco: eco-src
+	$(MAKE) --no-print-directory bench-line-rate LINE_RATE_RTL_DIR=$(ECO_SRC)/rtl \
+	    LINE_RATE_BUILD=$(CURDIR)/build/line_rate/eco
 
 signoff-base-900: finish views picture grade-designs
 	status=0; \

@@ -107,6 +107,12 @@ Check                 Measures                              Limit               
                       spare list against the final DEF by
                       kind, place, orientation, state and
                       ties
+``bench-line-rate``   Line requests over streams with       One request a cycle, one  Interface
+                      empty operations, and the cost of     more cycle for each empty specification,
+                      credit and response holds, on the     operation; the first      section 5;
+                      RTL of each revision                  costly hold costs one     2.2, 13
+                                                            cycle, each further cycle
+                                                            one more
 ===================== ===================================== ========================= ===============
 
 Seven measurements support the run records and have no limit of their
@@ -472,6 +478,11 @@ Check                  Bad input                          Result
 ``view_lists``         ``lists_spare_moved``: one spare   ``spare_edge_AND2x2_199: listed at
                        moved by a site in the list        (294.246, 39.150), placed at (294.192,
                                                           39.150)`` (FAIL)
+``bench-line-rate``    ``line_rate_op_queue_before.sv``:  0, 1, 0 and 2 requests repeated: 36
+                       the operation queue before the     requests in 70 cycles against 59; the
+                       line-rate mend, in a copy of the   random mix 78 against 75; a 12-cycle
+                       RTL (``make                        credit hold and a 22-cycle response hold
+                       bench-line-rate-before``)          cost 2 cycles against 1 (FAIL)
 ====================== ================================== ===========================================
 
 10. Status

@@ -1017,6 +1017,10 @@ specification       ports: STATUS in a core reset, end of in flight, byte
                     order, the line rate with ``bypass_disable``, the CTRL,
                     STATUS and COUNT_CLEAR edges, STATUS busy, SCH_STALLS in
                     a reset
+Line-rate bench     Streams with empty operations, and credit and response
+                    holds swept a cycle at a time, on the RTL of both
+                    revisions; it fails on the RTL before the mend
+                    (verification notes, section 14.1; ``make test``)
 =================== ==========================================================
 
 8.2 Results
@@ -1093,5 +1097,8 @@ The following are open as well, besides the items of sections 6.8 and 7.3:
   which the sign-off does not see, so it runs its three rounds on every
   build.
 - ECO A costs 17.9 ps of the 20 ps allowed on the 2:1 part.
-- Empty operations and one-cycle credit, request ID or slot stalls at the
-  line rate are in no committed run (run record b01).
+- The line-rate bench (verification notes, section 14.1) measures on the
+  unit, not from the documents, the hold at which a stall starts to cost.
+  Its request ID sweep and its streams of single empty operations pass on
+  the RTL before the mend too, it leaves out two empty operations in a row
+  in the random mix, and it offers 32-bit gathers alone on the RTL alone.

@@ -942,9 +942,66 @@ modules and 19 of 20 in control logic, the survivor being the counter
 read's ``!read_high`` stuck at 0 of section 10, and line and branch
 coverage stayed at 100% (479 lines, 132 branches, run s31).
 
-The run offers gathers only, answered at once. A one-cycle credit, request
-ID or slot stall, and empty operations behind a hold, reach the same code
-path but are not in any committed run. They were run once by hand on a copy
-of the testbench: 0, 1, 0 and 2 requests repeated gave 30 requests in 49
-cycles, one cycle for each of the 19 empty operations in the window, where
-58 cycles were taken before the mend.
+The run offers gathers only, answered at once. Empty operations and short
+credit, request ID and slot stalls reach the same code path and are run by
+the line-rate bench of section 14.1.
+
+14.1 Line-rate bench
+--------------------
+
+The line-rate bench ``line_rate_tb`` (``scripts/line_rate_tb.sv``) drives
+one unit with the locked scheduler, L1 and reorder-buffer models, which
+check the requests, the written-back data and the ``rob_`` reports. The L1
+answers in the first cycle allowed and returns each credit at once. Every
+stream starts from an idle unit with ``merge_disable`` and
+``bypass_disable`` clear, and its length is counted in cycles from the
+first line request to the last. ``make bench-line-rate`` builds it on the
+RTL in Verilator and runs it in about 13 s, ``make bench-line-rate-eco``
+does the same on the ECO revision's RTL, and both print ``LINE RATE PASS``
+or ``LINE RATE FAIL`` and fail on anything but a pass.
+
+By the interface specification, section 5, a stream issues one line
+request a cycle while credits, request IDs and slots are available. By the
+design specification, section 2.2, an empty operation holds the current set
+for its completion grant, one cycle, and by rule 2 of its section 13 a
+second empty operation right behind it waits one more cycle when a slot is
+done.
+The expected length of a stream of gathers is therefore its requests plus
+one cycle for each empty operation between the first request and the last,
+and one more for each empty operation right behind another. For a stall
+the bench holds the credit returns, or every response, for a number of
+cycles after the 16th request and raises that number one cycle at a time.
+The first hold that costs anything is the one-cycle outage and must cost
+exactly one cycle, and each further cycle of hold must cost exactly one
+more. The streams and results are given in the following table (the RTL
+before the mend is the bad input of ``make bench-line-rate-before``, which
+passes only if the bench fails).
+
+==================================== ============== ========== ============
+Stream                               Expected       RTL        RTL before
+                                                               the mend
+==================================== ============== ========== ============
+0, 1, 0 and 2 requests, 12 times     36 in 59       36 in 59   36 in 70
+1 and 0 requests, 24 times, and 1    25 in 49       25 in 49   25 in 49
+64 operations of 0 to 3 requests     62 in 75       62 in 75   62 in 78
+(seed 1, no two empty in a row)
+8 one-line gathers and 2 empty       49 in 67       49 in 67   49 in 67
+operations, 6 times, and 1
+Credit returns held 0 to 18 cycles,  first cost 1,  12 cycles  12 cycles
+64 one-line gathers                  then 1 a cycle cost 1     cost 2
+All responses held 0 to 34 cycles,   first cost 1,  22 cycles  22 cycles
+64 one-line gathers (slots)          then 1 a cycle cost 1     cost 2
+All responses held 0 to 34 cycles,   first cost 1,  27 cycles  27 cycles
+40 two-line gathers (request IDs)    then 1 a cycle cost 1     cost 1
+==================================== ============== ========== ============
+
+The RTL before the mend fails the first and third streams and the credit
+and slot sweeps, and the bench was seen to catch wrong written-back data.
+The limits of the bench are these. The hold at which a stall starts to
+cost is measured on the unit, not derived from the documents, so the bench
+checks the cost of the first such hold and the step after it. The request
+ID sweep and the streams of single empty operations behind one-line
+gathers pass on both RTLs, so they do not tell the mend apart. The random
+mix leaves out two empty operations in a row, whose cost depends on the
+completions due inside the unit. Only 32-bit gathers are offered, with no
+scatters, 64-bit elements or faults, and the bench runs on the RTL alone.

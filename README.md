@@ -89,12 +89,13 @@ netlist and a new layout of both parts. Closed in release 1.7:
 - The timing views' waiver of the `sch_` inputs covers pessimism alone, and a view that reads optimistic there fails (VR-6).
 - ECO A, applied again on the new 2:1 base, costs 17.9 ps of setup at 900 MHz (61.1 ps with its earlier gate, EA-1).
 - A clean build of the release commit gives the final DEFs of both revisions of both parts byte for byte.
+- Empty operations and credit, request ID and slot stalls at the line rate are run by the project's line-rate bench on the RTL of both revisions (one request a cycle, one more cycle for each empty operation, and a one-cycle stall costs one cycle); it fails on the RTL before the mend (verification notes, section 14.1).
 
 Open, or listed as weaknesses (release notes, sections 6.8, 7.3 and 8.3):
 
 - The 2:1 part's channel density: 0.674 placed and 0.705 / 0.707 final at the cuts east of the centre line, against 0.66 and 0.70 (release 1.4's placement gave 0.621 and 0.667). Eight kinds of placement setting were tried (run record p01); the mended netlist's crossbars, not the placement, set the figure, and the remedy held in reserve by the design specification (the issue selection split by half) or a mapping of the crossbars with release 1.4's fanout would change the netlist of both parts.
 - `core_clk` insertion on the 2:1 part is 348.9 ps, 1.1 ps inside its limit.
-- Empty operations and one-cycle credit, request ID or slot stalls at the line rate are in no committed run; they take the same path as the run `rate` and were run once by hand.
+- The line-rate bench measures on the unit, not from the documents, the hold at which a stall starts to cost; its request ID sweep and its single empty operations pass on the RTL before the mend too, and it offers 32-bit gathers alone on the RTL alone.
 - The timing views read the `sch_` inputs' setup up to 5.1 ps pessimistic on the dense part, since Liberty holds a port's long wire as one pin capacitance (VR-5).
 - The abstract obstructs M1 to M9 over the whole block, so the parent routes round it on every layer.
 - In shift, an open STA of the netlist leaves the registers behind the clock gates untimed; the sign-off times them.
@@ -114,10 +115,10 @@ f4a5535.
 
 The test command, which CI runs through `.ci/run`, is `make test` (1,366 s
 on commit 62d1775). It runs the sign-off command's function checks on both
-revisions and the counter carry bench, then for each part the flow through
-global placement with its placement checks, the equivalence proof, the
-early sign-off runs, the floorplan check and the memory clock check with its
-bad case.
+revisions, the counter carry bench and the line-rate bench with its bad
+input, then for each part the flow through global placement with its
+placement checks, the equivalence proof, the early sign-off runs, the
+floorplan check and the memory clock check with its bad case.
 
 `make signoff` builds both revisions of one part (`PART=gsu`, the default,
 or `PART=gsu_dense`) from a clean checkout to GDS and views, then runs the
