@@ -1017,10 +1017,11 @@ specification       ports: STATUS in a core reset, end of in flight, byte
                     order, the line rate with ``bypass_disable``, the CTRL,
                     STATUS and COUNT_CLEAR edges, STATUS busy, SCH_STALLS in
                     a reset
-Line-rate bench     Streams with empty operations, and credit and response
-                    holds swept a cycle at a time, on the RTL of both
-                    revisions; it fails on the RTL before the mend
-                    (verification notes, section 14.1; ``make test``)
+Line-rate bench     After the release commit (commit 426d225): streams with
+                    empty operations, and credit and response holds swept a
+                    cycle at a time, on the RTL of both revisions; it fails
+                    on the RTL before the mend (verification notes, section
+                    14.1; ``make test``)
 =================== ==========================================================
 
 8.2 Results

@@ -89,7 +89,7 @@ netlist and a new layout of both parts. Closed in release 1.7:
 - The timing views' waiver of the `sch_` inputs covers pessimism alone, and a view that reads optimistic there fails (VR-6).
 - ECO A, applied again on the new 2:1 base, costs 17.9 ps of setup at 900 MHz (61.1 ps with its earlier gate, EA-1).
 - A clean build of the release commit gives the final DEFs of both revisions of both parts byte for byte.
-- Empty operations and credit, request ID and slot stalls at the line rate are run by the project's line-rate bench on the RTL of both revisions (one request a cycle, one more cycle for each empty operation, and a one-cycle stall costs one cycle); it fails on the RTL before the mend (verification notes, section 14.1).
+- Since the release (commit 426d225), empty operations and credit, request ID and slot stalls at the line rate are run by the project's line-rate bench on the RTL of both revisions (one request a cycle, one more cycle for each empty operation, and a one-cycle stall costs one cycle); it fails on the RTL before the mend (verification notes, section 14.1).
 
 Open, or listed as weaknesses (release notes, sections 6.8, 7.3 and 8.3):
 
