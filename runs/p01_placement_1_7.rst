@@ -157,7 +157,11 @@ placement setting removed. A remedy works on the netlist: the issue
 selection split by half, which the design specification holds in reserve
 for a placed count that still misses, or a mapping of the crossbars that
 keeps the release 1.4 fanout. Either changes the netlist of both parts and
-needs both laid out and signed off again.
+needs both laid out and signed off again. The split's saving is only
+estimated here, not placed: it would leave about 42 line-address nets
+across the centre, and the cut at 160.16 um carries 182 nets from the lanes
+to the issue sets and matrix, so it could remove some 140 nets there (about
+0.035 of the ratio).
 
 How it was run
 ==============
